@@ -1,0 +1,256 @@
+====================
+HOMUX Design Review
+====================
+
+The plan of HOMUX was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it, recomputed
+its budgets, and reported the faults they could show. A second review of the
+plan added five cases. The plan was changed wherever a fix is given, and the
+HOMUX Specification and the HOMUX Interface state the result.
+
+Bench runs are named by their plusargs. Rows covered by a layout or sign-off
+check will be confirmed at the first full layout pass.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - BIST compared ``A_DOUT`` in the core domain, but the SRAM Liberty times
+       ``A_DOUT`` from ``A_CLK`` only. Every compared bit was an unsynchronized
+       add-to-core path at about -3 ns. A start in traffic switched port A's
+       clock while the add side was writing, against the datasheet's quiet
+       cycle.
+     - Serious
+     - BIST writes through the port A BIST pins and reads through port B only.
+       ``A_DOUT`` is unused. A start first holds the add and core datapaths in
+       reset, waits for the add domain, and keeps a quiet cycle either side of
+       the enables. The datapaths re-centre afterwards.
+     - ``+test=bist``. Sign-off timing slack and crossings, first full layout
+       pass.
+   * - 2
+     - A transmit or core reset, or ``tx_clk`` starting late, stopped every
+       read while the add side kept writing 6.26 bytes per us into each FIFO.
+       A centred store overran in about 10 us, fill became meaningless, and the
+       two SRAM ports could meet on one address.
+     - Serious
+     - Reads of a slot stop outside the safe band of 8 to 120 entries, and
+       the slot re-centres. The release of any domain's reset re-centres every
+       slot, and each acquires a new pointer with NDF.
+     - ``+test=add_reset``, ``+test=core_reset``, ``+test=tx_reset``,
+       ``+test=late_tx``
+   * - 3
+     - The plan stored exactly 783 bytes of every slot per add frame, so it
+       dropped add-side justifications. A tributary 4.6 ppm fast against the
+       add frame lost its H3 data byte every 278 frames.
+     - Serious
+     - ``add_pointer`` reads the I and D bits of H1 and H2 (majority of five),
+       writes H3 on a decrement and skips the byte after H3 on an increment.
+       Members follow their head.
+     - ``+test=workload``, with every STS-1 at its own rate
+   * - 4
+     - An STS-3c in slots 0, 16 and 32 is written in add cycles 0, 4 and 8.
+       Re-centring each slot alone, or provisioning in service, left a member
+       one or more columns off its head for good, with no alarm.
+     - Serious
+     - An STS-Nc has one write pointer and one read pointer, its head's.
+       A map change takes effect at a frame boundary and re-centres the
+       STS-Nc it touches.
+     - ``+test=concat``
+   * - 5
+     - A core chain head fed from an ``add_data`` pad made an add-to-core path
+       in ``func``, because the scan input's setup is checked whatever the
+       scan enable. The window of 4.29 ns against 5.8 ns of input delay gave
+       about -2 ns.
+     - Serious
+     - An AND with ``test_mode`` at every chain head, so case analysis removes
+       the path in ``func``.
+     - Sign-off timing slack and constrained checks in ``func``, first full
+       layout pass
+   * - 6
+     - 25 pads of 80 um fill the 2,000 um between the corners with no gap, but
+       some of the kit's supply pads break DRC where they abut another pad,
+       and IHP allows no waiver.
+     - Serious
+     - I/O fillers between the pads and a 2,700 um die. The pad ring's DRC
+       fixes the least filler at RTL freeze.
+     - Sign-off DRC, first full layout pass
+   * - 7
+     - A flip-flop registered the read address ahead of the SRAM's own input
+       register, which made six cycles from issue to gearbox write against
+       the limit of five.
+     - Serious
+     - The SRAM input register is stage R0. Only wire stands between the
+       ``es_lane`` address register and the SRAM pins.
+     - ``+test=workload``. Sign-off timing slack on the SRAM read path, first
+       full layout pass.
+   * - 8
+     - Yosys can only tie a clock gate's test enable low, so gated flip-flops
+       would not shift.
+     - Minor
+     - Clock gates are placed in the RTL through ``clock_gate``, with the test
+       enable on ``scan_en``.
+     - Scan shift simulation
+   * - 9
+     - The SPI ports had no port delay, which left the ``spi_miso`` endpoint
+       unconstrained.
+     - Minor
+     - A ``set_max_delay`` from the ``spi_miso`` register to its pad, with its
+       reason.
+     - Sign-off constrained check, and the flow's unconstrained-endpoint check
+       in CI
+   * - 10
+     - A 5 pF board load exceeds the output pad's 2.1 pF and 1.2 ns transition
+       limits.
+     - Minor
+     - The outside pad pins are listed as macro pins with that reason. The
+       load stays inside the pad's 15 pF delay tables.
+     - Sign-off electrical check, first full layout pass
+   * - 11
+     - A transmit tree built to the general 3.5 ns cap missed the line output
+       budget by about 0.25 ns.
+     - Minor
+     - At most 3.0 ns of insertion to the line launching flip-flops.
+     - Sign-off timing slack and the insertion-delay script, first full layout
+       pass
+   * - 12
+     - With 3.5 ns of insertion, the 1.0 ns minimum input delay needed about
+       2.8 ns of hold padding per add input at the slow corner.
+     - Minor
+     - The add input registers sit on a short branch of the add tree.
+     - Sign-off timing slack (hold), first full layout pass
+   * - 13
+     - Comparing J1 with the pointer sent in the same frame would turn every
+       justification into an NDF.
+     - Minor
+     - J1 is expected at the pointer that follows the frame's adjustment.
+     - ``+test=workload``, with all 48 pointers adjusting and no NDF counted
+       after acquisition
+   * - 14
+     - With parity over the data alone, one bit error on a J1 marker caused
+       two pointer jumps.
+     - Minor
+     - ``add_par`` and the stored parity cover the J1 marker, and a new J1
+       offset must be seen in two windows running.
+     - ``+test=parity``
+   * - 15
+     - TOH bytes are not stored, so 3.3% of add bus parity errors went
+       uncounted.
+     - Minor
+     - An add-domain word parity counter, read through a snapshot.
+     - ``+test=parity``
+   * - 16
+     - The gearbox storage words were missing from the crossing list.
+     - Minor
+     - A crossing qualified by the synchronized write pointer, with a bound.
+     - Sign-off crossings
+   * - 17
+     - With every flip-flop in a chain, a synchronizer's first stage could end
+       a chain.
+     - Minor
+     - A first stage is always followed by its own second stage in chain
+       order.
+     - Scan shift simulation. Sign-off crossings, first full layout pass.
+   * - 18
+     - A macro row is 4 x 402.61 + 3 x 20 = 1,670.44 um wide, not 1,670 um.
+     - Minor
+     - The row ends at x 1,821 um.
+     - Floorplan target script
+   * - 19
+     - Sign-off has no power scale for the IR map at 1.25 times peak power.
+     - Minor
+     - The locked limit is 1.6% at peak power, and the project's script
+       scales the run's voltages for the map.
+     - IR script, first full layout pass
+   * - 20
+     - ``spi_miso`` is driven at all times, so a shared SPI bus would see
+       contention.
+     - Minor
+     - No fix. The requirements do not share the bus, and the HOMUX
+       Integration Notes require a MISO line of its own.
+     - ``+test=spi``
+   * - 21
+     - A reviewer read the sign-off documentation as requiring a driver cell
+       on pad inputs.
+     - Not a fault
+     - Sign-off accepts ``set_input_transition`` at a pad. The board edge is
+       fixed at 1.0 ns because it moves the input pad delay.
+     - Sign-off timing slack, first full layout pass
+   * - 22
+     - About 0.9 mm2 of cells would have exceeded 52% utilization of the
+       first outline.
+     - Minor
+     - Resolved by the larger die of row 6.
+     - Floorplan target script
+
+Second review
+=============
+
+Each of these cases held for the plan as it was written, and each is handled
+by a rule of the HOMUX Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 23
+     - Slots 0, 16 and 32 form an STS-3c. An add reset alone, or a BIST run,
+       cleared the add side's copy of the map while the register kept it, and
+       no new update followed. Slots 16 and 32 were then heads, and the next
+       increment of slot 0 left them one byte off with good parity. A map
+       written during an add reset was lost the same way.
+     - Serious
+     - The core sends the map again after every add reset, and writes and
+       re-centring wait until the add domain acknowledges it. A commit made
+       during the reset stays pending (MAP_PENDING) until that acknowledge.
+     - ``+test=add_reset_concat``, ``+test=bist``
+   * - 24
+     - A slot at pointer 0 jumped to 682 with NDF set. All five I bits
+       differed, so the add side took an increment and skipped a payload byte.
+       A jump to 341 wrote H3 as payload. A model built from the plan made
+       the same error.
+     - Serious
+     - The NDF field is decoded first, and an enabled NDF loads the new
+       pointer without justification. An increment or decrement needs a
+       normal NDF and a valid pointer.
+     - ``+test=upstream_ndf``
+   * - 25
+     - A transmit reset at data cycle p with p mod 4 = 1 emptied the gearbox
+       but left the frame counter running. The rest of the frame was 38,880 -
+       3p bytes, 1 modulo 4, so every later A1 began in byte 1 of a word and
+       ``line_fp`` marked the wrong word.
+     - Serious
+     - After a core or transmit reset the gearbox clears its write side and
+       raises ready only with an empty FIFO, and the frame restarts at the
+       first A1.
+     - ``+test=tx_reset``, ``+test=core_reset``
+   * - 26
+     - Slot 5 at pointer 100 went to path AIS upstream, with all ones and no
+       J1. The pointer generator changed the pointer only on J1 at another
+       offset, so the line went on sending pointer 100 with a normal NDF over
+       an all-ones payload.
+     - Serious
+     - Three windows without J1 at the pointer count as loss of pointer. The
+       head and its members send path AIS until J1 is acquired again.
+     - ``+test=upstream_ais``
+   * - 27
+     - The add word parity counter crossed to the core bit by bit. A step
+       from 0x00FF to 0x0100 sampled mid-change could read 0x01FF or 0x0000,
+       a false 256 errors or 255 lost.
+     - Serious
+     - The counter crosses as a registered Gray code through the synchronizers
+       and is converted in the core.
+     - ``+test=parity``. Sign-off crossings.

@@ -1,0 +1,171 @@
+========================
+HOMUX Integration Notes
+========================
+
+HOMUX on the card
+=================
+
+On an OC-48 add/drop card, HOMUX sits between the telecom add backplane and
+the line serializer. It takes the add bus and its 77.76 MHz backplane clock,
+runs its core from a 116.64 MHz clock that is six times the card's 19.44 MHz
+reference, and drives the serializer with 32-bit words on the transmit clock
+that the serializer supplies. A host processor controls it through SPI.
+
+The three clocks need no phase or frequency relation to each other. Pointer
+adjustments absorb the offset between each tributary's timing and the
+transmit clock, up to one byte in four frames per STS-1 (about 320 ppm of the
+783-byte SPE).
+
+The port list, port timing, register map and SPI protocol are given in the
+HOMUX Interface. This document covers what you must do on the board and in
+software.
+
+Supplies
+========
+
+Connect all ten core supply pads (five VDD, five VSS) at 1.2 V. The IR-drop
+budget assumes that current enters at every one of them. The four IOVDD and
+four IOVSS pads supply the pad ring at the kit's I/O voltage.
+
+Board conditions
+================
+
+HOMUX is timed with the board conditions below. If your card differs, the
+port timing in the HOMUX Interface no longer holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Condition
+     - Value
+     - Note
+   * - Load on every output
+     - 5 pF
+     - Trace and receiver together
+   * - Input edge on every input
+     - 1.0 ns
+     - 10% to 90% at the pad
+
+The 5 pF load is above the output pads' Liberty limits (2.1 pF and a 1.2 ns
+transition) but inside the range of their delay tables (15 pF). Sign-off
+therefore reads the pad delay from the tables and excludes the outside pad
+pins from the limit check, with that reason. The input edge matters because it
+moves the delay of the input pad.
+
+Add bus
+=======
+
+Connect the backplane's add clock to ``add_clk`` and the bus signals to
+``add_data``, ``add_j1``, ``add_fp`` and ``add_par``. Their timing is
+referred to ``add_clk`` at the HOMUX pad, so route the clock and the bus with
+matched delay. The bus must carry real H1, H2 and H3 bytes for every STS-1,
+and a J1 marker on the J1 byte of every head. Members of an STS-Nc carry
+concatenation indication and no J1.
+
+HOMUX accepts an ``add_fp`` at any word and realigns to it at once. A wrong
+pulse therefore disturbs every slot, so keep ``add_fp`` clean.
+
+Serializer
+==========
+
+The serializer supplies ``tx_clk``. HOMUX returns it as ``line_clk`` beside
+the line bus, and launches ``line_data`` and ``line_fp`` on ``tx_clk`` from
+flip-flops next to their pads. Measured at the HOMUX pads, the data changes no
+earlier than a rising edge of ``line_clk`` and is stable at least 8.4 ns
+before the next one. The serializer samples on the rising edge of
+``line_clk``. The serializer carried over from the previous card has a wide
+setup window, which fits this easily. Route ``line_clk`` with the same length
+as the data, so that the window holds at the serializer too.
+
+Reset and start-up
+==================
+
+Power-up
+--------
+
+#. Hold ``rst_n`` low while the supplies and clocks start, and keep
+   ``spi_cs_n`` high. ``core_clk`` must run before you release ``rst_n``,
+   because the registers and the reset release depend on it.
+#. Release ``rst_n``. Wait at least 100 ns before the first SPI transfer.
+#. Read ID (0x48) to check the SPI connection.
+#. Poll STATUS until ADD_IN_RESET and CORE_IN_RESET are 0 and ADD_FRAMED is
+   1. TX_IN_RESET stays 1 until ``tx_clk`` runs.
+#. Set FILL_LOW and FILL_HIGH if you do not use the reset values.
+#. Program the concatenation map, as described below.
+#. Watch SLOT_STATE until every head reads LOCK (3).
+
+``tx_clk`` may start long after the other clocks. Until it runs, the
+transmit domain stays in reset, the line outputs stay low, and no frame is
+built. When it starts, the domain leaves reset, the line carries idle words
+until the gearbox holds eight words, and the first frame starts with
+``line_fp``. Every slot then re-centres and acquires its pointer, sending path
+AIS meanwhile.
+
+Concatenation map
+-----------------
+
+The map is staged in MAP and applied as a whole by MAP_COMMIT. To provision
+STS-Nc payloads:
+
+#. Wait until MAP_PENDING is 0, because MAP writes are ignored while it is 1.
+#. Write every changed MAP entry. Make the lowest slot of each STS-Nc its head,
+   and mark the other slots as members with HEAD set to that slot.
+#. Write MAP_COMMIT.
+#. Poll until MAP_PENDING is 0 again.
+
+Only the slots whose entries changed, and their old and new heads, re-centre.
+The other slots carry traffic undisturbed. After any add reset, including a
+BIST run, HOMUX sends the active map to the add side again by itself, so you
+need not program it again.
+
+Soft resets
+-----------
+
+Each CONTROL reset bit holds its datapath in reset while it is 1. Write the bit
+to 1, then to 0, and check the matching STATUS bit. A core or transmit reset
+restarts the line frame, so the far end sees a short loss of frame. An add
+reset keeps the line frame and sends path AIS in every slot until each has
+re-acquired its pointer with NDF. The counters keep their values through soft
+resets, except ADD_PARITY_COUNT, which an add reset clears.
+
+SPI
+===
+
+Run the SPI master in mode 0 at up to 10 MHz, within the timing of the HOMUX
+Interface, section SPI port. ``spi_miso`` is driven at all times, and it is 0
+while ``spi_cs_n`` is high, so HOMUX needs its own MISO line. Do not wire it to
+a MISO line shared with other slaves.
+
+Test modes
+==========
+
+For normal operation, tie ``scan_en`` and ``test_mode`` to 0.
+
+For scan shift, set ``test_mode`` and ``scan_en`` to 1 and drive all three
+clock pads (``core_clk``, ``add_clk``, ``tx_clk``) at 25 MHz. ``rst_n`` then
+drives every reset directly, past the reset synchronizers. Scan data enters on
+``add_data`` pads and leaves on ``line_data`` pads. There are at most 32
+chains of at most 400 flip-flops, each on one clock, so a full load takes at
+most 400 shift cycles (16 us). Scan inputs must settle within 10 ns after a
+clock edge at the pads, and scan outputs are valid in the last 10 ns before
+the next edge.
+
+The flow's scan insertion step assigns the chains to pads. Only shift is a
+timed mode. Capture cycles with ``scan_en`` at 0 run at the same 25 MHz.
+
+Memory BIST
+===========
+
+BIST checks all twelve elastic-store SRAMs with March C- and runs on
+``core_clk``. It takes the add and core datapaths out of service for its
+duration, so run it before you provision traffic or in a maintenance window.
+
+#. Write CONTROL with BIST_START (bit 3) set.
+#. Poll STATUS until BIST_DONE is 1. BIST_BUSY is 1 while the run lasts.
+#. Read BIST_PASS. If it is 0, BIST_FAIL_LO and BIST_FAIL_HI name the failing
+   macros (0 to 11).
+
+A start while BIST_BUSY is 1 is ignored. After the run, every slot re-centres
+and acquires a new pointer with NDF, which the NDF counter of each head counts
+once.
