@@ -1,0 +1,449 @@
+# Reference model tests
+
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import make_cases
+from add_source import AddSource, Tributary, independent_sts1s
+from homux_model import (
+    Homux, FILL, LOCK, FILL_LOW_RESET, FILL_HIGH_RESET, line_words,
+)
+from line_receiver import LineReceiver
+from sonet import (
+    SLOTS, FRAME_BYTES, FRAME_WORDS, DATA_CYCLES, CORE_CYCLES, LINE_MBPS, WINDOW,
+    NORMAL, INC, DEC, NDF, CI, AIS, PointerInterpreter, b1_of, b2_of,
+    bip8, concatenation_map, encode_pointer, index, scramble, scrambler_bytes,
+    offset_position, sts3c_slots, sts12c_slots, window_offset,
+)
+
+SETTLED = 4
+
+
+def run(model, receiver, frames, adjust=None):
+    """Run the model for a number of line frames and feed the receiver."""
+    for frame in range(frames):
+        if adjust:
+            adjust(frame, model)
+        line = model.next_frame()
+        model.fill_low, model.fill_high = FILL_LOW_RESET, FILL_HIGH_RESET
+        receiver.feed(line)
+        locked = sum(state == LOCK for state in model.slot_states())
+        print(f"  frame {frame}: {locked} slots locked")
+
+
+def common_prefix(first, second):
+    length = min(len(first), len(second))
+    if first[:length] == second[:length]:
+        return length
+    for position in range(length):
+        if first[position] != second[position]:
+            return position
+    return length
+
+
+def check_group(source, receiver, slots, segment_number, fill_tail=False, j1_limit=None):
+    """Check one receiver segment of a group against the source streams and
+    return the matched (start, length) in the head's stream. J1 positions
+    are compared up to j1_limit in the head's stream."""
+    head = slots[0]
+    segment = receiver.segments[head][segment_number]
+    start = source.streams[head].find(bytes(segment.data[:64]))
+    assert start >= 0, f"slot {head}: segment {segment_number} not found in the source"
+
+    matched = None
+    for slot in slots:
+        data = receiver.segments[slot][segment_number].data
+        expected = source.streams[slot][start:start + len(data)]
+        length = common_prefix(expected, data)
+        tail = data[length:]
+        if fill_tail:
+            assert tail.count(0xFF) == len(tail) and len(tail) < WINDOW, \
+                f"slot {slot}: {len(tail)} bytes after the match are not fill"
+        else:
+            assert length == len(data), f"slot {slot}: first difference at byte {length} of {len(data)}"
+        matched = length if matched is None else min(matched, length)
+
+    # Compare J1 positions in the matched part
+    end = matched if j1_limit is None else min(matched, j1_limit - start)
+    marks = [mark - start for mark in source.j1_marks[head] if start <= mark < start + end]
+    received = [mark for mark in segment.j1 if mark < end]
+    assert received == marks, f"slot {head}: J1 marks differ"
+    return start, matched
+
+
+def frames_with(receiver, slot, kinds, first=0):
+    return [report.frame for report in receiver.reports[first:] if report.pointer.get(slot) in kinds]
+
+
+# Line rate
+
+def test_line_rate():
+    print("checking frame size and throughput")
+    assert FRAME_BYTES == 38880
+    assert DATA_CYCLES == 12960 and CORE_CYCLES == 14580
+    assert LINE_MBPS == pytest.approx(2488.32)
+    assert 3 * DATA_CYCLES == FRAME_BYTES
+
+    source = AddSource(independent_sts1s(seed=3, frames=6))
+    model = Homux(source)
+    for frame in range(4):
+        line = model.next_frame()
+        assert len(line) == FRAME_BYTES
+        print(f"  frame {frame} started at core cycle {model.frame_start_cycles[-1]}")
+    words = list(line_words(line))
+    assert len(words) == FRAME_WORDS and words[0][1] == 1 and sum(fp for _, fp in words) == 1
+
+    # Measure a frame in steady state
+    periods = [second - first for first, second in zip(model.frame_start_cycles[1:], model.frame_start_cycles[2:])]
+    assert periods and all(period == CORE_CYCLES for period in periods)
+    mbps = FRAME_BYTES * 8 / (periods[-1] / 116.64)
+    print(f"  {periods[-1]} core cycles per frame, {periods[-1] - DATA_CYCLES} idle, {mbps:.2f} Mb/s")
+    assert mbps == pytest.approx(2488.32)
+
+
+# Round trip of 48 STS-1s
+
+def test_round_trip_48_sts1():
+    print("48 independently timed STS-1s, all pointers adjusting together")
+    frames = 17
+    source = AddSource(independent_sts1s(seed=11, frames=frames + 2))
+    model = Homux(source)
+    receiver = LineReceiver()
+
+    # Hold the high threshold down for five frames to see the hold-off
+    def adjust(frame, model):
+        if 7 <= frame <= 11:
+            model.fill_high = 40
+        if frame == 15:
+            model.fill_low = 100
+
+    run(model, receiver, frames, adjust)
+
+    assert all(state == LOCK for state in model.slot_states())
+    for slot in range(SLOTS):
+        assert frames_with(receiver, slot, {DEC}) == [7, 11]
+        assert frames_with(receiver, slot, {INC}) == [15]
+
+    # Expect no new data flag once every slot has locked
+    for slot in range(SLOTS):
+        assert frames_with(receiver, slot, {NDF}, SETTLED) == []
+        assert model.counters()["ndfs"][slot] == 1
+        assert model.counters()["decrements"][slot] == 2
+        assert model.counters()["increments"][slot] == 1
+        assert len(receiver.segments[slot]) == 1
+        start, length = check_group(source, receiver, [slot], 0)
+        assert length > 10 * WINDOW
+
+    assert all(report.b1_errors == 0 for report in receiver.reports[1:])
+    assert all(sum(report.b2_errors) == 0 for report in receiver.reports[1:])
+    assert sum(model.counters()["parity_errors"]) == 0
+    adjustments = sum(1 for frame in source.history for kind, _ in frame.values() if kind in (INC, DEC))
+    print(f"  {adjustments} add side justifications, every byte delivered in order")
+    assert adjustments > SLOTS
+
+
+# Concatenation
+
+def test_concatenated_members_follow_head():
+    print("STS-3c and STS-12c through justifications and a re-centre")
+    sts3c = sts3c_slots(0)
+    sts12c = sts12c_slots(4)
+    groups = [sts3c, sts12c]
+    entries = concatenation_map(groups)
+    tributaries = [
+        Tributary(sts3c, pointer=500, justify={4: "inc", 9: "dec", 14: "dec"}, seed=31),
+        Tributary(sts12c, pointer=60, justify={5: "dec", 10: "inc"}, seed=32),
+    ]
+    concatenated = set(sts3c) | set(sts12c)
+    tributaries += [Tributary([slot], pointer=7 * slot, seed=40 + slot) for slot in range(SLOTS) if slot not in concatenated]
+    source = AddSource(tributaries)
+    model = Homux(source, entries)
+    receiver = LineReceiver(entries)
+
+    def adjust(frame, model):
+        if frame == 6:
+            model.fill_high = 40
+        if frame == 10:
+            model.fill_low = 100
+        if frame == 12:
+            print("  re-centring both groups")
+            model.recentre([sts3c[0], sts12c[0]])
+
+    run(model, receiver, 20, adjust)
+
+    for group in groups:
+        head = group[0]
+        for slot in group[1:]:
+            assert all(report.pointer[slot] in (CI, AIS) for report in receiver.reports)
+            assert model.counters()["increments"][slot] == 0
+        assert frames_with(receiver, head, {DEC}) == [6]
+        assert frames_with(receiver, head, {INC}) == [10]
+        assert len(receiver.segments[head]) == 2
+        first_start, first_length = check_group(source, receiver, group, 0, fill_tail=True)
+        second_start, _ = check_group(source, receiver, group, 1)
+        print(f"  head {head}: {second_start - first_start - first_length} bytes dropped by the re-centre")
+        assert second_start > first_start + first_length
+    assert all(state == LOCK for state in model.slot_states())
+
+
+# Pointer wrap
+
+def test_pointer_wrap():
+    print("justifications across pointer 782 to 0 on both sides")
+    probe = AddSource([Tributary([slot], pointer=0, seed=slot) for slot in range(SLOTS)])
+    model = Homux(probe)
+    for _ in range(3):
+        model.next_frame()
+    delay = model.pointer[2]
+    print(f"  line pointer is {delay} above the add pointer")
+
+    # Put slot 2 at line pointer 0, and wrap slots 0 and 1 on the add bus
+    tributaries = [
+        Tributary([0], pointer=782, justify={5: "inc"}, seed=1),
+        Tributary([1], pointer=0, justify={5: "dec"}, seed=2),
+        Tributary([2], pointer=(-delay) % WINDOW, seed=3),
+    ]
+    tributaries += [Tributary([slot], pointer=0, seed=slot) for slot in range(3, SLOTS)]
+    source = AddSource(tributaries)
+    model = Homux(source)
+    receiver = LineReceiver()
+
+    def adjust(frame, model):
+        if frame == 7:
+            model.fill_high = 40
+        if frame == 11:
+            model.fill_low = 100
+
+    run(model, receiver, 14, adjust)
+
+    wraps = [event[2:] for event in model.events if event[1] == 2 and event[2] in ("inc", "dec")]
+    print(f"  slot 2 line events {wraps}")
+    assert wraps == [("dec", 782), ("inc", 0)]
+    for slot in range(3):
+        assert frames_with(receiver, slot, {NDF}, SETTLED) == []
+        assert not any(event[1] == slot and event[2] == "loss" for event in model.events)
+        assert len(receiver.segments[slot]) == 1
+        check_group(source, receiver, [slot], 0)
+
+
+# Upstream pointer jumps
+
+@pytest.mark.parametrize("new_pointer", [682, 341])
+def test_upstream_ndf_jump(new_pointer):
+    print(f"upstream jump from 0 to {new_pointer}")
+    jump_frame = 5
+    tributaries = [Tributary([0], pointer=0, jumps={jump_frame: new_pointer}, seed=5)]
+    tributaries += [Tributary([slot], pointer=100 + slot, seed=50 + slot) for slot in range(1, SLOTS)]
+    source = AddSource(tributaries)
+    model = Homux(source)
+    receiver = LineReceiver()
+    run(model, receiver, 12)
+
+    # Expect one new data flag, a frame later when J1 follows the measurement
+    jumps = frames_with(receiver, 0, {NDF}, SETTLED)
+    line_pointer = receiver.interpreters[0].value
+    late = line_pointer > window_offset(2, 45)
+    print(f"  line pointer {line_pointer}, new data flag in frame {jumps}")
+    assert jumps == [jump_frame + 2 + late]
+    assert not any(event[2] == "loss" for event in model.events)
+
+    # Expect no lost or added byte across the jump
+    assert len(receiver.segments[0]) == 1
+    segment = receiver.segments[0][0]
+    start = source.streams[0].find(bytes(segment.data[:64]))
+    expected = source.streams[0][start:start + len(segment.data)]
+    assert common_prefix(expected, segment.data) == len(segment.data)
+
+    # Compare J1 positions from the window after the jump
+    first_window = (jumps[0] - segment.first_frame) * WINDOW
+    marks = [mark - start for mark in source.j1_marks[0] if start + first_window <= mark < start + len(segment.data)]
+    assert [mark for mark in segment.j1 if mark >= first_window] == marks
+    assert all(report.b1_errors == 0 for report in receiver.reports[1:])
+
+
+# Path AIS
+
+def test_upstream_ais_reaches_line():
+    print("upstream path AIS on slot 2")
+    ais_frames = set(range(5, 12))
+    tributaries = [Tributary([slot], pointer=300 + slot, seed=70 + slot,
+                             ais=ais_frames if slot == 2 else set()) for slot in range(SLOTS)]
+    source = AddSource(tributaries)
+    model = Homux(source)
+    receiver = LineReceiver()
+    run(model, receiver, 20)
+
+    first_ais = frames_with(receiver, 2, {AIS}, SETTLED)[0]
+    declared = next(report.frame for report in receiver.reports if report.path_ais[2])
+    print(f"  all-ones pointer from line frame {first_ais}, path AIS declared in frame {declared}")
+
+    # Allow three windows for loss of J1, one frame to the next pointer bytes
+    # and one frame when the store delay moves J1 into the next line window
+    assert first_ais <= min(ais_frames) + 3 + 1 + 1
+    assert declared == first_ais + 2
+    assert not any(report.path_ais[slot] for report in receiver.reports for slot in range(SLOTS) if slot != 2)
+
+    # Expect the slot back in service with a new data flag
+    assert model.slot_states()[2] == LOCK
+    assert len(frames_with(receiver, 2, {NDF}, max(ais_frames))) == 1
+
+    # The pointer still points into the AIS bytes until loss of J1
+    marks = source.j1_marks[2]
+    last_before_ais = next(first for first, second in zip(marks, marks[1:]) if second - first > WINDOW + 1)
+    assert len(receiver.segments[2]) == 2
+    check_group(source, receiver, [2], 0, j1_limit=last_before_ais + 1)
+    check_group(source, receiver, [2], 1)
+
+
+# False J1 marker
+
+@pytest.mark.parametrize("offset", [40, 700])
+def test_false_j1_causes_no_jump(offset):
+    print(f"single false J1 marker at window offset {offset}")
+    tributaries = [Tributary([slot], pointer=400, seed=90 + slot) for slot in range(SLOTS)]
+    source = AddSource(tributaries)
+
+    # Mark one SPE byte of slot 3 as J1, with good parity
+    def frames():
+        for frame in source:
+            if source.frame_count == 7:
+                row, col = offset_position(offset)
+                frame.j1[index(row, col, 3)] = 1
+                frame.set_parity()
+            yield frame
+
+    model = Homux(frames())
+    receiver = LineReceiver()
+    run(model, receiver, 12)
+
+    candidates = [event for event in model.events if event[1] == 3 and event[2] == "candidate" and event[0] >= SETTLED]
+    print(f"  candidate offsets after lock: {[event[3] for event in candidates]}")
+    assert len(candidates) == 1
+    assert frames_with(receiver, 3, {NDF}, SETTLED) == []
+    assert [event for event in model.events if event[1] == 3 and event[2] in ("loss", "recentre", "inc", "dec")] == []
+    assert len(receiver.segments[3]) == 1
+    check_group(source, receiver, [3], 0)
+
+
+# Safe band
+
+def test_safe_band_recentre_when_writes_stop():
+    print("add bus stops after four frames, every store drains to the safe band")
+    source = AddSource(independent_sts1s(seed=17, frames=8))
+    model = Homux(source.next_frame() for _ in range(4))
+    receiver = LineReceiver()
+    run(model, receiver, 7)
+
+    recentres = [event for event in model.events if event[2] == "recentre"]
+    print(f"  {len(recentres)} re-centres, at fill {sorted(set(event[3] for event in recentres))}")
+    assert sorted(event[1] for event in recentres) == list(range(SLOTS))
+    assert all(event[3] == 7 for event in recentres)
+    assert all(state == FILL for state in model.slot_states())
+    assert all(receiver.reports[-1].path_ais)
+    for slot in range(SLOTS):
+        assert len(receiver.segments[slot]) == 1
+        check_group(source, receiver, [slot], 0, fill_tail=True)
+
+
+# Add bus parity
+
+def test_add_parity_errors_counted():
+    print("add word parity errors in SPE and TOH words")
+    tributaries = [Tributary([slot], pointer=200, seed=110 + slot) for slot in range(SLOTS)]
+    source = AddSource(tributaries)
+    spe_word = index(5, 20, 8) // 4
+    toh_word = index(7, 1, 0) // 4
+
+    def frames():
+        for frame in source:
+            if source.frame_count == 6:
+                frame.parity[spe_word] ^= 1
+                frame.parity[toh_word] ^= 1
+            yield frame
+
+    model = Homux(frames())
+    receiver = LineReceiver()
+    run(model, receiver, 9)
+
+    counters = model.counters()
+    print(f"  add word errors {counters['add_parity']}, slot errors {counters['parity_errors'][8:12]}")
+    assert counters["add_parity"] == 2
+    assert counters["parity_errors"] == [1 if 8 <= slot < 12 else 0 for slot in range(SLOTS)]
+
+
+# Scrambler, BIP and pointer bytes
+
+def test_scrambler_and_bip_small_cases():
+    print("scrambler sequence, BIP-8 and pointer bytes against hand values")
+    sequence = scrambler_bytes(254)
+    assert sequence[:8] == bytes.fromhex("fe041851e459d4fa")
+    assert sequence[:127] == sequence[127:]
+    assert bip8([0x01, 0x02, 0x04]) == 0x07
+    assert bip8([0xA5, 0xA5]) == 0x00
+
+    # Leave row 0 cols 0..2 unscrambled
+    frame = bytearray(FRAME_BYTES)
+    line = scramble(frame)
+    assert line[:144] == bytes(144)
+    assert line[144:152] == sequence[:8]
+
+    # B1 covers every byte, B2 leaves out the section overhead
+    frame[index(0, 1, 5)] = 0x81
+    frame[index(2, 2, 5)] = 0x10
+    frame[index(4, 0, 5)] = 0x0F
+    frame[index(6, 40, 5)] = 0x30
+    assert b2_of(frame)[5] == 0x3F
+    assert b1_of(bytes(frame)) == 0x81 ^ 0x10 ^ 0x0F ^ 0x30
+
+    assert encode_pointer(522, NORMAL) == (0x62, 0x0A)
+    assert encode_pointer(0, INC) == (0x62, 0xAA)
+    assert encode_pointer(0, DEC) == (0x61, 0x55)
+    assert encode_pointer(782, NDF) == (0x93, 0x0E)
+    assert encode_pointer(0, CI) == (0x93, 0xFF)
+    assert encode_pointer(0, AIS) == (0xFF, 0xFF)
+
+    # Interpret three inverted I bits, one bad NDF bit and a new value
+    interpreter = PointerInterpreter()
+    assert interpreter.frame(0x92, 0x0A) == NDF and interpreter.value == 522
+    assert interpreter.frame(0x62, 0x0A ^ 0xA8) == INC and interpreter.value == 523
+    assert interpreter.frame(0x72, 0x0B) == NORMAL
+    assert interpreter.frame(0x60, 0xF0) is None
+    assert interpreter.frame(0x60, 0xF0) is None
+    assert interpreter.frame(0x60, 0xF0) == NORMAL and interpreter.value == 0xF0
+
+
+def test_golden_files_current():
+    print("golden files match their generator")
+    for name, make in make_cases.CASES.items():
+        path = ROOT / "tests" / "cases" / name
+        assert path.read_text() == make(), f"{name} is stale, run {make_cases.GENERATOR}"
+
+
+# Receiver checks
+
+def test_receiver_reports_corrupted_byte():
+    print("flip one line byte and expect B1 and B2 errors")
+    source = AddSource(independent_sts1s(seed=13, frames=8))
+    model = Homux(source)
+    lines = [model.next_frame() for _ in range(6)]
+
+    flip = 0x24
+    corrupted = bytearray(lines[3])
+    corrupted[index(5, 40, 7)] ^= flip
+    lines[3] = bytes(corrupted)
+
+    receiver = LineReceiver()
+    for line in lines:
+        receiver.feed(line)
+    report = receiver.reports[4]
+    print(f"  frame 4: B1 {report.b1_errors} bit errors, B2 slot 7 {report.b2_errors[7]}")
+    assert report.b1_errors == 2
+    assert report.b2_errors[7] == 2
+    assert sum(report.b2_errors) == 2
+    assert receiver.reports[5].b1_errors == 0
+    assert sum(receiver.reports[5].b2_errors) == 0
