@@ -1,0 +1,976 @@
+// HOMUX top-level testbench
+`timescale 1ns / 1ps
+
+`include "homux_tb_pkg.sv"
+`include "add_source.sv"
+`include "line_checker.sv"
+
+module homux_tb;
+  import homux_tb_pkg::*;
+
+  localparam real ADD_PERIOD_NS = 12.8601;
+  localparam real TX_PERIOD_NS = 12.8601;
+  localparam real SPI_HALF_NS = 50.0;
+
+  // Register map
+  localparam logic [14:0] REG_ID = 15'h0000;
+  localparam logic [14:0] REG_CONTROL = 15'h0002;
+  localparam logic [14:0] REG_STATUS = 15'h0003;
+  localparam logic [14:0] REG_BIST_FAIL_LO = 15'h0004;
+  localparam logic [14:0] REG_BIST_FAIL_HI = 15'h0005;
+  localparam logic [14:0] REG_FILL_LOW = 15'h0006;
+  localparam logic [14:0] REG_FILL_HIGH = 15'h0007;
+  localparam logic [14:0] REG_ADD_PARITY_COUNT = 15'h0008;
+  localparam logic [14:0] REG_MAP = 15'h0040;
+  localparam logic [14:0] REG_SLOT_STATE = 15'h0080;
+  localparam logic [14:0] REG_COUNT = 15'h1000;
+
+  localparam logic [7:0] CONTROL_ADD_RESET = 8'h01;
+  localparam logic [7:0] CONTROL_CORE_RESET = 8'h02;
+  localparam logic [7:0] CONTROL_TX_RESET = 8'h04;
+  localparam logic [7:0] CONTROL_BIST_START = 8'h08;
+  localparam logic [7:0] CONTROL_MAP_COMMIT = 8'h10;
+
+  localparam int STATUS_BIST_BUSY = 3;
+  localparam int STATUS_BIST_DONE = 4;
+  localparam int STATUS_BIST_PASS = 5;
+  localparam int STATUS_MAP_PENDING = 6;
+
+  localparam int COUNT_NDF = 2;
+  localparam int COUNT_PARITY = 3;
+
+  localparam int FILL_LOW_DEFAULT = 56;
+  localparam int FILL_HIGH_DEFAULT = 72;
+
+  // Pads
+  logic        core_clk = 1'b0;
+  logic        add_clk = 1'b0;
+  logic        tx_clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic [31:0] add_data;
+  logic [3:0]  add_j1;
+  logic        add_fp;
+  logic        add_par;
+  logic [31:0] line_data;
+  logic        line_fp;
+  logic        line_clk;
+  logic        spi_sclk = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  logic        spi_miso;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+
+  homux dut (
+    .core_clk  (core_clk),
+    .add_clk   (add_clk),
+    .tx_clk    (tx_clk),
+    .rst_n     (rst_n),
+    .add_data  (add_data),
+    .add_j1    (add_j1),
+    .add_fp    (add_fp),
+    .add_par   (add_par),
+    .line_data (line_data),
+    .line_fp   (line_fp),
+    .line_clk  (line_clk),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .scan_en   (scan_en),
+    .test_mode (test_mode)
+  );
+
+  add_source u_source (
+    .clk      (add_clk),
+    .add_data (add_data),
+    .add_j1   (add_j1),
+    .add_fp   (add_fp),
+    .add_par  (add_par)
+  );
+
+  line_checker u_checker (
+    .line_clk  (line_clk),
+    .line_data (line_data),
+    .line_fp   (line_fp)
+  );
+
+  // Run settings
+  string   test_name = "workload";
+  real     core_period_ns = 8.5734;
+  real     add_ppm = 0.0;
+  real     tx_ppm = 0.0;
+  logic    tx_running = 1'b1;
+  int      bench_errors = 0;
+  realtime watchdog_us = 4000.0;
+
+  // Generate the clocks
+  // Each edge is placed from the start time so that rounding to 1 ps never adds up to a frequency error.
+  initial begin
+    longint edges;
+    realtime start;
+    edges = 0;
+    #1;
+    start = $realtime;
+    forever begin
+      edges++;
+      #(start + edges * core_period_ns / 2.0 - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    longint edges;
+    realtime start;
+    real half;
+    edges = 0;
+    #1;
+    start = $realtime;
+    half = ADD_PERIOD_NS * (1.0 + add_ppm * 1.0e-6) / 2.0;
+    forever begin
+      edges++;
+      #(start + edges * half - $realtime);
+      add_clk = ~add_clk;
+    end
+  end
+
+  initial begin
+    longint edges;
+    realtime start;
+    real half;
+    edges = 0;
+    #1;
+    wait (tx_running);
+    start = $realtime;
+    half = TX_PERIOD_NS * (1.0 + tx_ppm * 1.0e-6) / 2.0;
+    forever begin
+      edges++;
+      #(start + edges * half - $realtime);
+      tx_clk = ~tx_clk;
+    end
+  end
+
+  // Report errors
+  function automatic void fail(input string message);
+    bench_errors++;
+    $display("BENCH FAIL %t: %s", $time, message);
+  endfunction
+
+  function automatic void check_equal(input string what, input longint value, input longint expected);
+    if (value != expected) begin
+      fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", what, value, value, expected, expected));
+    end
+  endfunction
+
+  // Watchdog
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog expired after %0.0f us in test %s", watchdog_us, test_name));
+    finish_run();
+  end
+
+  // End a failing run soon after its first error
+  initial begin
+    #1;
+    wait (u_checker.error_count + bench_errors > 0);
+    wait_us(20.0);
+    finish_run();
+  end
+
+  // Print progress once per line frame
+  initial begin
+    int reported;
+    reported = 0;
+    forever begin
+      @(negedge line_clk);
+      if (u_checker.frame_number != reported) begin
+        reported = u_checker.frame_number;
+        $display("%t: line frame %0d, %0d of 48 slots checked, %0d errors", $time, reported, ready_slots,
+                 u_checker.error_count + bench_errors);
+      end
+    end
+  end
+
+  task automatic finish_run();
+    int total;
+    total = u_checker.error_count + bench_errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", total, test_name);
+    end
+    $finish;
+  endtask
+
+  // SPI master, mode 0 at 10 MHz
+  // One process shifts every transfer, so the tests only post requests to it.
+  logic [7:0]  spi_buffer [64];
+  logic        spi_request = 1'b0;
+  logic        spi_done = 1'b0;
+  logic        spi_request_read = 1'b0;
+  logic [14:0] spi_request_address = '0;
+  int          spi_request_count = 0;
+
+  initial begin
+    logic [15:0] header;
+    logic [7:0]  shift_out;
+    logic [7:0]  shift_in;
+    forever begin
+      wait (spi_request);
+      spi_cs_n = 1'b0;
+      #(SPI_HALF_NS);
+      header = {spi_request_read, spi_request_address};
+      for (int index = -2; index < spi_request_count; index++) begin
+        if (index < 0) begin
+          shift_out = index == -2 ? header[15:8] : header[7:0];
+        end else begin
+          shift_out = spi_request_read ? 8'h00 : spi_buffer[index];
+        end
+        for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+          spi_mosi = shift_out[bit_index];
+          #(SPI_HALF_NS);
+          spi_sclk = 1'b1;
+          shift_in[bit_index] = spi_miso;
+          #(SPI_HALF_NS);
+          spi_sclk = 1'b0;
+        end
+        if (index >= 0 && spi_request_read) begin
+          spi_buffer[index] = shift_in;
+        end
+      end
+      spi_mosi = 1'b0;
+      #(SPI_HALF_NS);
+      spi_cs_n = 1'b1;
+      #(2.0 * SPI_HALF_NS);
+      spi_done = 1'b1;
+      wait (!spi_request);
+      spi_done = 1'b0;
+    end
+  end
+
+  task automatic spi_transfer(input logic read, input logic [14:0] address, input int count);
+    spi_request_read = read;
+    spi_request_address = address;
+    spi_request_count = count;
+    spi_request = 1'b1;
+    wait (spi_done);
+    spi_request = 1'b0;
+    wait (!spi_done);
+  endtask
+
+  task automatic spi_write(input logic [14:0] address, input logic [7:0] value);
+    spi_buffer[0] = value;
+    spi_transfer(1'b0, address, 1);
+  endtask
+
+  task automatic spi_read(input logic [14:0] address, output logic [7:0] value);
+    spi_transfer(1'b1, address, 1);
+    value = spi_buffer[0];
+  endtask
+
+  task automatic expect_register(input logic [14:0] address, input logic [7:0] mask, input logic [7:0] expected,
+                                 input string name);
+    logic [7:0] value;
+    spi_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s reads %02h, expected %02h under mask %02h", name, value, expected, mask));
+    end
+  endtask
+
+  // Read a counter through its snapshot
+  task automatic read_counter(input logic [14:0] address, output int value);
+    spi_transfer(1'b1, address, 3);
+    value = int'({spi_buffer[2], spi_buffer[1], spi_buffer[0]});
+  endtask
+
+  task automatic read_slot_counter(input int slot, input int kind, output int value);
+    read_counter(REG_COUNT + 15'(16 * slot + 4 * kind), value);
+  endtask
+
+  // Wait for line frames or time
+  task automatic wait_frames(input int count);
+    int target;
+    target = u_checker.frame_number + count;
+    wait (u_checker.frame_number >= target);
+  endtask
+
+  task automatic wait_us(input real delay_us);
+    #(delay_us * 1000.0);
+  endtask
+
+  // Count slots that carry checked traffic
+  // One process counts for every waiting test, because Verilator copies a task's loops into each caller.
+  int   ready_slots = 0;
+  logic list_unready = 1'b0;
+
+  initial begin
+    int total;
+    forever begin
+      #(2000.0);
+      total = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (u_checker.slot_ready(slot)) begin
+          total++;
+        end else if (list_unready) begin
+          fail($sformatf("slot %0d not locked (state %0d, %0d mismatches)", slot, u_checker.state[slot],
+                         u_checker.mismatch_count[slot]));
+        end
+      end
+      ready_slots = total;
+      list_unready = 1'b0;
+    end
+  end
+
+  // Wait until every slot carries checked traffic
+  task automatic wait_ready(input int timeout_frames);
+    int limit;
+    limit = u_checker.frame_number + timeout_frames;
+    #(4000.0);
+    while (ready_slots != SLOTS) begin
+      if (u_checker.frame_number >= limit) begin
+        fail($sformatf("%0d of 48 slots locked after %0d frames", ready_slots, timeout_frames));
+        list_unready = 1'b1;
+        wait (!list_unready);
+        return;
+      end
+      wait_us(5.0);
+    end
+    $display("%t: all 48 slots locked and checked", $time);
+  endtask
+
+  task automatic check_all();
+    u_checker.frame_strict = 1'b1;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_checker.slot_strict[slot] = 1'b1;
+      u_checker.ndf_allowed[slot] = 1'b0;
+      u_checker.ais_allowed[slot] = 1'b0;
+    end
+  endtask
+
+  task automatic relax_all(input logic keep_framing);
+    u_checker.frame_strict = keep_framing;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_checker.slot_strict[slot] = 1'b0;
+    end
+  endtask
+
+  // Power up and start the add bus
+  task automatic power_up();
+    logic [31:0] salt;
+    salt = $urandom;
+    u_source.salt = salt;
+    u_checker.salt = salt;
+    rst_n = 1'b0;
+    wait_us(0.2);
+    rst_n = 1'b1;
+    repeat (20) @(posedge add_clk);
+    u_source.enable = 1'b1;
+    u_checker.enable = 1'b1;
+    $display("%t: reset released, add bus running with payload salt %08h", $time, salt);
+  endtask
+
+  // Provision an STS-3c (head + 16n) or STS-12c (head + 0..3 + 16n)
+  task automatic provision(input int head, input int size, input logic commit);
+    int slot;
+    for (int group = 0; group < 3; group++) begin
+      for (int column = 0; column < size / 3; column++) begin
+        slot = head + column + 16 * group;
+        u_source.structure_head[slot] = head;
+        u_checker.head_of[slot] = head;
+        if (slot != head) begin
+          spi_write(REG_MAP + 15'(slot), 8'h80 | 8'(head));
+        end
+      end
+    end
+    if (commit) begin
+      spi_write(REG_CONTROL, CONTROL_MAP_COMMIT);
+    end
+    $display("%t: STS-%0dc provisioned on head slot %0d", $time, size, head);
+  endtask
+
+  task automatic relax_group(input int head, input int size);
+    int slot;
+    for (int group = 0; group < 3; group++) begin
+      for (int column = 0; column < size / 3; column++) begin
+        slot = head + column + 16 * group;
+        u_checker.slot_strict[slot] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic wait_map_applied(input real timeout_us);
+    logic [7:0] status;
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    do begin
+      spi_read(REG_STATUS, status);
+      if ($realtime > limit) begin
+        fail("MAP_PENDING still set");
+        return;
+      end
+    end while (status[STATUS_MAP_PENDING]);
+  endtask
+
+  // Hold one domain in reset, then access the chip at once
+  int release_frame = 0;
+
+  task automatic domain_reset(input logic [7:0] control_bit, input real hold_us, input string name);
+    logic [7:0] status;
+    realtime    start;
+    int         active;
+    start = $realtime;
+    spi_write(REG_CONTROL, control_bit);
+    wait_us(2.0);
+    spi_read(REG_STATUS, status);
+    if ((status & 8'h07) != control_bit) begin
+      fail($sformatf("STATUS %02h during %s reset", status, name));
+    end
+    expect_register(REG_ID, 8'hFF, 8'h48, $sformatf("ID during %s reset", name));
+    if (control_bit != CONTROL_ADD_RESET) begin
+      wait_us(3.0);
+      active = u_checker.active_words;
+      wait_us(3.0);
+      if (u_checker.active_words != active) begin
+        fail($sformatf("line not idle during %s reset (%0d active words)", name, u_checker.active_words - active));
+      end
+    end
+    if ($realtime < start + hold_us * 1000.0) begin
+      #(start + hold_us * 1000.0 - $realtime);
+    end
+    release_frame = u_checker.frame_number;
+    spi_write(REG_CONTROL, 8'h00);
+    expect_register(REG_ID, 8'hFF, 8'h48, $sformatf("ID right after %s reset", name));
+    $display("%t: %s reset held for %0.1f us and released", $time, name, ($realtime - start) / 1000.0);
+  endtask
+
+  // Move a fill threshold for one measurement
+  // Every head is measured at row 2 column 45, so all 48 adjust in the frame that starts here.
+  task automatic adjust_all(input logic [14:0] address, input logic [7:0] forced, input logic [7:0] normal,
+                            output int frame);
+    wait_frames(1);
+    frame = u_checker.frame_number;
+    wait_us(5.0);
+    spi_write(address, forced);
+    wait_us(55.0);
+    spi_write(address, normal);
+    wait_frames(1);
+  endtask
+
+  // Compare pointer counters with the line
+  task automatic check_pointer_counters(input int first_slot, input int last_slot, input int step);
+    int value;
+    for (int slot = first_slot; slot <= last_slot; slot += step) begin
+      if (u_checker.head_of[slot] != slot) begin
+        continue;
+      end
+      spi_transfer(1'b1, REG_COUNT + 15'(16 * slot), 12);
+      check_equal($sformatf("slot %0d increment counter", slot), {spi_buffer[2], spi_buffer[1], spi_buffer[0]},
+                  u_checker.inc_count[slot]);
+      check_equal($sformatf("slot %0d decrement counter", slot), {spi_buffer[6], spi_buffer[5], spi_buffer[4]},
+                  u_checker.dec_count[slot]);
+      check_equal($sformatf("slot %0d NDF counter", slot), {spi_buffer[10], spi_buffer[9], spi_buffer[8]},
+                  u_checker.ndf_count[slot]);
+      check_equal($sformatf("slot %0d counter byte 3", slot), spi_buffer[3], 0);
+    end
+    $display("%t: pointer counters of every %0d slot from %0d to %0d checked", $time, step, first_slot, last_slot);
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    int inc_frame;
+    int dec_frame;
+    int last_ndf;
+    real mbps;
+    add_ppm = 4.0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_source.justify_countdown[slot] = int'($urandom_range(8, 4));
+    end
+    power_up();
+    wait_ready(8);
+    check_all();
+
+    // Wait out the hold-off after each head's NDF
+    last_ndf = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      last_ndf = u_checker.last_event_frame[slot] > last_ndf ? u_checker.last_event_frame[slot] : last_ndf;
+    end
+    wait (u_checker.frame_number >= last_ndf + 3);
+
+    $display("%t: every head increments in one frame", $time);
+    adjust_all(REG_FILL_LOW, 8'd100, 8'(FILL_LOW_DEFAULT), inc_frame);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_equal($sformatf("slot %0d increment frame", slot), u_checker.last_inc_frame[slot], inc_frame);
+    end
+    wait_frames(2);
+
+    $display("%t: every head decrements in one frame", $time);
+    adjust_all(REG_FILL_HIGH, 8'd20, 8'(FILL_HIGH_DEFAULT), dec_frame);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_equal($sformatf("slot %0d decrement frame", slot), u_checker.last_dec_frame[slot], dec_frame);
+    end
+
+    check_pointer_counters(0, SLOTS - 1, 4);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (u_source.slot_justifications[slot] == 0) begin
+        fail($sformatf("slot %0d carried no justification on the add bus", slot));
+      end
+    end
+    $display("%t: %0d justifications on the add bus", $time, u_source.justifications_sent);
+
+    mbps = real'(u_checker.rate_frames) * FRAME_BYTES * 8.0 * 1000.0
+         / (u_checker.rate_last_time - u_checker.rate_first_time);
+    $display("%t: %0d frames measured back to back", $time, u_checker.rate_frames);
+    $display("FIGURE line_mbps %0.2f", mbps);
+    if (u_checker.rate_frames < 8) begin
+      fail($sformatf("only %0d frames measured", u_checker.rate_frames));
+    end
+  endtask
+
+  task automatic run_concat();
+    power_up();
+    wait_ready(8);
+    check_all();
+    wait_frames(1);
+
+    $display("%t: provision an STS-3c and an STS-12c in service", $time);
+    relax_group(4, 3);
+    relax_group(8, 12);
+    provision(4, 3, 1'b0);
+    provision(8, 12, 1'b1);
+    wait_map_applied(300.0);
+    wait_ready(8);
+    check_all();
+    wait_frames(1);
+
+    $display("%t: force a re-centre of every slot", $time);
+    relax_all(1'b0);
+    domain_reset(CONTROL_TX_RESET, 3.0, "transmit");
+    wait_ready(8);
+    check_all();
+    wait_frames(1);
+    check_pointer_counters(0, 11, 1);
+  endtask
+
+  task automatic run_add_reset();
+    power_up();
+    wait_ready(8);
+    check_all();
+    wait_frames(1);
+
+    relax_all(1'b1);
+    u_source.justify_enable = 1'b0;
+    domain_reset(CONTROL_ADD_RESET, 15.0, "add");
+    wait_ready(8);
+    check_all();
+    u_source.justify_enable = 1'b1;
+    expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS after the add reset");
+    wait_frames(1);
+  endtask
+
+  task automatic run_core_reset();
+    power_up();
+    wait_ready(8);
+    check_all();
+    wait_frames(1);
+
+    relax_all(1'b0);
+    domain_reset(CONTROL_CORE_RESET, 15.0, "core");
+    wait_ready(8);
+    check_all();
+    expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS after the core reset");
+    wait_frames(1);
+  endtask
+
+  task automatic run_tx_reset();
+    power_up();
+    wait_ready(8);
+    check_all();
+    wait_frames(1);
+
+    // Stop the frame counter at staggered core cycles so that every phase of p mod 4 is hit
+    relax_all(1'b0);
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_us(20.0 + 7.0 * trial);
+      #(core_period_ns * trial);
+      domain_reset(CONTROL_TX_RESET, trial == 0 ? 15.0 : 3.0, $sformatf("transmit (trial %0d)", trial));
+      wait (u_checker.frame_number >= release_frame + 2);
+      if (u_checker.rate_frames < 1) begin
+        fail($sformatf("second frame after transmit reset trial %0d not 9720 words after the first", trial));
+      end
+    end
+    wait_ready(8);
+    check_all();
+    wait_frames(1);
+  endtask
+
+  task automatic run_late_tx();
+    tx_ppm = -3.0;
+    tx_running = 1'b0;
+    power_up();
+    wait_us(30.0);
+    expect_register(REG_STATUS, 8'h84, 8'h84, "STATUS while tx_clk is stopped");
+    wait_us(30.0);
+    $display("%t: tx_clk starts", $time);
+    tx_running = 1'b1;
+    wait_ready(8);
+    check_all();
+    expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS with every clock running");
+    wait_frames(1);
+  endtask
+
+  task automatic run_parity();
+    int value;
+    int sent_first;
+    int sent_last;
+    power_up();
+    wait_ready(8);
+    check_all();
+    read_counter(REG_ADD_PARITY_COUNT, value);
+    check_equal("ADD_PARITY_COUNT before errors", value, 0);
+
+    $display("%t: parity errors and false J1 markers", $time);
+    u_source.parity_error_gap = 200;
+    u_source.parity_error_budget = 37;
+    u_source.false_j1_parity_good = 1'b1;
+    u_source.false_j1_slot = 7;
+    wait_frames(1);
+    u_source.false_j1_parity_good = 1'b0;
+    u_source.false_j1_slot = 12;
+    wait_frames(1);
+    u_source.lost_j1_slot = 20;
+    wait_frames(2);
+    wait (u_source.parity_error_budget == 0);
+    wait_us(40.0);
+
+    read_counter(REG_ADD_PARITY_COUNT, value);
+    check_equal("ADD_PARITY_COUNT", value, u_source.parity_errors_sent);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      read_slot_counter(slot, COUNT_PARITY, value);
+      check_equal($sformatf("slot %0d parity counter", slot), value, u_source.slot_parity_errors[slot]);
+    end
+    $display("%t: %0d word parity errors counted", $time, u_source.parity_errors_sent);
+
+    // Read the word counter while it steps across 0x00FF
+    u_source.parity_error_gap = 0;
+    u_source.parity_error_budget = 236 - u_source.parity_errors_sent;
+    wait (u_source.parity_error_budget == 0);
+    u_source.parity_error_gap = 30;
+    u_source.parity_error_budget = 100;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      sent_first = u_source.parity_errors_sent;
+      read_counter(REG_ADD_PARITY_COUNT, value);
+      sent_last = u_source.parity_errors_sent;
+      if (value < sent_first - 1 || value > sent_last) begin
+        fail($sformatf("ADD_PARITY_COUNT reads %0d while %0d to %0d errors were sent", value, sent_first, sent_last));
+      end
+    end
+    wait (u_source.parity_error_budget == 0);
+    wait_us(40.0);
+    read_counter(REG_ADD_PARITY_COUNT, value);
+    check_equal("ADD_PARITY_COUNT after the carry", value, u_source.parity_errors_sent);
+    for (int slot = 0; slot < SLOTS; slot += 13) begin
+      read_slot_counter(slot, COUNT_PARITY, value);
+      check_equal($sformatf("slot %0d parity counter after the carry", slot), value,
+                  u_source.slot_parity_errors[slot]);
+    end
+    wait_frames(1);
+    check_pointer_counters(0, 23, 3);
+  endtask
+
+  task automatic run_spi();
+    logic [7:0] value;
+    int         count;
+    int         sent;
+    int         width;
+    power_up();
+
+    $display("%t: register access", $time);
+    spi_transfer(1'b1, REG_ID, 8);
+    check_equal("ID", spi_buffer[0], 8'h48);
+    check_equal("VERSION", spi_buffer[1], 8'h01);
+    check_equal("CONTROL", spi_buffer[2], 8'h00);
+    check_equal("BIST_FAIL_LO", spi_buffer[4], 8'h00);
+    check_equal("BIST_FAIL_HI", spi_buffer[5], 8'h00);
+    check_equal("FILL_LOW", spi_buffer[6], FILL_LOW_DEFAULT);
+    check_equal("FILL_HIGH", spi_buffer[7], FILL_HIGH_DEFAULT);
+    spi_buffer[0] = 8'hC1;
+    spi_buffer[1] = 8'hC8;
+    spi_transfer(1'b0, REG_FILL_LOW, 2);
+    spi_transfer(1'b1, REG_FILL_LOW, 2);
+    check_equal("FILL_LOW written as C1", spi_buffer[0], 8'h41);
+    check_equal("FILL_HIGH written as C8", spi_buffer[1], 8'h48);
+    spi_buffer[0] = 8'(FILL_LOW_DEFAULT);
+    spi_buffer[1] = 8'(FILL_HIGH_DEFAULT);
+    spi_transfer(1'b0, REG_FILL_LOW, 2);
+    spi_write(REG_MAP + 15'd47, 8'hFF);
+    expect_register(REG_MAP + 15'd47, 8'hFF, 8'hBF, "MAP[47] written as FF");
+    spi_write(REG_MAP + 15'd47, 8'h00);
+    expect_register(REG_MAP + 15'd47, 8'hFF, 8'h00, "MAP[47] written as 00");
+    spi_write(REG_ID, 8'h13);
+    expect_register(REG_ID, 8'hFF, 8'h48, "ID after a write");
+    spi_write(15'h0010, 8'h5A);
+    expect_register(15'h0010, 8'hFF, 8'h00, "unused address 0x0010");
+    spi_write(15'h7FFF, 8'hA5);
+    expect_register(15'h7FFF, 8'hFF, 8'h00, "unused address 0x7FFF");
+    expect_register(REG_COUNT + 15'd3, 8'hFF, 8'h00, "counter byte 3");
+
+    wait_ready(8);
+    check_all();
+    spi_transfer(1'b1, REG_SLOT_STATE, SLOTS);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_equal($sformatf("SLOT_STATE[%0d]", slot), spi_buffer[slot] & 8'h03, 3);
+    end
+    expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS in traffic");
+    check_pointer_counters(0, 7, 1);
+
+    $display("%t: access during each domain reset", $time);
+    relax_all(1'b0);
+    spi_write(REG_CONTROL, CONTROL_ADD_RESET);
+    expect_register(REG_CONTROL, 8'hFF, CONTROL_ADD_RESET, "CONTROL with ADD_RESET");
+    spi_write(REG_CONTROL, CONTROL_ADD_RESET | CONTROL_CORE_RESET);
+    expect_register(REG_STATUS, 8'h03, 8'h03, "STATUS with add and core resets");
+    spi_write(REG_CONTROL, CONTROL_ADD_RESET | CONTROL_CORE_RESET | CONTROL_TX_RESET);
+    wait_us(1.0);
+    expect_register(REG_STATUS, 8'h07, 8'h07, "STATUS with every domain reset");
+    spi_write(REG_FILL_LOW, 8'd50);
+    expect_register(REG_FILL_LOW, 8'hFF, 8'd50, "FILL_LOW written during reset");
+    spi_write(REG_FILL_LOW, 8'(FILL_LOW_DEFAULT));
+    spi_write(REG_CONTROL, CONTROL_CORE_RESET | CONTROL_TX_RESET);
+    expect_register(REG_CONTROL, 8'hFF, CONTROL_CORE_RESET | CONTROL_TX_RESET, "CONTROL after ADD_RESET cleared");
+    spi_write(REG_CONTROL, CONTROL_TX_RESET);
+    expect_register(REG_ID, 8'hFF, 8'h48, "ID after CORE_RESET cleared");
+    spi_write(REG_CONTROL, 8'h00);
+    expect_register(REG_CONTROL, 8'hFF, 8'h00, "CONTROL after TX_RESET cleared");
+    wait_ready(8);
+    check_all();
+    expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS after the resets");
+
+    // Wrap the word parity counter
+    $display("%t: word parity counter wrap", $time);
+    sent = u_source.parity_errors_sent;
+    u_source.parity_flood = 1'b1;
+    wait (u_source.parity_errors_sent - sent >= 65536 + 300);
+    u_source.parity_flood = 1'b0;
+    wait_us(2.0);
+    read_counter(REG_ADD_PARITY_COUNT, count);
+    width = 0;
+    for (int bits = 12; bits <= 24; bits++) begin
+      if (longint'(count) == longint'(u_source.parity_errors_sent) % (longint'(1) << bits)) begin
+        width = bits;
+        break;
+      end
+    end
+    if (width == 0 || width > 16) begin
+      fail($sformatf("ADD_PARITY_COUNT reads %0d after %0d errors, not a wrapped count", count,
+                     u_source.parity_errors_sent));
+    end else begin
+      $display("%t: ADD_PARITY_COUNT wrapped to %0d after %0d errors (%0d bits)", $time, count,
+               u_source.parity_errors_sent, width);
+    end
+    wait_frames(1);
+  endtask
+
+  task automatic run_bist();
+    logic [7:0] status;
+    logic       saw_busy;
+    logic       saw_hold;
+    realtime    start;
+    u_source.structure_head[16] = 0;
+    u_source.structure_head[32] = 0;
+    power_up();
+    provision(0, 3, 1'b1);
+    wait_ready(8);
+    check_all();
+    wait_frames(1);
+
+    $display("%t: memory BIST in traffic", $time);
+    relax_all(1'b0);
+    start = $realtime;
+    spi_write(REG_CONTROL, CONTROL_BIST_START);
+    saw_busy = 1'b0;
+    saw_hold = 1'b0;
+    do begin
+      spi_read(REG_STATUS, status);
+      saw_busy |= status[STATUS_BIST_BUSY];
+      saw_hold |= status[0] & status[1];
+      if ($realtime - start > 400_000.0) begin
+        fail("BIST_DONE not set after 400 us");
+        break;
+      end
+    end while (!status[STATUS_BIST_DONE]);
+    $display("%t: BIST done after %0.1f us, STATUS %02h", $time, ($realtime - start) / 1000.0, status);
+    if (!saw_busy) begin
+      fail("BIST_BUSY never seen");
+    end
+    if (!saw_hold) begin
+      fail("add and core datapaths not seen in reset during BIST");
+    end
+    if (!status[STATUS_BIST_PASS]) begin
+      fail("BIST_PASS not set");
+    end
+    expect_register(REG_BIST_FAIL_LO, 8'hFF, 8'h00, "BIST_FAIL_LO");
+    expect_register(REG_BIST_FAIL_HI, 8'hFF, 8'h00, "BIST_FAIL_HI");
+    expect_register(REG_CONTROL, 8'hFF, 8'h00, "CONTROL after BIST");
+    wait_ready(10);
+    check_all();
+    wait_frames(1);
+  endtask
+
+  task automatic run_add_reset_concat();
+    int justified [2];
+    for (int group = 1; group < 3; group++) begin
+      u_source.structure_head[16 * group] = 0;
+    end
+    u_source.justify_period[0] = 5;
+    u_source.justify_direction[0] = 1;
+    power_up();
+    provision(0, 3, 1'b1);
+    wait_ready(8);
+    check_all();
+    wait_frames(1);
+
+    $display("%t: add reset with an STS-3c, a second STS-3c provisioned during it", $time);
+    relax_all(1'b1);
+    u_source.justify_enable = 1'b0;
+    spi_write(REG_CONTROL, CONTROL_ADD_RESET);
+    wait_us(2.0);
+    u_source.justify_direction[1] = -1;
+    u_source.justify_period[1] = 5;
+    provision(1, 3, 1'b1);
+    wait_us(12.0);
+    spi_write(REG_CONTROL, 8'h00);
+    expect_register(REG_ID, 8'hFF, 8'h48, "ID right after the add reset");
+    wait_map_applied(300.0);
+    wait_ready(8);
+    check_all();
+
+    // Justify both heads with their members checked
+    justified[0] = u_source.slot_justifications[0];
+    justified[1] = u_source.slot_justifications[1];
+    u_source.justify_enable = 1'b1;
+    u_source.justify_countdown[0] = 0;
+    u_source.justify_countdown[1] = 0;
+    wait_frames(3);
+    if (u_source.slot_justifications[0] == justified[0] || u_source.slot_justifications[1] == justified[1]) begin
+      fail("heads 0 and 1 did not justify on the add bus");
+    end
+    if (u_checker.good_spes[16] < 1 || u_checker.good_spes[33] < 1) begin
+      fail("members not checked through the justifications");
+    end
+  endtask
+
+  task automatic run_upstream_ndf();
+    int slots [3] = '{6, 9, 30};
+    int targets [3] = '{235, 276, 10};
+    int starts [3] = '{577, 577, 600};
+    int ndf_before [3];
+    int ais_before [3];
+    int start_frame;
+    int value;
+    for (int index = 0; index < 3; index++) begin
+      u_source.start_pointer[slots[index]] = starts[index];
+      u_source.justify_direction[slots[index]] = 0;
+    end
+    power_up();
+    wait_ready(8);
+    check_all();
+    wait_frames(1);
+
+    $display("%t: upstream pointer jumps with NDF", $time);
+    start_frame = u_checker.frame_number;
+    for (int index = 0; index < 3; index++) begin
+      ndf_before[index] = u_checker.ndf_count[slots[index]];
+      ais_before[index] = u_checker.ais_frames[slots[index]];
+      u_checker.slot_strict[slots[index]] = 1'b0;
+      u_source.jump_value[slots[index]] = targets[index];
+      u_source.jump_request[slots[index]] = 1'b1;
+    end
+    for (int index = 0; index < 3; index++) begin
+      while (u_checker.ndf_count[slots[index]] == ndf_before[index]) begin
+        if (u_checker.frame_number > start_frame + 6) begin
+          fail($sformatf("slot %0d sent no NDF within 6 frames of the upstream jump", slots[index]));
+          break;
+        end
+        wait_us(5.0);
+      end
+    end
+    wait_ready(8);
+    check_all();
+    wait_frames(2);
+    for (int index = 0; index < 3; index++) begin
+      check_equal($sformatf("slot %0d NDF events after the jump", slots[index]),
+                  u_checker.ndf_count[slots[index]] - ndf_before[index], 1);
+      check_equal($sformatf("slot %0d path AIS frames after the jump", slots[index]),
+                  u_checker.ais_frames[slots[index]] - ais_before[index], 0);
+      read_slot_counter(slots[index], COUNT_NDF, value);
+      check_equal($sformatf("slot %0d NDF counter", slots[index]), value, u_checker.ndf_count[slots[index]]);
+    end
+  endtask
+
+  task automatic run_upstream_ais();
+    int slots [2] = '{5, 40};
+    int start_frame;
+    logic [7:0] value;
+    power_up();
+    wait_ready(8);
+    check_all();
+    wait_frames(1);
+
+    $display("%t: upstream path AIS on slots 5 and 40", $time);
+    start_frame = u_checker.frame_number;
+    foreach (slots[index]) begin
+      u_checker.slot_strict[slots[index]] = 1'b0;
+      u_checker.ais_allowed[slots[index]] = 1'b1;
+      u_source.ais_request[slots[index]] = 1'b1;
+    end
+    while (u_checker.state[5] != 1 || u_checker.state[40] != 1) begin
+      if (u_checker.frame_number > start_frame + 6) begin
+        fail("path AIS not sent within 6 frames of the upstream AIS");
+        break;
+      end
+      wait_us(5.0);
+    end
+    $display("%t: path AIS on the line %0d frames after the upstream AIS", $time,
+             u_checker.frame_number - start_frame);
+    wait_frames(1);
+    expect_register(REG_SLOT_STATE + 15'd5, 8'h03, 8'h02, "SLOT_STATE[5] in path AIS");
+
+    $display("%t: upstream AIS ends with a new pointer", $time);
+    foreach (slots[index]) begin
+      u_source.ais_request[slots[index]] = 1'b0;
+    end
+    wait_frames(1);
+    wait_ready(8);
+    check_all();
+    wait_frames(1);
+  endtask
+
+  // Select the run
+  initial begin
+    $timeformat(-6, 2, " us", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    $display("test %s, core_clk period %0.4f ns", test_name, core_period_ns);
+
+    // Let the source and checker set their defaults first
+    #0.5;
+    case (test_name)
+      "workload": run_workload();
+      "concat": run_concat();
+      "add_reset": run_add_reset();
+      "core_reset": run_core_reset();
+      "tx_reset": run_tx_reset();
+      "late_tx": run_late_tx();
+      "parity": run_parity();
+      "spi": run_spi();
+      "bist": run_bist();
+      "add_reset_concat": run_add_reset_concat();
+      "upstream_ndf": run_upstream_ndf();
+      "upstream_ais": run_upstream_ais();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
