@@ -537,7 +537,7 @@ Each slot has four counters (k): 0 counts pointer increments, 1 decrements,
 2 NDF events, and 3 parity errors of the bytes read from its store. Pointer
 events are those that HOMUX sends on the line, counted for heads only, and
 every acquisition of a new pointer counts one NDF. Parity errors are counted
-for members too. Counters are ``COUNTER_WIDTH`` bits (16 bits in the planned
+for members too. Counters are ``COUNTER_WIDTH`` bits (12 bits in this
 build), wrap, and are cleared only by ``rst_n``. Bytes above
 ``COUNTER_WIDTH``, and byte 3, read 0.
 

@@ -90,8 +90,11 @@ hands the bytes to the gearbox.
      - Wrappers of the reset and data synchronizers, ``sg13g2_slgcp_1`` and the
        forwarded clock buffer
 
-``COUNTER_WIDTH`` is planned at 16 bits and may be set from 12 to 24 once trial
-synthesis gives the area. It changes the counter area only, not the
+``COUNTER_WIDTH`` was planned at 16 bits, with 12 to 24 accepted once trial
+synthesis gave the area. The design is built with 12 bits, the width whose
+cell count comes nearest the planned 31,000 cells and whose area keeps the
+core nearest the 52% utilization target (the counts at 12, 16 and 24 bits are
+recorded in runs/). The width changes the counter area only, not the
 throughput.
 
 Clocks and resets

@@ -1,6 +1,6 @@
 // HOMUX core
 module homux_core #(
-  parameter int COUNTER_WIDTH = 16
+  parameter int COUNTER_WIDTH = 12
 ) (
   input  logic        core_clk,
   input  logic        add_clk,

@@ -750,20 +750,14 @@ module homux_tb;
     $display("%t: word parity counter wrap", $time);
     sent = u_source.parity_errors_sent;
     u_source.parity_flood = 1'b1;
-    wait (u_source.parity_errors_sent - sent >= 65536 + 300);
+    wait (u_source.parity_errors_sent - sent >= 4096 + 300);
     u_source.parity_flood = 1'b0;
     wait_us(2.0);
     read_counter(REG_ADD_PARITY_COUNT, count);
-    width = 0;
-    for (int bits = 12; bits <= 24; bits++) begin
-      if (longint'(count) == longint'(u_source.parity_errors_sent) % (longint'(1) << bits)) begin
-        width = bits;
-        break;
-      end
-    end
-    if (width == 0 || width > 16) begin
-      fail($sformatf("ADD_PARITY_COUNT reads %0d after %0d errors, not a wrapped count", count,
-                     u_source.parity_errors_sent));
+    width = 12;
+    if (longint'(count) != longint'(u_source.parity_errors_sent) % (longint'(1) << width)) begin
+      fail($sformatf("ADD_PARITY_COUNT reads %0d after %0d errors, not the %0d-bit wrapped count", count,
+                     u_source.parity_errors_sent, width));
     end else begin
       $display("%t: ADD_PARITY_COUNT wrapped to %0d after %0d errors (%0d bits)", $time, count,
                u_source.parity_errors_sent, width);
