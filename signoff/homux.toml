@@ -29,3 +29,87 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Board load on the output pads
+[[timing.macro_pin]]
+name = ["g_pad_line_data*.u_pad/pad", "u_pad_line_fp/pad", "u_pad_line_clk/pad", "u_pad_spi_miso/pad"]
+reason = "the 5 pF board load exceeds the 2.1 pF and 1.2 ns limits of sg13g2_IOPadOut16mA but lies inside its delay tables, which reach 15 pF"
+
+# Scan is added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+reason = "scan flops, chain-head gates and scan-out multiplexers are inserted after synthesis and are off when scan_en and test_mode are low"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
+reason = "SPI pins, oversampled in the core domain by two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and rst_n drives every register's reset directly"
+
+# Add to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_es_write.g_slot*.slot_gray*"]
+reason = "Gray-coded elastic store write pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_add_capture.par_count_gray*"]
+reason = "Gray-coded add parity error counter"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_es_write.map_ack*", "u_core.u_add_capture.framed*", "u_core.u_rst_add.stage2_q*"]
+reason = "level status bits: map acknowledge, add framing and the add domain's reset state"
+
+# Core to add
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.req_q*"]
+reason = "four-phase map request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.g_active*"]
+reason = "concatenation map captured under the synchronized map request, held by the core until the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.add_hold*"]
+modes = ["func"]
+reason = "soft-reset and BIST hold of the add domain, registered in the core domain, asserted through the add reset synchronizer"
+
+# Core to transmit
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_gearbox.wr_ptr_gray*"]
+reason = "Gray-coded gearbox write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_gearbox.g_word*"]
+reason = "gearbox words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.tx_hold*"]
+modes = ["func"]
+reason = "soft reset of the transmit domain, registered in the core domain, asserted through the transmit reset synchronizer"
+
+# Transmit to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_gearbox.rd_ptr_gray*", "u_core.u_rst_tx.stage2_q*"]
+reason = "Gray-coded gearbox read pointer and the transmit domain's reset state"

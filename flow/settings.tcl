@@ -1,0 +1,80 @@
+# HOMUX flow settings
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set io_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_512x16_c2_bm_bist
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $io_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $sram_dir/lef/$sram_master.lef]
+
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $io_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+
+# The SRAM has no -40 C view, so its -55 C view stands in at the fast corner
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $io_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+# Synthesis
+set design_top homux
+set synth_period_ps 8573
+# Pads are only ever instantiated, so they must never serve ABC as buffers
+set synth_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+# 25 pads of 80 um a side, 180 um corners, 70 um bond pads and 70 um seal ring. The pad ring
+# alone needs 2,700 um, but the placed cells and macros filled 56.9% of the 1,990 um core there,
+# so the die grows to 2,800 um to bring them under 52% of a 2,090 um core.
+set die_size 2800.0
+set io_length 180.0
+set io_offset 140.0
+# Least filler between two pads; a longer row spreads them further
+set pad_gap 2.0
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set bondpad_master bondpad_70x70
+# The core ring sits in the 35 um between the pad row and the rows
+set core_margin 35.0
+set site CoreSite
+# Macro keep-out; the channels below each macro row keep 70 um of rows
+set macro_halo 10.0
+
+# Scan
+set scan_max_length 400
+set scan_max_chains 32
+# Chains per clock domain, in order of their add_data and line_data bits. The shift mode
+# constraints time each scan port against the clock of its chain.
+set scan_chains {add_clk 8 core_clk 23 tx_clk 1}
+
+# Power grid
+# These sizes are estimates until a measured power exists. At an assumed 150 mW, each of the
+# five VDD pads carries 25 mA, which a 10 um TopMetal2 ring carries at under half of its derated
+# 5.6 mA/um even if the whole pad current runs one way.
+set ring_width 10.0
+set ring_spacing 3.0
+set ring_core_offset 4.0
+set strap_width 5.0
+set strap_pitch 75.6
+set strap_offset 13.6
+set rail_width 0.44
+set sram_strap_width 2.0
+set sram_strap_pitch 12.0
+set sram_strap_offset 4.0
+
+# Placement
+set place_density 0.60
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
