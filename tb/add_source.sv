@@ -28,6 +28,7 @@ module add_source
   int          false_j1_slot = -1;
   logic        false_j1_parity_good = 1'b1;
   int          lost_j1_slot = -1;
+  logic        start_silent [SLOTS];
 
   // Statistics read by the tests
   int          frame_count = 0;
@@ -72,6 +73,7 @@ module add_source
       ais_request[slot] = 1'b0;
       jump_request[slot] = 1'b0;
       jump_value[slot] = 0;
+      start_silent[slot] = 1'b0;
       slot_parity_errors[slot] = 0;
       slot_justifications[slot] = 0;
       head_of[slot] = slot;
@@ -105,13 +107,13 @@ module add_source
         continue;
       end
 
-      // Start a new path with NDF
+      // Start a new path with NDF, or silently so that the pointer is taken after three frames
       if (!started[slot]) begin
         started[slot] = 1'b1;
         pointer[slot] = start_pointer[slot];
         spe_index[slot] = (522 - start_pointer[slot] + SPE_BYTES) % SPE_BYTES;
         spe_number[slot] = 8'($urandom_range(255, 0));
-        action[slot] = ACTION_NDF;
+        action[slot] = start_silent[slot] ? ACTION_NORMAL : ACTION_NDF;
         next_pointer[slot] = start_pointer[slot];
         restart_spe[slot] = 1'b0;
         holdoff[slot] = 3;
@@ -177,6 +179,19 @@ module add_source
       return {1'b0, payload_byte(salt, head, column_spe[head], column_index[head], slot)};
     end
     return 9'h000;
+  endfunction
+
+  // Tell whether a byte is written into its elastic store
+  function automatic logic stored(input int row, input int column, input int slot);
+    pointer_action_t head_action;
+    head_action = action[head_of[slot]];
+    if (row == 3 && column == 2) begin
+      return head_action == ACTION_DEC;
+    end
+    if (row == 3 && column == 3) begin
+      return head_action != ACTION_INC;
+    end
+    return column >= 3;
   endfunction
 
   // Build one byte and its J1 marker
@@ -309,10 +324,11 @@ module add_source
           gap_count++;
         end
       end
+      // Count the errors that each store will report when the byte is read
       if (corrupt) begin
         parity_errors_sent++;
-        if (eligible) begin
-          for (int lane = 0; lane < 4; lane++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (stored(row, column, 4 * word + lane)) begin
             slot_parity_errors[4 * word + lane]++;
           end
         end

@@ -11,6 +11,7 @@ module homux_tb;
   localparam real ADD_PERIOD_NS = 12.8601;
   localparam real TX_PERIOD_NS = 12.8601;
   localparam real SPI_HALF_NS = 50.0;
+  localparam real ADD_SLOW_PERIOD_NS = 4000.0;
 
   // Register map
   localparam logic [14:0] REG_ID = 15'h0000;
@@ -36,6 +37,8 @@ module homux_tb;
   localparam int STATUS_BIST_PASS = 5;
   localparam int STATUS_MAP_PENDING = 6;
 
+  localparam int COUNT_INC = 0;
+  localparam int COUNT_DEC = 1;
   localparam int COUNT_NDF = 2;
   localparam int COUNT_PARITY = 3;
 
@@ -101,6 +104,7 @@ module homux_tb;
   real     add_ppm = 0.0;
   real     tx_ppm = 0.0;
   logic    tx_running = 1'b1;
+  logic    add_slow = 1'b0;
   int      bench_errors = 0;
   realtime watchdog_us = 4000.0;
 
@@ -119,18 +123,25 @@ module homux_tb;
     end
   end
 
+  // Slow add_clk down to ADD_SLOW_PERIOD_NS while add_slow is set, then restart the edge count
   initial begin
     longint edges;
     realtime start;
     real half;
-    edges = 0;
     #1;
-    start = $realtime;
-    half = ADD_PERIOD_NS * (1.0 + add_ppm * 1.0e-6) / 2.0;
     forever begin
-      edges++;
-      #(start + edges * half - $realtime);
-      add_clk = ~add_clk;
+      edges = 0;
+      start = $realtime;
+      half = ADD_PERIOD_NS * (1.0 + add_ppm * 1.0e-6) / 2.0;
+      while (!add_slow) begin
+        edges++;
+        #(start + edges * half - $realtime);
+        add_clk = ~add_clk;
+      end
+      while (add_slow) begin
+        #(ADD_SLOW_PERIOD_NS / 2.0);
+        add_clk = ~add_clk;
+      end
     end
   end
 
@@ -457,29 +468,48 @@ module homux_tb;
     wait_frames(1);
   endtask
 
-  // Compare pointer counters with the line
-  task automatic check_pointer_counters(input int first_slot, input int last_slot, input int step);
-    int value;
+  // Compare counters with the line and the add bus
+  // Each slot is read as one burst from byte 0 of the first kind to byte 3 of the last.
+  localparam int COUNTER_MASK = (1 << 12) - 1;
+
+  function automatic int expected_count(input int slot, input int kind);
+    case (kind)
+      COUNT_INC: return u_checker.inc_count[slot] & COUNTER_MASK;
+      COUNT_DEC: return u_checker.dec_count[slot] & COUNTER_MASK;
+      COUNT_NDF: return u_checker.ndf_count[slot] & COUNTER_MASK;
+      default: return u_source.slot_parity_errors[slot] & COUNTER_MASK;
+    endcase
+  endfunction
+
+  task automatic check_counters(input int first_slot, input int last_slot, input int step, input int first_kind,
+                                input int last_kind);
+    string names [4] = '{"increment", "decrement", "NDF", "parity"};
+    int    base;
     for (int slot = first_slot; slot <= last_slot; slot += step) begin
-      if (u_checker.head_of[slot] != slot) begin
+      if (u_checker.head_of[slot] != slot && first_kind < COUNT_PARITY) begin
         continue;
       end
-      spi_transfer(1'b1, REG_COUNT + 15'(16 * slot), 12);
-      check_equal($sformatf("slot %0d increment counter", slot), {spi_buffer[2], spi_buffer[1], spi_buffer[0]},
-                  u_checker.inc_count[slot]);
-      check_equal($sformatf("slot %0d decrement counter", slot), {spi_buffer[6], spi_buffer[5], spi_buffer[4]},
-                  u_checker.dec_count[slot]);
-      check_equal($sformatf("slot %0d NDF counter", slot), {spi_buffer[10], spi_buffer[9], spi_buffer[8]},
-                  u_checker.ndf_count[slot]);
-      check_equal($sformatf("slot %0d counter byte 3", slot), spi_buffer[3], 0);
+      spi_transfer(1'b1, REG_COUNT + 15'(16 * slot + 4 * first_kind), 4 * (last_kind - first_kind + 1));
+      for (int kind = first_kind; kind <= last_kind; kind++) begin
+        base = 4 * (kind - first_kind);
+        check_equal($sformatf("slot %0d %s counter", slot, names[kind]),
+                    {spi_buffer[base + 2], spi_buffer[base + 1], spi_buffer[base]}, expected_count(slot, kind));
+        check_equal($sformatf("slot %0d %s counter byte 3", slot, names[kind]), spi_buffer[base + 3], 0);
+      end
     end
-    $display("%t: pointer counters of every %0d slot from %0d to %0d checked", $time, step, first_slot, last_slot);
+    $display("%t: %s to %s counters of every %0d slot from %0d to %0d checked", $time, names[first_kind],
+             names[last_kind], step, first_slot, last_slot);
+  endtask
+
+  task automatic check_pointer_counters(input int first_slot, input int last_slot, input int step);
+    check_counters(first_slot, last_slot, step, COUNT_INC, COUNT_NDF);
   endtask
 
   // Runs
   task automatic run_workload();
     int inc_frame;
     int dec_frame;
+    int hold_frame;
     int last_ndf;
     real mbps;
     add_ppm = 4.0;
@@ -502,7 +532,11 @@ module homux_tb;
     for (int slot = 0; slot < SLOTS; slot++) begin
       check_equal($sformatf("slot %0d increment frame", slot), u_checker.last_inc_frame[slot], inc_frame);
     end
-    wait_frames(2);
+
+    // Read the increment counters while the hold-off runs out
+    hold_frame = u_checker.frame_number + 2;
+    check_counters(0, SLOTS - 1, 1, COUNT_INC, COUNT_INC);
+    wait (u_checker.frame_number >= hold_frame);
 
     $display("%t: every head decrements in one frame", $time);
     adjust_all(REG_FILL_HIGH, 8'd20, 8'(FILL_HIGH_DEFAULT), dec_frame);
@@ -510,7 +544,7 @@ module homux_tb;
       check_equal($sformatf("slot %0d decrement frame", slot), u_checker.last_dec_frame[slot], dec_frame);
     end
 
-    check_pointer_counters(0, SLOTS - 1, 4);
+    check_counters(0, SLOTS - 1, 1, COUNT_DEC, COUNT_DEC);
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (u_source.slot_justifications[slot] == 0) begin
         fail($sformatf("slot %0d carried no justification on the add bus", slot));
@@ -528,6 +562,9 @@ module homux_tb;
   endtask
 
   task automatic run_concat();
+    realtime start;
+    int      waiting;
+    int      active;
     power_up();
     wait_ready(8);
     check_all();
@@ -543,9 +580,52 @@ module homux_tb;
     check_all();
     wait_frames(1);
 
-    $display("%t: force a re-centre of every slot", $time);
+    // Slow add_clk until every store runs dry
+    // Each head must send good bytes until it re-centres and then path AIS, never a byte it did not store.
+    $display("%t: add_clk slowed to %0.0f ns", $time, ADD_SLOW_PERIOD_NS);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_checker.drain_allowed[slot] = 1'b1;
+      u_checker.ais_allowed[slot] = 1'b1;
+    end
+    add_slow = 1'b1;
+    start = $realtime;
+    do begin
+      wait_us(2.0);
+      waiting = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        waiting += int'(u_checker.head_of[slot] == slot && u_checker.state[slot] != 1);
+      end
+      if (waiting != 0 && $realtime - start > 40_000.0) begin
+        fail($sformatf("%0d heads still send data 40 us after add_clk slowed down", waiting));
+        break;
+      end
+    end while (waiting != 0);
+    $display("%t: every head sends path AIS", $time);
     relax_all(1'b0);
-    domain_reset(CONTROL_TX_RESET, 3.0, "transmit");
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_checker.drain_allowed[slot] = 1'b0;
+    end
+
+    // Commit an unchanged map in a transmit reset, so that the handshake starts at once
+    // The add reset is written about 16 us after the request, four slow add_clk periods, when the core
+    // is in the release phase of the handshake.
+    $display("%t: map commit and add reset during a transmit reset", $time);
+    spi_write(REG_CONTROL, CONTROL_TX_RESET);
+    wait_us(2.0);
+    expect_register(REG_STATUS, 8'h07, 8'h04, "STATUS during the transmit reset");
+    spi_write(REG_CONTROL, CONTROL_TX_RESET | CONTROL_MAP_COMMIT);
+    wait_us(13.5);
+    spi_write(REG_CONTROL, CONTROL_TX_RESET | CONTROL_ADD_RESET);
+    expect_register(REG_STATUS, 8'h47, 8'h45, "STATUS with an add reset during the map handshake");
+    active = u_checker.active_words;
+    wait_us(3.0);
+    if (u_checker.active_words != active) begin
+      fail($sformatf("line not idle during the transmit reset (%0d active words)", u_checker.active_words - active));
+    end
+    add_slow = 1'b0;
+    spi_write(REG_CONTROL, 8'h00);
+    expect_register(REG_ID, 8'hFF, 8'h48, "ID right after the resets");
+    wait_map_applied(300.0);
     wait_ready(8);
     check_all();
     wait_frames(1);
@@ -553,6 +633,11 @@ module homux_tb;
   endtask
 
   task automatic run_add_reset();
+    // Start every pointer between 552 and 557, where an add side that kept its valid flag through the
+    // reset would take the first pointer after it for an increment from 0
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_source.start_pointer[slot] = int'($urandom_range(557, 552));
+    end
     power_up();
     wait_ready(8);
     check_all();
@@ -620,6 +705,7 @@ module homux_tb;
   endtask
 
   task automatic run_parity();
+    logic [7:0] snapshot;
     int value;
     int sent_first;
     int sent_last;
@@ -641,6 +727,13 @@ module homux_tb;
     u_source.lost_j1_slot = 20;
     wait_frames(2);
     wait (u_source.parity_error_budget == 0);
+
+    // Flood every word so that each slot parity counter passes 255
+    $display("%t: parity error on every word", $time);
+    sent_first = u_source.parity_errors_sent;
+    u_source.parity_flood = 1'b1;
+    wait (u_source.parity_errors_sent - sent_first >= 3400);
+    u_source.parity_flood = 1'b0;
     wait_us(40.0);
 
     read_counter(REG_ADD_PARITY_COUNT, value);
@@ -651,9 +744,9 @@ module homux_tb;
     end
     $display("%t: %0d word parity errors counted", $time, u_source.parity_errors_sent);
 
-    // Read the word counter while it steps across 0x00FF
+    // Read the word counter while it carries into its upper byte
     u_source.parity_error_gap = 0;
-    u_source.parity_error_budget = 236 - u_source.parity_errors_sent;
+    u_source.parity_error_budget = (u_source.parity_errors_sent + 20) / 256 * 256 + 236 - u_source.parity_errors_sent;
     wait (u_source.parity_error_budget == 0);
     u_source.parity_error_gap = 30;
     u_source.parity_error_budget = 100;
@@ -674,16 +767,53 @@ module homux_tb;
       check_equal($sformatf("slot %0d parity counter after the carry", slot), value,
                   u_source.slot_parity_errors[slot]);
     end
+
+    // Check that bytes 1 and 2 come from the last byte 0 read, whatever was read in between
+    $display("%t: counter snapshot kept across other reads", $time);
+    spi_transfer(1'b1, REG_COUNT + 15'(4 * COUNT_PARITY), 3);
+    snapshot = spi_buffer[1];
+    if (snapshot == 8'h00) begin
+      fail("slot 0 parity counter has no upper byte to test the snapshot with");
+    end
+    spi_transfer(1'b1, REG_COUNT + 15'(16 + 4 * COUNT_NDF + 1), 2);
+    check_equal("slot 1 NDF counter byte 1 after a slot 0 snapshot", spi_buffer[0], snapshot);
+    expect_register(REG_ID, 8'hFF, 8'h48, "ID between counter reads");
+    spi_transfer(1'b1, REG_COUNT + 15'(16 + 4 * COUNT_NDF + 1), 1);
+    check_equal("slot 1 NDF counter byte 1 after an ID read", spi_buffer[0], snapshot);
+
     wait_frames(1);
     check_pointer_counters(0, 23, 3);
   endtask
+
+  function automatic logic [7:0] map_pattern(input int slot);
+    return {slot[0], 1'b1, 6'((5 * slot + 3) % 64)};
+  endfunction
 
   task automatic run_spi();
     logic [7:0] value;
     int         count;
     int         sent;
     int         width;
+
+    // Stage a distinct entry in every MAP register, then check that rst_n clears them all
+    $display("%t: staged map written before a chip reset", $time);
+    rst_n = 1'b0;
+    wait_us(0.2);
+    rst_n = 1'b1;
+    wait_us(0.2);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      spi_buffer[slot] = map_pattern(slot);
+    end
+    spi_transfer(1'b0, REG_MAP, SLOTS);
+    spi_transfer(1'b1, REG_MAP, SLOTS);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_equal($sformatf("MAP[%0d] read back", slot), spi_buffer[slot], map_pattern(slot) & 8'hBF);
+    end
     power_up();
+    spi_transfer(1'b1, REG_MAP, SLOTS);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_equal($sformatf("MAP[%0d] after rst_n", slot), spi_buffer[slot], 8'h00);
+    end
 
     $display("%t: register access", $time);
     spi_transfer(1'b1, REG_ID, 8);
@@ -803,6 +933,11 @@ module homux_tb;
     if (!status[STATUS_BIST_PASS]) begin
       fail("BIST_PASS not set");
     end
+
+    // March C- makes 10 accesses at each of 512 addresses, and a read and a write never share a cycle
+    if ($realtime - start < 5120.0 * core_period_ns) begin
+      fail($sformatf("BIST done after %0.1f us, shorter than 5120 core cycles", ($realtime - start) / 1000.0));
+    end
     expect_register(REG_BIST_FAIL_LO, 8'hFF, 8'h00, "BIST_FAIL_LO");
     expect_register(REG_BIST_FAIL_HI, 8'hFF, 8'h00, "BIST_FAIL_HI");
     expect_register(REG_CONTROL, 8'hFF, 8'h00, "CONTROL after BIST");
@@ -866,9 +1001,27 @@ module homux_tb;
       u_source.start_pointer[slots[index]] = starts[index];
       u_source.justify_direction[slots[index]] = 0;
     end
+
+    // Start slots 12 to 15 without NDF at pointer 255, whose H2 is 0xFF, and justify each in frame 4
+    // The add side must take the pointer after three frames, or it misreads the justification.
+    for (int slot = 12; slot < 16; slot++) begin
+      u_source.start_silent[slot] = 1'b1;
+      u_source.start_pointer[slot] = 255;
+      u_source.justify_direction[slot] = slot % 2 == 0 ? 1 : -1;
+      u_source.justify_countdown[slot] = 3;
+      u_source.justify_period[slot] = 16;
+    end
+
+    // Run in test mode until every slot is locked
+    // The reset synchronizers follow rst_n in both modes, so leaving test mode must not restart a domain.
+    test_mode = 1'b1;
     power_up();
+    expect_register(REG_ID, 8'hFF, 8'h48, "ID in test mode");
     wait_ready(8);
     check_all();
+    expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS in test mode");
+    $display("%t: test_mode falls in traffic", $time);
+    test_mode = 1'b0;
     wait_frames(1);
 
     $display("%t: upstream pointer jumps with NDF", $time);
@@ -903,36 +1056,46 @@ module homux_tb;
   endtask
 
   task automatic run_upstream_ais();
-    int slots [2] = '{5, 40};
     int start_frame;
-    logic [7:0] value;
+    int waiting;
     power_up();
     wait_ready(8);
     check_all();
     wait_frames(1);
 
-    $display("%t: upstream path AIS on slots 5 and 40", $time);
+    // Every head must lose J1 on its own
+    $display("%t: upstream path AIS on every slot", $time);
     start_frame = u_checker.frame_number;
-    foreach (slots[index]) begin
-      u_checker.slot_strict[slots[index]] = 1'b0;
-      u_checker.ais_allowed[slots[index]] = 1'b1;
-      u_source.ais_request[slots[index]] = 1'b1;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_checker.slot_strict[slot] = 1'b0;
+      u_checker.ais_allowed[slot] = 1'b1;
+      u_source.ais_request[slot] = 1'b1;
     end
-    while (u_checker.state[5] != 1 || u_checker.state[40] != 1) begin
-      if (u_checker.frame_number > start_frame + 6) begin
-        fail("path AIS not sent within 6 frames of the upstream AIS");
+
+    // Read the NDF counters while the misses add up
+    check_counters(0, SLOTS - 1, 1, COUNT_NDF, COUNT_NDF);
+    do begin
+      waiting = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        waiting += int'(u_checker.state[slot] != 1);
+      end
+      if (waiting != 0 && u_checker.frame_number > start_frame + 6) begin
+        fail($sformatf("path AIS not sent on %0d slots within 6 frames of the upstream AIS", waiting));
         break;
       end
       wait_us(5.0);
-    end
+    end while (waiting != 0);
     $display("%t: path AIS on the line %0d frames after the upstream AIS", $time,
              u_checker.frame_number - start_frame);
     wait_frames(1);
-    expect_register(REG_SLOT_STATE + 15'd5, 8'h03, 8'h02, "SLOT_STATE[5] in path AIS");
+    spi_transfer(1'b1, REG_SLOT_STATE, SLOTS);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_equal($sformatf("SLOT_STATE[%0d] in path AIS", slot), spi_buffer[slot] & 8'h03, 2);
+    end
 
     $display("%t: upstream AIS ends with a new pointer", $time);
-    foreach (slots[index]) begin
-      u_source.ais_request[slots[index]] = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_source.ais_request[slot] = 1'b0;
     end
     wait_frames(1);
     wait_ready(8);

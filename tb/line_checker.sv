@@ -16,6 +16,7 @@ module line_checker
   logic        slot_strict [SLOTS];
   logic        ndf_allowed [SLOTS];
   logic        ais_allowed [SLOTS];
+  logic        drain_allowed [SLOTS];
 
   // Results read by the tests
   int          error_count = 0;
@@ -50,6 +51,8 @@ module line_checker
   int              word_count = 0;
   realtime         last_fp_time = 0;
   logic            previous_intact = 1'b0;
+  logic            restarted = 1'b0;
+  logic            broken = 1'b0;
   logic [7:0]      bip1 = 8'h00;
   logic [7:0]      bip1_previous = 8'h00;
   logic [7:0]      bip2 [SLOTS];
@@ -79,6 +82,7 @@ module line_checker
       slot_strict[slot] = 1'b0;
       ndf_allowed[slot] = 1'b0;
       ais_allowed[slot] = 1'b0;
+      drain_allowed[slot] = 1'b0;
       inc_count[slot] = 0;
       dec_count[slot] = 0;
       ndf_count[slot] = 0;
@@ -128,9 +132,26 @@ module line_checker
     synced[slot] = 1'b0;
   endfunction
 
+  // Switch a draining head to path AIS at its first all-ones byte
+  // A store that runs dry re-centres inside the frame, so its data stops at any byte and is followed
+  // by path AIS. Any other wrong byte is still a mismatch.
+  function automatic logic drain_start(input int slot, input logic [7:0] value);
+    int head;
+    head = head_of[slot];
+    if (!drain_allowed[head] || value != 8'hFF) begin
+      return 1'b0;
+    end
+    state[head] = STATE_AIS;
+    synced[head] = 1'b0;
+    clean[head] = 1'b0;
+    good_spes[head] = 0;
+    column_kind[head] = KIND_NONE;
+    return 1'b1;
+  endfunction
+
   function automatic void expect_byte(input int slot, input logic [7:0] value, input logic [7:0] expected,
                                       input string what);
-    if (value != expected) begin
+    if (value != expected && !drain_start(slot, value)) begin
       mismatch(slot, $sformatf("%s is %02h, expected %02h", what, value, expected));
     end
   endfunction
@@ -269,6 +290,9 @@ module line_checker
 
   // Check a data byte of a locked head
   task automatic head_data(input int slot, input logic [7:0] value, input logic j1_position);
+    if (j1_position && synced[slot] && value != spe_number[slot] + 8'd1 && drain_start(slot, value)) begin
+      return;
+    end
     if (j1_position) begin
       if (synced[slot]) begin
         if (spe_index[slot] != SPE_BYTES) begin
@@ -353,6 +377,11 @@ module line_checker
         if (value != (column == 0 ? A1_BYTE : A2_BYTE)) begin
           fail($sformatf("slot %0d %s is %02h", slot, column == 0 ? "A1" : "A2", value));
         end
+      end else if (restarted && ((row == 1 && column == 0 && slot == 0) || (row == 4 && column == 0))) begin
+        if (value != 8'h00) begin
+          fail($sformatf("slot %0d %s is %02h in the first frame after a restart", slot, row == 1 ? "B1" : "B2",
+                         value));
+        end
       end else if (!frame_strict) begin
         return;
       end else if (row == 0) begin
@@ -395,12 +424,12 @@ module line_checker
           head_data(slot, value, 1'b0);
         end else if (state[slot] == STATE_AIS) begin
           ais_byte(slot, value, "H3 in path AIS");
-        end else if (state[slot] == STATE_LOCK && value != 8'h00) begin
+        end else if (state[slot] == STATE_LOCK && value != 8'h00 && !drain_start(slot, value)) begin
           mismatch(slot, $sformatf("H3 is %02h", value));
         end
       end else if (state[head] == STATE_LOCK && action[head] == ACTION_DEC) begin
         member_data(slot, value);
-      end else if (state[head] == STATE_LOCK && value != 8'h00) begin
+      end else if (state[head] == STATE_LOCK && value != 8'h00 && !drain_start(slot, value)) begin
         mismatch(slot, $sformatf("member H3 is %02h", value));
       end
       return;
@@ -450,6 +479,8 @@ module line_checker
       end
     end
     previous_intact = intact;
+    restarted = broken || (in_frame && !intact);
+    broken = 1'b0;
     bip1 = 8'h00;
     for (int slot = 0; slot < SLOTS; slot++) begin
       bip2[slot] = 8'h00;
@@ -465,6 +496,14 @@ module line_checker
     if (enable) begin
       if (line_fp || line_data != 32'h0) begin
         active_words++;
+      end
+      // End the frame at an idle word, which only a reset can cause
+      if (in_frame && !line_fp && line_data == 32'h0) begin
+        if (frame_strict) begin
+          fail($sformatf("idle word %0d words into a frame", word_count));
+        end
+        in_frame = 1'b0;
+        broken = 1'b1;
       end
       if (line_fp) begin
         fp_words++;
