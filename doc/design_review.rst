@@ -80,8 +80,9 @@ First review
        some of the kit's supply pads break DRC where they abut another pad,
        and IHP allows no waiver.
      - Serious
-     - I/O fillers between the pads and a 2,700 um die. The pad ring's DRC
-       fixes the least filler at RTL freeze.
+     - I/O fillers between the pads. The plan's 2,700 um die grew to 2,800 um
+       because the first placement needed it for 52% utilization, so the
+       fillers are wider than the least that the pad ring's DRC requires.
      - Sign-off DRC, first full layout pass
    * - 7
      - A flip-flop registered the read address ahead of the SRAM's own input

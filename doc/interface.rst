@@ -176,6 +176,11 @@ In scan shift (``shift``) the three clocks run at 25 MHz (40 ns), and every
 scan input and output is budgeted at 25% of the period (10 ns) against the
 clocks at their pads.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0 the design runs its functional
+logic, with every reset synchronizer bypassed so that ``rst_n`` resets each
+domain directly and the CONTROL soft resets have no effect. A fall of
+``test_mode`` while ``rst_n`` is high does not restart any domain.
+
 Add bus
 =======
 
@@ -457,7 +462,9 @@ STATUS
        ``tx_clk`` runs and the domain has left reset.
    * - 3
      - BIST_BUSY
-     - A BIST run is in progress.
+     - A BIST run is in progress. The March C- pass alone takes 5,120 core
+       cycles (ten accesses on each of 512 addresses, a read and a write of
+       one address in separate cycles), so a run lasts at least that long.
    * - 4
      - BIST_DONE
      - The last BIST run has finished. Cleared when a run starts.

@@ -781,10 +781,10 @@ The data flow runs from the north-west corner to the south-east corner.
      - 90 um below each row
      - ``es_write`` registers, ``es_lane``, read registers, lane multiplexer
    * - East strip
-     - x 1,821 to 1,990, y 1,000 to 1,990
+     - x 1,821 to 2,090, y 1,000 to 2,090
      - Lane outputs on their way south, upper line output registers
    * - Logic field
-     - x 150 to 1,990, y 0 to 1,000
+     - x 150 to 2,090, y 0 to 1,000
      - ``ptr_gen``, ``frame_gen``, counters, SPI, BIST, gearbox in the
        south-east corner
 
@@ -884,24 +884,26 @@ Die
 A pad row holds 25 pads of 80 um and two corners of 180 um, which is 2,360 um
 with the pads abutted. Adding 140 um on each side for the bond pads and the
 seal ring gives 2,640 um. Some of the kit's supply pads break the DRC rules
-where they abut another pad, so I/O fillers stand between the pads, and the
-planned die is 2,700 um. The extra 60 um on each edge goes to fillers. The pad
-ring's DRC fixes the least filler, and with it the pad-limited die, at RTL
-freeze.
+where they abut another pad, so I/O fillers stand between the pads. The pad
+ring alone would allow a 2,700 um die with 60 um of fillers on each edge.
 
-Inside the pad ring the core box is 2,700 - 2 x 140 - 2 x 180 = 2,060 um
-square. After the core ring about 1,990 um of it is left for rows, which is
-3.96 mm2.
+The requirements fix the die by the pad ring or by 52% core utilization,
+whichever is larger. With a 2,700 um die the core box inside the pads is
+2,700 - 2 x 140 - 2 x 180 = 2,060 um square, and after the core ring about
+1,990 um is left for rows (3.96 mm2). The first placement of the full design
+filled 56.9% of those rows (runs/r03_die_2800.rst), so the die is not
+pad-limited. The die is 2,800 um, which gives a 2,160 um core box and rows
+2,090 um square (4.36 mm2). The extra 100 um of pad row is spread between the
+pads as fillers.
 
 Utilization
 -----------
 
-The 12 macros take 12 x 402.61 x 219.77 um2 = 1.06 mm2. At 52% utilization,
-cells and macros may take 0.52 x 3.96 = 2.06 mm2, which leaves about 1.0 mm2 for
-standard cells after scan insertion, clock trees and repair. The die stays
-pad-limited as long as the synthesized cell area fits there. A macro row is 4 x
-402.61 + 3 x 20 = 1,670.44 um wide, so a row that starts at x 150 ends at
-1,821 um.
+The 12 macros take 12 x 402.61 x 219.77 um2 = 1.06 mm2. At 52% utilization of
+the 4.36 mm2 of rows, cells and macros may take 2.27 mm2, which leaves about
+1.2 mm2 for standard cells after scan insertion, clock trees and repair. The
+measured figures are kept in runs/. A macro row is 4 x 402.61 + 3 x 20 =
+1,670.44 um wide, so a row that starts at x 150 ends at 1,821 um.
 
 SRAM read path
 --------------
