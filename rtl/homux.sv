@@ -8,13 +8,13 @@ module homux (
   input  logic [3:0]  add_j1,
   input  logic        add_fp,
   input  logic        add_par,
-  output logic [31:0] line_data,
-  output logic        line_fp,
-  output logic        line_clk,
+  output wire  [31:0] line_data,
+  output wire         line_fp,
+  output wire         line_clk,
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
-  output logic        spi_miso,
+  output wire         spi_miso,
   input  logic        scan_en,
   input  logic        test_mode
 );
