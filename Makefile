@@ -24,7 +24,7 @@ SIGNOFF_CONFIG := signoff/homux.toml
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff-ci test ci clean FORCE
+  early signoff-ci test ci clean FORCE check-scan check-scan-fault xcheck xcheck-fault cts grt route final gds images check-clocks check-clocks-fault
 
 all: place
 
@@ -85,6 +85,95 @@ $(OUT)/5_place.odb: $(OUT)/4_pdn.odb $(STAMPS)/place.md5
 	@awk '$$1 == "core_clk" && $$3 < $(PLACED_CORE_WNS) { print "place: core_clk WNS " $$3 " ns misses the placed target of $(PLACED_CORE_WNS) ns"; exit 1 }' \
 	  $(REPORTS)/5_place_timing.txt
 
+# Clock trees, routing and GDS
+INPUTS_cts := flow/cts.tcl flow/cts_shift.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_grt := flow/grt.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_route := flow/route.tcl flow/settings.tcl
+INPUTS_final := flow/final.tcl flow/final_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_gds := flow/gds.py flow/settings.tcl
+
+DIE_SIZE := $(shell sed -n 's/^set die_size //p' flow/settings.tcl)
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
+
+# Clock trees, then setup and hold repair in both modes
+cts: $(OUT)/6_cts.odb
+$(OUT)/6_cts.odb: $(OUT)/5_place.odb $(STAMPS)/cts.md5
+	@echo "cts: clock trees and repair"
+	$(OPENROAD) -log $(LOGS)/6_1_cts.log flow/cts.tcl > /dev/null
+	@echo "cts: shift-mode hold repair"
+	$(OPENROAD) -log $(LOGS)/6_2_cts_shift.log flow/cts_shift.tcl > /dev/null
+	@head -6 $(REPORTS)/6_1_cts_timing.txt
+
+# Global routing and repair. The router stops on overflow, and the run stops with it.
+grt: $(OUT)/7_grt.odb
+$(OUT)/7_grt.odb: $(OUT)/6_cts.odb $(STAMPS)/grt.md5
+	@echo "grt: global routing and repair"
+	$(OPENROAD) -log $(LOGS)/7_grt.log flow/grt.tcl > /dev/null
+	@grep -A9 "GRT-0096" $(LOGS)/7_grt.log | tail -10
+	@head -6 $(REPORTS)/7_grt_timing.txt
+
+# Detailed routing, antennas and fill cells
+route: $(OUT)/8_route.odb
+$(OUT)/8_route.odb: $(OUT)/7_grt.odb $(STAMPS)/route.md5
+	@echo "route: detailed routing"
+	$(OPENROAD) -log $(LOGS)/8_route.log flow/route.tcl > /dev/null
+	@grep -E "DRT-0199|ANT-0002" $(LOGS)/8_route.log | tail -3
+
+# Final database, netlist, DEF and parasitics, then routed timing in each mode and corner
+final: $(OUT)/final.odb
+$(OUT)/final.odb: $(OUT)/8_route.odb $(STAMPS)/final.md5
+	@echo "final: views and extraction"
+	$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl > /dev/null
+	@for mode in func shift; do for corner in slow fast; do \
+	  echo "final: $$mode timing at $$corner"; \
+	  MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(LOGS)/9_timing_$${mode}_$$corner.log flow/final_timing.tcl > /dev/null; \
+	  grep -E "WNS" $(REPORTS)/final_$${mode}_$$corner.txt; \
+	done; done
+
+# GDS with every cell's layout, the seal ring and metal fill. The kit's filler script needs
+# hours for Activ on a die of this size, so it runs on the metals alone.
+gds: $(OUT)/final.gds
+$(OUT)/final.gds: $(OUT)/final.odb $(STAMPS)/gds.md5
+	@echo "gds: merging the cells' layouts"
+	klayout -zz -r flow/gds.py -rd source=$(OUT)/final.def -rd target=$(OUT)/merged.gds \
+	  > $(LOGS)/10_1_merge.log 2>&1 || (tail -20 $(LOGS)/10_1_merge.log; false)
+	@echo "gds: seal ring"
+	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	  -rd input=$(OUT)/merged.gds -rd output=$(OUT)/sealed.gds > $(LOGS)/10_2_sealring.log 2>&1
+	@echo "gds: metal fill"
+	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ \
+	  $(OUT)/sealed.gds > $(LOGS)/10_3_fill.log 2>&1
+
+# Layout pictures
+images: $(OUT)/placed.png $(OUT)/routed.png
+$(OUT)/placed.def: $(OUT)/5_place.odb
+	$(OPENROAD) <(echo "read_db $<; write_def $@") > /dev/null
+$(OUT)/placed.gds: $(OUT)/placed.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd source=$< -rd target=$@ > $(LOGS)/placed_gds.log 2>&1
+$(OUT)/placed.png: $(OUT)/placed.gds flow/image.py
+	klayout -zz -r flow/image.py -rd source=$< -rd image=$@
+$(OUT)/routed.png: $(OUT)/final.gds flow/image.py
+	klayout -zz -r flow/image.py -rd source=$< -rd image=$@
+
+# Clock insertion and trunk rule on the routed database
+check-clocks: $(OUT)/final.odb
+	$(OPENROAD_PYTHON) scripts/clock_insertion.py $(OUT)/final.odb
+	$(OPENROAD_PYTHON) scripts/check_trunks.py $(OUT)/final.odb
+
+# The same checks must fail against tighter limits
+check-clocks-fault: $(OUT)/final.odb
+	@if $(OPENROAD_PYTHON) scripts/clock_insertion.py $(OUT)/final.odb --limit 1.5 --tx-limit 1.5 > $(LOGS)/check_clocks_fault.log 2>&1; then \
+	  echo "check-clocks-fault: a 1.5 ns insertion limit was not caught"; exit 1; \
+	else \
+	  grep "^FAIL" $(LOGS)/check_clocks_fault.log; echo "check-clocks-fault: tight insertion limit caught"; \
+	fi
+	@if $(OPENROAD_PYTHON) scripts/check_trunks.py $(OUT)/final.odb --width-factor 3 > $(LOGS)/check_trunks_fault.log 2>&1; then \
+	  echo "check-clocks-fault: a triple-width trunk rule was not caught"; exit 1; \
+	else \
+	  grep "^FAIL" $(LOGS)/check_trunks_fault.log | head -3; echo "check-clocks-fault: triple-width rule caught"; \
+	fi
+
 # Constraints on the placed design, in both modes
 check-constraints: $(OUT)/5_place.odb
 	@for mode in func shift; do \
@@ -111,12 +200,37 @@ check-floorplan-fault: $(OUT)/5_place.odb
 	  grep "FAIL" $(LOGS)/check_fault.log; echo "check-floorplan-fault: moved macro caught"; \
 	fi
 
+# Scan shift through every chain of the placed netlist
+check-scan: $(OUT)/5_place.odb
+	python3 scripts/scan_shift.py $(OUT)/5_place.odb $(REPORTS)/scan_chains.txt
+
+# The same simulation must fail on a chain cut in a copy of the netlist
+check-scan-fault: $(OUT)/5_place.odb
+	@if python3 scripts/scan_shift.py $(OUT)/5_place.odb $(REPORTS)/scan_chains.txt --cut-chain 5 > $(LOGS)/check_scan_fault.log 2>&1; then \
+	  echo "check-scan-fault: the cut chain was not caught"; exit 1; \
+	else \
+	  grep "^FAIL" $(LOGS)/check_scan_fault.log; echo "check-scan-fault: cut chain caught"; \
+	fi
+
+# Four-state reset check of the RTL in Icarus
+xcheck:
+	python3 scripts/xcheck.py
+
+# The same check must fail when it looks before reset
+xcheck-fault:
+	@mkdir -p $(LOGS)
+	@if python3 scripts/xcheck.py --check-before-reset > $(LOGS)/xcheck_fault.log 2>&1; then \
+	  echo "xcheck-fault: unknown outputs before reset were not caught"; exit 1; \
+	else \
+	  tail -2 $(LOGS)/xcheck_fault.log; echo "xcheck-fault: unknown outputs caught"; \
+	fi
+
 # Sign-off
 early: $(OUT)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/5_place.odb --out $(OUT)/early
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 test:
 	python3 -m pytest -q tests
@@ -124,7 +238,7 @@ test:
 # The bench and mutants run beside the flow, since neither needs the other
 ci:
 	$(MAKE) -j2 signoff-ci place
-	$(MAKE) check-constraints early check-floorplan check-floorplan-fault test
+	$(MAKE) check-constraints early check-floorplan check-floorplan-fault check-scan xcheck xcheck-fault test
 
 clean:
 	rm -rf $(OUT)

@@ -78,3 +78,32 @@ set place_density 0.60
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold 8 sinks at most
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+# Clusters of at most 8 add input registers per leaf buffer on their own short branch
+set add_branch_buffer sg13g2_buf_8
+set add_branch_root sg13g2_buf_16
+set trunk_rule clock_trunk
+set trunk_clocks {core_clk add_clk tx_clk}
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.05
+# Extra setup margin at global route, where the wires are still estimates
+set grt_setup_margin 0.1
+set repair_utilization 60
+
+# Routing
+# Over the SRAMs a global-routing cell keeps only a track or two on Metal4 and Metal5, which
+# any derating rounds down to none, so those two layers are not derated
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.0 Metal5 0.0}
+set antenna_diode sg13g2_antennanp
+set route_iterations 64
+# Plain fill only, because the decap cells break M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,157 @@
+# Clock trees and timing repair
+
+source flow/settings.tcl
+source flow/stage_report.tcl
+set out $::env(OUT)
+
+# Read both corners
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $out/5_place.odb
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $synth_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Give each tie load its own tie cell beside it. Synthesis left one tie-high cell driving
+# about 2,000 pins and one tie-low about 1,900, far beyond the kit's fanout limit of 8.
+foreach {cell port} [concat $tie_high $tie_low] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 2.0 $library/$cell/$port
+}
+
+# Build the three trees from their pads
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
+
+# Find the add input registers, whose D pins hang on the add pads
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set add_pad [$block findInst u_pad_add_clk]
+set add_root_net [[$add_pad findITerm p2c] getNet]
+set registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isPad] || ![regexp {add_(data|j1|fp|par)} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm p2c] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+}
+puts "cts: [llength $registers] add input registers"
+
+# Order them along the west and north edges, away from the add clock pad in the north-west corner
+set ordered {}
+foreach inst $registers {
+  lassign [$inst getLocation] x y
+  lappend ordered [list [expr {($x - [$core xMin]) - ([$core yMax] - $y)}] $inst]
+}
+set ordered [lsort -integer -index 0 $ordered]
+
+# Place the branch root at the pad's inner edge
+set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $add_branch_root] add_clk_branch_root]
+[$branch_root findITerm A] connect $add_root_net
+set branch_net [odb::dbNet_create $block add_clk_branch]
+$branch_net setSigType CLOCK
+[$branch_root findITerm X] connect $branch_net
+lassign [[$add_pad findITerm p2c] getAvgXY] found pad_x pad_y
+set root_x [expr {min(max($pad_x, [$core xMin]), [$core xMax] - 20000)}]
+set root_y [expr {min(max($pad_y, [$core yMin]), [$core yMax] - 20000)}]
+$branch_root setLocation $root_x $root_y
+$branch_root setPlacementStatus PLACED
+
+# Move each group of eight onto its own leaf buffer at the group's centre
+set emptied {}
+set group 0
+for {set first 0} {$first < [llength $ordered]} {incr first $cts_cluster_size} {
+  set members [lrange $ordered $first [expr {$first + $cts_cluster_size - 1}]]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $add_branch_buffer] add_clk_branch_leaf_$group]
+  [$leaf findITerm A] connect $branch_net
+  set leaf_net [odb::dbNet_create $block add_clk_branch_$group]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm X] connect $leaf_net
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    set inst [lindex $member 1]
+    set clock_pin [$inst findITerm CLK]
+    lappend emptied [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $leaf setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $leaf setPlacementStatus PLACED
+  puts "cts: add branch leaf $group drives [llength $members] registers"
+  incr group
+}
+
+# Remove tree buffers that the move left without loads
+set removed 0
+foreach net [lsort -unique $emptied] {
+  set loads [llength [$net getITerms]]
+  if {$loads > 1} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE" && [$iterm isOutputSignal]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  odb::dbNet_destroy $net
+}
+puts "cts: removed $removed tree buffers left without loads"
+
+# Give each trunk, from its pad to the first buffer level, twice the default width and spacing
+create_ndr -name $trunk_rule -width {*2} -spacing {*2}
+foreach clock $trunk_clocks {
+  set net [[[$block findInst u_pad_$clock] findITerm p2c] getNet]
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+  puts "cts: $trunk_rule on [$net getName], [expr {[llength [$net getITerms]] - 1}] loads"
+}
+
+# Legalize the tree buffers
+global_connect
+detailed_placement
+
+# Time with the built trees. The constraints are read again so that they see the tree.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 6_1_tree
+
+# Keep repair off the line outputs. With two corners loaded, the forwarded clock takes its
+# latency from the other corner, so these paths are judged in one-corner sessions instead.
+set line_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_core.u_line_out.*_reg] -filter "direction == output"]]
+set line_nets [concat $line_nets [get_nets -of_objects [get_pins {g_pad_line_data*/c2p u_pad_line_fp/c2p}]]]
+set_dont_touch $line_nets
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+unset_dont_touch $line_nets
+
+# Legalize and connect the repair buffers
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $out/6_1_cts.odb
+
+estimate_parasitics -placement
+report_stage 6_1_cts
+report_clock_latency -scenes slow > $out/reports/6_1_cts_latency.txt

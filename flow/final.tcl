@@ -1,0 +1,23 @@
+# Final database and views
+
+source flow/settings.tcl
+set out $::env(OUT)
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $out/8_route.odb
+
+# Check the routed database
+check_placement -verbose
+report_design_area
+report_cell_usage
+
+# Write the views before extraction, which drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $out/final.spef

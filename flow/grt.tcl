@@ -1,0 +1,141 @@
+# Global routing and repair
+
+source flow/settings.tcl
+source flow/stage_report.tcl
+set out $::env(OUT)
+
+# Read both corners
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $out/6_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $synth_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Protect the SRAM pins with diodes. The macro's abstract has no antenna values, so the
+# router cannot see the gate area behind its inputs or the loads on its outputs.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set bottom [[$inst getBBox] yMin]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    set targets {}
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend targets [list $net $x [expr {$bottom - 2 * int($macro_halo * 1000)}]]
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $inst} {
+          lassign [[$load getInst] getLocation] x y
+          lappend targets [list $net $x $y]
+        }
+      }
+    }
+    foreach target $targets {
+      lassign $target target_net x y
+      set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+      [$diode findITerm A] connect $target_net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+}
+puts "grt: $diodes diodes on SRAM pins"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Merge each port's pad pin and bond pad into one pin. The router stops on a port with two
+# pins (DRT-0302), and the shapes stay as they are for the GDS and its labels.
+set merged 0
+foreach bterm [$block getBTerms] {
+  set pins [$bterm getBPins]
+  if {[llength $pins] < 2} {
+    continue
+  }
+  set keep [lindex $pins 0]
+  foreach pin [lrange $pins 1 end] {
+    foreach box [$pin getBoxes] {
+      odb::dbBox_create $keep [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    odb::dbBPin_destroy $pin
+  }
+  incr merged
+}
+puts "grt: merged the pins of $merged ports"
+
+# Route, and stop on any overflow
+pin_access
+global_route -congestion_report_file $out/reports/7_congestion.rpt -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_stage 7_1_grt
+
+# Keep repair off the line outputs, which are judged in one-corner sessions
+set line_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_core.u_line_out.*_reg] -filter "direction == output"]]
+set line_nets [concat $line_nets [get_nets -of_objects [get_pins {g_pad_line_data*/c2p u_pad_line_fp/c2p}]]]
+set_dont_touch $line_nets
+
+# Repair slew and capacitance on the routed parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/7_congestion_design.rpt
+
+# Repair setup, then hold at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/7_congestion_timing.rpt
+
+# Repair setup once more. The hold buffers and the rerouted nets cost the add paths up to
+# 1.1 ns, and a second pass on the new routes wins it back.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $repair_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/7_congestion_final.rpt
+unset_dont_touch $line_nets
+check_placement -verbose
+
+# Repair antennas on the global routes
+repair_antennas $antenna_diode -iterations 3
+check_placement -verbose
+check_antennas -report_file $out/reports/7_antenna.txt
+global_connect
+
+write_guides $out/7_grt.guide
+write_db $out/7_grt.odb
+
+estimate_parasitics -global_routing
+report_stage 7_grt
