@@ -10,27 +10,52 @@ thresholds, the pointer and parity counters, and the memory BIST.
 
 ![Placed HOMUX layout](doc/images/homux_placed.png)
 
-The design is **not signed off**. It is placed on its floorplan at the real clocks. Clock trees,
-routing, GDS and the whole sign-off run are the next work (see Status).
+The design is **not signed off**. It is placed on its floorplan at the real clocks, its clock
+trees are built and it is globally routed with no overflow; detailed routing, the GDS and the
+whole sign-off run are the next work (see Status). The picture of the placed design (pads, the three macro rows and the TopMetal grid) is drawn
+by flow/image.py through `make images` and copied to doc/images/.
 
 ## Targets and results
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
 | Line rate | 2,488.32 Mb/s | 2,488.32 Mb/s | bench `+test=workload` (`bench_line_mbps`) |
-| Core clock setup, slow corner, 5% OCV, placed, ideal clocks | WNS >= -0.43 ns | RESULT_CORE_WNS | runs/RESULT_PLACE_RUN |
-| Add and transmit clocks, placed | WNS >= 0 | RESULT_ADD_TX | runs/RESULT_PLACE_RUN |
-| Line bus output delay 8.4 ns against `line_clk` | slack >= 0 | RESULT_LINE (ideal clocks; judged after the tree) | runs/RESULT_PLACE_RUN |
-| Core utilization | <= 52% | RESULT_UTIL | runs/RESULT_PLACE_RUN |
-| Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | RESULT_CELLS logic cells | runs/cell_count.rst |
-| Scan chains | <= 32 chains, <= 400 flops | 32 chains, longest RESULT_CHAIN | runs/RESULT_PLACE_RUN |
-| Hold, slow and fast | >= 0 | not repaired yet | - |
-| Clock insertion from each pad | <= 3.5 ns | not built yet | - |
+| Core clock setup, slow corner, 5% OCV, placed, ideal clocks | WNS >= -0.43 ns | 0.000 ns (no failing path) | runs/table.rst, r05 |
+| Add and transmit clocks, placed | WNS >= 0 | 0.000 ns (no failing path) | runs/table.rst, r05 |
+| Line bus output delay 8.4 ns against `line_clk` | slack >= 0 | -0.347 ns (ideal clocks; judged after the tree) | runs/table.rst, r05 |
+| Core utilization | <= 52% | 49.6% (2,800 um die) | runs/table.rst, r05 |
+| Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 47,154 logic cells | runs/cell_count.rst |
+| Scan chains | <= 32 chains, <= 400 flops | 32 chains, longest 349 flops | runs/table.rst, r05 |
+| Hold, slow and fast, after the tree | >= 0 | met at global route except 6 add_pointer endpoints at fast (-0.068 ns) | runs/r07_global_route.rst |
+| Clock insertion from each pad, slow, placement parasitics | <= 3.5 ns | core 3.030, add 3.183 ns | runs/r06_clock_trees.rst |
+| Transmit insertion to the line launching flops | <= 3.0 ns | 2.227 ns | runs/r06_clock_trees.rst |
+| Line bus setup and hold against `line_clk`, one corner | >= 0 | setup 1.34 / hold 1.23 ns slow, 2.65 / 0.44 ns fast | runs/r06_clock_trees.rst |
+| Global route overflow, Metal2 to Metal5 | 0 | 0 | runs/r07_global_route.rst |
 | Static IR drop at 1.25 x peak power | <= 2% per rail | not analysed yet | - |
 | Supply EM at peak current | < 70% of half the LEF DC limit | not analysed yet | - |
-| Clock trunks at twice width and spacing | on routed nets | not routed yet | - |
+| Clock trunks at twice width and spacing | on routed nets | rule set on the trunks; routed nets not checked yet | runs/r06_clock_trees.rst |
 | DRC and LVS with seal ring and fill | clean | not run yet | - |
-| Scan shift and BIST on the final netlist | pass | BIST passes in RTL simulation (`+test=bist`) | - |
+| Scan shift through every chain | pass | 32 chains, 10,670 flops pass on the placed netlist (`make check-scan`) | CI |
+| Memory BIST on all 12 SRAMs | pass | passes in RTL simulation (`+test=bist`); final netlist not run | bench |
+| Bench coverage | 90% lines and branches | 99.4% lines, 98.0% branches | CI (`signoff --only coverage`) |
+| Bench mutants | 85% / 70% caught | 29 of 30 / 19 of 20 | CI (`signoff --only mutants`) |
+
+Figures from the placement row come from the run recorded as r05 in runs/table.rst, and the
+clock-tree and global-route figures from runs r06 and r07. Slacks of 0.000 mean that no path
+fails; the flow reports the worst negative slack.
+
+## Die size
+
+The requirements fix the die by the pad ring or by 52% core utilization, whichever is larger.
+The pad ring alone needs 2,640 um (25 pads of 80 um and two 180 um corners per edge, plus
+140 um of bond pad and seal ring on each side), or 2,700 um with fillers between the pads
+(7.29 mm2). The placed design (r05) has 1.103 mm2 of standard cells and 1.062 mm2 of SRAMs,
+which at 52% need 4.16 mm2 of rows, a 2,040 um square, and so a die of about 2,750 um once the
+35 um core-ring margin, the 180 um pads and the 140 um bond-pad and seal-ring band are added
+on each side. The die is therefore not pad-limited. It is 2,800 um (7.84 mm2), which leaves
+room for the clock trees, tie cells and hold buffers: the 2,700 um die gave 56.9% at
+placement (runs/r03_die_2800.rst), the 2,800 um die gives 49.6% at placement and 54% after
+the tree and global-route repair.
 
 ## Status
 
@@ -38,9 +63,25 @@ Closed: the specification, the reference model, the full RTL (all 12 SRAMs and 4
 self-checking testbench (12 runs, all passing), the constraints for both modes, and the flow
 through placement with scan chains stitched.
 
-Open, each listed in signoff/pending or below with its figure:
+Open:
 
-RESULT_OPEN
+- Detailed routing, antenna repair on the routed wires, fill, seal ring and GDS are scripted
+  (`make route final gds`) but have not completed on the full design yet, so the whole
+  sign-off run (gate simulation, equivalence, crossings, extracted timing in both modes,
+  power, IR drop, DRC and LVS) has not been made. No `signoff/pending` list exists yet
+  because no whole run has been made; every check of that run is open.
+- The IR map at 1.25 times peak power and the per-rail electromigration report need the
+  sign-off run's voltage and current files, and their scripts are not written yet. The ring,
+  strap and SRAM grid sizes are estimates from an assumed 150 mW.
+- Utilization is 49.6% at placement but 54% after the tree, the 2,816 tie cells and hold
+  repair, above the 52% that fixed the die.
+- The bench runs take about 270 s of processor time against the 40 s that sign-off aims at,
+  because Verilator slows down on the 714 clock gates. Mutants and gate simulation are slow
+  as a result, and CI takes about 26 minutes against the 20 minutes aimed at.
+- Per-tributary counter wrap is not simulated (ADD_PARITY_COUNT wraps in `+test=spi`).
+  Two mutants survive, both flops without reset that load 0 while in reset, which no port
+  can show.
+- The pad ring's DRC, which fixes the least filler between pads, has not been run.
 
 ## Using the repository
 
