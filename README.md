@@ -12,8 +12,9 @@ thresholds, the pointer and parity counters, and the memory BIST.
 
 The design is **not signed off**. It is placed on its floorplan at the real clocks, its clock
 trees are built and it is globally routed with no overflow; detailed routing, the GDS and the
-whole sign-off run are the next work (see Status). The picture of the placed design (pads, the three macro rows and the TopMetal grid) is drawn
-by flow/image.py through `make images` and copied to doc/images/.
+whole sign-off run are the next work (see Status). The picture of the placed design is drawn by flow/image.py through `make images` and copied
+to doc/images/. It shows the die, the bond pads, the twelve SRAMs in three rows, the core
+ring and the TopMetal grid; the cells are drawn from the DEF without their abstracts.
 
 ## Targets and results
 
