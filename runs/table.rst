@@ -68,3 +68,53 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.164
      - 47,158
      - 49.6%
+   * - r06_tree_100um
+     - cts
+     - 0.000 (core, add, tx), insertion 3.742 on add_clk
+     - 0.00
+     - met
+     - not routed
+     - not run
+     - 2.309
+     - not counted
+     - 53%
+   * - r06_clock_trees
+     - cts
+     - 0.000 (all clocks, one corner)
+     - 0.00
+     - met
+     - not routed
+     - not run
+     - 2.330
+     - 63,845
+     - 53%
+   * - r07_derated
+     - grt
+     - not timed
+     - not timed
+     - not timed
+     - 149
+     - not run
+     - 2.330
+     - 63,845
+     - 53%
+   * - r07_global_route
+     - grt
+     - 0.000 (all clocks, one corner)
+     - 0.00
+     - -0.068 (fast, 6 add_pointer endpoints)
+     - 0
+     - not run
+     - 2.348
+     - 65,792
+     - 54%
+   * - r08_detailed_route
+     - route, before antenna repair
+     - -1.962 (core_clk, extracted)
+     - -23.28
+     - -0.486 (add_clk, fast, shift)
+     - 0
+     - 0 router markers, GDS DRC not run
+     - 2.348
+     - 65,792
+     - 54%

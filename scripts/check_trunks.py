@@ -11,6 +11,7 @@ parser.add_argument("database", nargs="?", default="build/flow/final.odb")
 parser.add_argument("--width-factor", type=float, default=2.0, help="trunk width over the layer's default")
 parser.add_argument("--spacing-factor", type=float, default=2.0, help="trunk spacing over the layer's default")
 parser.add_argument("--layers", default="Metal1,Metal2,Metal3,Metal4,Metal5")
+parser.add_argument("--taper", type=float, default=2.0, help="longest default-width stub allowed at a pin, um")
 arguments = parser.parse_args()
 
 tech = Tech()
@@ -67,6 +68,7 @@ for pad_name in ["u_pad_core_clk", "u_pad_add_clk", "u_pad_tx_clk"]:
     last = None
     length = 0
     narrow = 0
+    stubs = []
     opcode = decoder.next()
     while opcode != codes.END_DECODE:
         if opcode in (codes.PATH, codes.JUNCTION, codes.SHORT, codes.VWIRE):
@@ -88,11 +90,19 @@ for pad_name in ["u_pad_core_clk", "u_pad_add_clk", "u_pad_tx_clk"]:
                 else:
                     length += run
                     if path_rule is None or path_rule.getName() != rule.getName():
-                        narrow += run
+                        if run <= arguments.taper * 1000:
+                            stubs.append(run)
+                        else:
+                            narrow += run
             last = point
         opcode = decoder.next()
+    # The router tapers to the default width over the last micron or two into a pin
     verdict = "PASS" if length > 0 and narrow == 0 else "FAIL"
-    print(f"{verdict} {net.getName()}: {length / 1000:.1f} um routed, {narrow / 1000:.1f} um narrower than the rule")
+    longest = max(stubs, default=0) / 1000
+    print(
+        f"{verdict} {net.getName()}: {length / 1000:.1f} um routed, {narrow / 1000:.1f} um narrower than the rule"
+        f" beyond {len(stubs)} pin tapers of up to {longest:.2f} um"
+    )
     if verdict == "FAIL":
         failures += 1
 

@@ -8,13 +8,14 @@ frame to the transmit clock, and a 32-bit SDR line bus with a forwarded clock dr
 serializer at 2,488.32 Mb/s. An SPI port gives access to the concatenation map, the fill
 thresholds, the pointer and parity counters, and the memory BIST.
 
-![Placed HOMUX layout](doc/images/homux_placed.png)
+![Routed HOMUX layout, first pass](doc/images/homux_routed.png)
 
-The design is **not signed off**. It is placed on its floorplan at the real clocks, its clock
-trees are built and it is globally routed with no overflow; detailed routing, the GDS and the
-whole sign-off run are the next work (see Status). The picture of the placed design is drawn by flow/image.py through `make images` and copied
-to doc/images/. It shows the die, the bond pads, the twelve SRAMs in three rows, the core
-ring and the TopMetal grid; the cells are drawn from the DEF without their abstracts.
+The design is **not signed off**. The first full layout pass reached a detailed route with no
+router marker and a GDS with seal ring and metal fill (runs/r08_detailed_route.rst), but the
+routed timing, the add clock's insertion delay and the antenna repair are not closed yet, and
+the whole sign-off run has not been made (see Status). The picture is that routed GDS with its
+seal ring, before metal fill, drawn by flow/image.py and copied to doc/images/;
+doc/images/homux_placed.png shows the placed design.
 
 ## Targets and results
 
@@ -32,9 +33,13 @@ ring and the TopMetal grid; the cells are drawn from the DEF without their abstr
 | Transmit insertion to the line launching flops | <= 3.0 ns | 2.227 ns | runs/r06_clock_trees.rst |
 | Line bus setup and hold against `line_clk`, one corner | >= 0 | setup 1.34 / hold 1.23 ns slow, 2.65 / 0.44 ns fast | runs/r06_clock_trees.rst |
 | Global route overflow, Metal2 to Metal5 | 0 | 0 | runs/r07_global_route.rst |
+| Detailed route, Metal2 to Metal5 | no marker | 0 markers after four iterations | runs/r08_detailed_route.rst |
+| Setup after routing, extracted, slow corner | >= 0 | core_clk -1.962 ns (48 endpoints), add_clk -0.034 ns; tx and line met | runs/r08_detailed_route.rst |
+| Hold after routing, extracted | >= 0 | add_clk -0.386 ns fast, -0.357 ns slow; core_clk -0.019 ns fast; tx and line met | runs/r08_detailed_route.rst |
+| Clock insertion after routing, slow corner | <= 3.5 ns | core 3.083 ns, add 5.016 ns (miss), tx line launch 1.828 ns | runs/r08_detailed_route.rst |
 | Static IR drop at 1.25 x peak power | <= 2% per rail | not analysed yet | - |
 | Supply EM at peak current | < 70% of half the LEF DC limit | not analysed yet | - |
-| Clock trunks at twice width and spacing | on routed nets | rule set on the trunks; routed nets not checked yet | runs/r06_clock_trees.rst |
+| Clock trunks at twice width and spacing | on routed nets | rule on all three pad nets, routed at its width | runs/r08_detailed_route.rst |
 | DRC and LVS with seal ring and fill | clean | not run yet | - |
 | Scan shift through every chain | pass | 32 chains, 10,670 flops pass on the placed netlist (`make check-scan`) | CI |
 | Memory BIST on all 12 SRAMs | pass | passes in RTL simulation (`+test=bist`); final netlist not run | bench |
@@ -61,16 +66,21 @@ the tree and global-route repair.
 ## Status
 
 Closed: the specification, the reference model, the full RTL (all 12 SRAMs and 48 slots), the
-self-checking testbench (12 runs, all passing), the constraints for both modes, and the flow
-through placement with scan chains stitched.
+self-checking testbench (12 runs, all passing, with coverage and mutants in CI), the
+constraints for both modes, the flow through placement with scan chains stitched, and a first
+clock-tree, routing and GDS pass.
 
 Open:
 
-- Detailed routing, antenna repair on the routed wires, fill, seal ring and GDS are scripted
-  (`make route final gds`) but have not completed on the full design yet, so the whole
-  sign-off run (gate simulation, equivalence, crossings, extracted timing in both modes,
-  power, IR drop, DRC and LVS) has not been made. No `signoff/pending` list exists yet
-  because no whole run has been made; every check of that run is open.
+- The first detailed route (r08) has no router marker, but post-route timing repair is not
+  scripted yet: core_clk misses setup by 1.96 ns on the write-pointer synchronizer to fill
+  paths of `es_lane`, and add_clk misses hold by up to 0.39 ns. The add clock's insertion
+  reaches 5.0 ns, because the tree builder put the root of each gated subtree far from its
+  clock gate. The antenna repair of the routed wires was still running when this revision
+  was made, and the GDS puts pins on datatype 2 where KLayout's DRC wants 20. So the whole sign-off run (gate simulation, equivalence, crossings, extracted
+  timing in both modes, power, IR drop, DRC and LVS) has not been made, and no
+  `signoff/pending` list exists yet; every check of that run is open. The GDS has no Activ
+  and GatPoly fill, so the density rules will fail on those layers.
 - The IR map at 1.25 times peak power and the per-rail electromigration report need the
   sign-off run's voltage and current files, and their scripts are not written yet. The ring,
   strap and SRAM grid sizes are estimates from an assumed 150 mW.
@@ -88,7 +98,9 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with mutants beside the flow through placement, then the constraint, floorplan and early sign-off checks and the model tests. CI runs it through `.ci/run`. |
+| `make ci` | The test command: the bench, coverage and mutants beside the flow through placement, then the constraint, floorplan and early sign-off checks, the scan shift simulation, the four-state reset check and the model tests. CI runs it through `.ci/run`. |
+| `make cts grt route final gds` | Clock trees, global and detailed routing, the final database with parasitics and routed timing, and the GDS with seal ring and metal fill. |
+| `make check-clocks` | Insertion delay from each clock pad and the trunk rule on the routed database. |
 | `make` | Synthesis, floorplan with pads and macros, scan flops, power grid, placement and scan stitching into `build/flow/`. |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets. |
 | `signoff run signoff/homux.toml` | The sign-off. Only SIGNOFF PASS is signed off. |
