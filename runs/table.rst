@@ -118,3 +118,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.348
      - 65,792
      - 54%
+   * - r09_layout_checks
+     - sign-off layout group on r08
+     - not timed here
+     - not timed here
+     - not timed here
+     - routed
+     - 0 router violations; antenna 21 nets; 82 port pins on TopMetal2
+     - 2.349
+     - not counted
+     - 54%

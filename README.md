@@ -37,6 +37,8 @@ doc/images/homux_placed.png shows the placed design.
 | Setup after routing, extracted, slow corner | >= 0 | core_clk -1.962 ns (48 endpoints), add_clk -0.034 ns; tx and line met | runs/r08_detailed_route.rst |
 | Hold after routing, extracted | >= 0 | add_clk -0.386 ns fast, -0.357 ns slow; core_clk -0.019 ns fast; tx and line met | runs/r08_detailed_route.rst |
 | Clock insertion after routing, slow corner | <= 3.5 ns | core 3.083 ns, add 5.016 ns (miss), tx line launch 1.828 ns | runs/r08_detailed_route.rst |
+| Sign-off placement, macros, grid on the routed database | pass | pass | runs/r09_layout_checks.rst |
+| Sign-off routing and antenna on the routed database | pass | no open, short or rule violation; 82 port pins on TopMetal2 fail top_layer; 21 antenna nets before the unfinished repair | runs/r09_layout_checks.rst |
 | Static IR drop at 1.25 x peak power | <= 2% per rail | not analysed yet | - |
 | Supply EM at peak current | < 70% of half the LEF DC limit | not analysed yet | - |
 | Clock trunks at twice width and spacing | on routed nets | rule on all three pad nets, routed at its width | runs/r08_detailed_route.rst |
