@@ -74,25 +74,6 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Merge each port's pad pin and bond pad into one pin. The router stops on a port with two
-# pins (DRT-0302), and the shapes stay as they are for the GDS and its labels.
-set merged 0
-foreach bterm [$block getBTerms] {
-  set pins [$bterm getBPins]
-  if {[llength $pins] < 2} {
-    continue
-  }
-  set keep [lindex $pins 0]
-  foreach pin [lrange $pins 1 end] {
-    foreach box [$pin getBoxes] {
-      odb::dbBox_create $keep [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-    odb::dbBPin_destroy $pin
-  }
-  incr merged
-}
-puts "grt: merged the pins of $merged ports"
-
 # Route, and stop on any overflow
 pin_access
 global_route -congestion_report_file $out/reports/7_congestion.rpt -congestion_iterations 50 -verbose

@@ -3,6 +3,7 @@
 import os
 import sys
 
+import odb
 from openroad import Design, Tech
 
 out = os.environ["OUT"]
@@ -80,10 +81,42 @@ for net, pin, kind in [("VDD", "vdd", "-power"), ("VSS", "vss", "-ground"), ("IO
 run("global_connect")
 run("connect_by_abutment")
 
-# Bond pads over each pad pin, and the top-level pins on them
+# Bond pads over each pad pin
 bondpad = setting("bondpad_master")
 run(f"place_bondpad -bond {bondpad} -offset {{5.0 -70.0}} *u_pad*")
-run("place_io_terminals */pad")
 run("remove_io_rows")
+
+# Make each port's pin on the Metal5 shape of its pad pin. Signal nets must stay on Metal1 to
+# Metal5, and the pad pin has shapes on every metal from Metal2 up.
+pin_layer = tech.getDB().getTech().findLayer(setting("port_pin_layer"))
+made = 0
+for bterm in block.getBTerms():
+    net = bterm.getNet()
+    if net is None or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    shapes = []
+    for iterm in net.getITerms():
+        if not iterm.getInst().getMaster().isPad() or iterm.getMTerm().getName() != "pad":
+            continue
+        transform = iterm.getInst().getTransform()
+        for mpin in iterm.getMTerm().getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer() == pin_layer:
+                    corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+                    for corner in corners:
+                        transform.apply(corner)
+                    xs = sorted(corner.x() for corner in corners)
+                    ys = sorted(corner.y() for corner in corners)
+                    shapes.append(odb.Rect(xs[0], ys[0], xs[1], ys[1]))
+    if len(shapes) != 1:
+        print(f"port {bterm.getName()}: {len(shapes)} pad pin shapes on {pin_layer.getName()}")
+        sys.exit(1)
+    for old in bterm.getBPins():
+        odb.dbBPin_destroy(old)
+    pin = odb.dbBPin_create(bterm)
+    odb.dbBox_create(pin, pin_layer, shapes[0].xMin(), shapes[0].yMin(), shapes[0].xMax(), shapes[0].yMax())
+    pin.setPlacementStatus("FIRM")
+    made += 1
+print(f"{made} port pins on {pin_layer.getName()}")
 
 design.writeDb(f"{out}/2_2_pads.odb")

@@ -45,6 +45,8 @@ set io_offset 140.0
 set pad_gap 2.0
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set bondpad_master bondpad_70x70
+# Port pins sit on the pad pins below the top metals, which carry only the grid
+set port_pin_layer Metal5
 # The core ring sits in the 35 um between the pad row and the rows
 set core_margin 35.0
 set site CoreSite
@@ -89,6 +91,10 @@ set cts_buffer_distance 200
 # Clusters of at most 8 add input registers per leaf buffer on their own short branch
 set add_branch_buffer sg13g2_buf_8
 set add_branch_root sg13g2_buf_16
+# A clock gate whose farthest load lies beyond this reach gets a buffer at its output
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_buffer sg13g2_buf_8
+set clock_gate_reach 150.0
 set trunk_rule clock_trunk
 set trunk_clocks {core_clk add_clk tx_clk}
 
