@@ -24,7 +24,7 @@ SIGNOFF_CONFIG := signoff/homux.toml
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff-ci test ci clean FORCE check-scan check-scan-fault xcheck xcheck-fault cts grt route final gds images check-clocks check-clocks-fault
+  early signoff-ci test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault xcheck xcheck-fault cts grt route final gds images check-clocks check-clocks-fault
 
 all: place
 
@@ -212,6 +212,19 @@ check-scan-fault: $(OUT)/5_place.odb
 	  grep "^FAIL" $(LOGS)/check_scan_fault.log; echo "check-scan-fault: cut chain caught"; \
 	fi
 
+# Memory BIST over SPI on the placed netlist
+check-bist: $(OUT)/5_place.odb
+	python3 scripts/netlist_bist.py $(OUT)/5_place.odb --out $(OUT)/netlist_bist
+
+# The same run must fail on a broken SRAM
+check-bist-fault: $(OUT)/5_place.odb
+	@mkdir -p $(LOGS)
+	@if python3 scripts/netlist_bist.py $(OUT)/5_place.odb --out $(OUT)/netlist_bist_fault --break-macro 5 > $(LOGS)/check_bist_fault.log 2>&1; then \
+	  echo "check-bist-fault: the broken SRAM was not caught"; exit 1; \
+	else \
+	  grep "FAIL macro 5:" $(LOGS)/check_bist_fault.log && echo "check-bist-fault: broken SRAM caught"; \
+	fi
+
 # Four-state reset check of the RTL in Icarus
 xcheck:
 	python3 scripts/xcheck.py
@@ -238,7 +251,7 @@ test:
 # The bench and mutants run beside the flow, since neither needs the other
 ci:
 	$(MAKE) -j2 signoff-ci place
-	$(MAKE) check-constraints early check-floorplan check-floorplan-fault check-scan xcheck xcheck-fault test
+	$(MAKE) check-constraints early check-floorplan check-floorplan-fault check-scan check-bist check-bist-fault xcheck xcheck-fault test
 
 clean:
 	rm -rf $(OUT)

@@ -250,5 +250,16 @@ for net in block.getNets():
             high_wires += 1
 check("no signal wire above Metal5", high_wires == 0, f"{high_wires} shapes")
 
+# Port pins
+high_pins = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            if box.getTechLayer().getName() not in allowed:
+                high_pins.append(f"{bterm.getName()} on {box.getTechLayer().getName()}")
+check("no port pin above Metal5", not high_pins, "; ".join(high_pins[:3]) or "none")
+
 print(f"{failures} failed")
 sys.exit(1 if failures else 0)
