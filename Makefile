@@ -24,7 +24,7 @@ SIGNOFF_CONFIG := signoff/homux.toml
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff-ci test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault xcheck xcheck-fault cts grt route final gds images check-clocks check-clocks-fault
+  early signoff-ci test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route final gds images check-clocks check-clocks-fault
 
 all: place
 
@@ -225,6 +225,19 @@ check-bist-fault: $(OUT)/5_place.odb
 	  grep "FAIL macro 5:" $(LOGS)/check_bist_fault.log && echo "check-bist-fault: broken SRAM caught"; \
 	fi
 
+# Read pipeline depth, five core clock cycles from read issue to the gearbox
+check-pipeline:
+	python3 scripts/pipeline_depth.py --out $(OUT)/pipeline_depth
+
+# The same check must fail with one more register on the read address
+check-pipeline-fault:
+	@mkdir -p $(LOGS)
+	@if python3 scripts/pipeline_depth.py --fault --out $(OUT)/pipeline_depth_fault > $(LOGS)/pipeline_depth_fault.log 2>&1; then \
+	  echo "check-pipeline-fault: the extra address register was not caught"; exit 1; \
+	else \
+	  grep "^pipeline_depth: FAIL" $(LOGS)/pipeline_depth_fault.log; echo "check-pipeline-fault: extra address register caught"; \
+	fi
+
 # Four-state reset check of the RTL in Icarus
 xcheck:
 	python3 scripts/xcheck.py
@@ -251,7 +264,7 @@ test:
 # The bench and mutants run beside the flow, since neither needs the other
 ci:
 	$(MAKE) -j2 signoff-ci place
-	$(MAKE) check-constraints early check-floorplan check-floorplan-fault check-scan check-bist check-bist-fault xcheck xcheck-fault test
+	$(MAKE) check-constraints early check-floorplan check-floorplan-fault check-scan check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault test
 
 clean:
 	rm -rf $(OUT)
