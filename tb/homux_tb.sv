@@ -470,7 +470,8 @@ module homux_tb;
 
   // Compare counters with the line and the add bus
   // Each slot is read as one burst from byte 0 of the first kind to byte 3 of the last.
-  localparam int COUNTER_MASK = (1 << 12) - 1;
+  localparam int COUNTER_WIDTH = 12;
+  localparam int COUNTER_MASK = (1 << COUNTER_WIDTH) - 1;
 
   function automatic int expected_count(input int slot, input int kind);
     case (kind)
@@ -704,6 +705,38 @@ module homux_tb;
     wait_frames(1);
   endtask
 
+  // Wait until the fullest (or the emptiest) slot has taken a number of parity errors
+  task automatic wait_slot_parity(input int target, input logic every_slot);
+    int    reached;
+    string which;
+    do begin
+      wait_us(2.0);
+      reached = every_slot ? 1 << 30 : 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (every_slot) begin
+          reached = u_source.slot_parity_errors[slot] < reached ? u_source.slot_parity_errors[slot] : reached;
+        end else begin
+          reached = u_source.slot_parity_errors[slot] > reached ? u_source.slot_parity_errors[slot] : reached;
+        end
+      end
+    end while (reached < target);
+    which = every_slot ? "every slot has" : "the fullest slot has";
+    $display("%t: %s taken %0d parity errors", $time, which, reached);
+  endtask
+
+  // Read every slot parity counter and the word counter, with their upper bytes
+  task automatic check_parity_counters(input string when);
+    int value;
+    read_counter(REG_ADD_PARITY_COUNT, value);
+    check_equal($sformatf("ADD_PARITY_COUNT %s", when), value, u_source.parity_errors_sent & COUNTER_MASK);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      read_slot_counter(slot, COUNT_PARITY, value);
+      check_equal($sformatf("slot %0d parity counter %s", slot, when), value, expected_count(slot, COUNT_PARITY));
+    end
+    $display("%t: parity counters checked %s, %0d word errors sent, slot 0 reads %0d", $time, when,
+             u_source.parity_errors_sent, expected_count(0, COUNT_PARITY));
+  endtask
+
   task automatic run_parity();
     logic [7:0] snapshot;
     int value;
@@ -728,21 +761,20 @@ module homux_tb;
     wait_frames(2);
     wait (u_source.parity_error_budget == 0);
 
-    // Flood every word so that each slot parity counter passes 255
+    // Flood every word until the fullest slot parity counter is 96 short of its wrap
     $display("%t: parity error on every word", $time);
-    sent_first = u_source.parity_errors_sent;
     u_source.parity_flood = 1'b1;
-    wait (u_source.parity_errors_sent - sent_first >= 3400);
+    wait_slot_parity(COUNTER_MASK - 95, 1'b0);
     u_source.parity_flood = 1'b0;
     wait_us(40.0);
 
-    read_counter(REG_ADD_PARITY_COUNT, value);
-    check_equal("ADD_PARITY_COUNT", value, u_source.parity_errors_sent);
+    check_parity_counters("below the wrap");
     for (int slot = 0; slot < SLOTS; slot++) begin
-      read_slot_counter(slot, COUNT_PARITY, value);
-      check_equal($sformatf("slot %0d parity counter", slot), value, u_source.slot_parity_errors[slot]);
+      if (u_source.slot_parity_errors[slot] < COUNTER_MASK - 255) begin
+        fail($sformatf("slot %0d took only %0d parity errors, short of 0xF00", slot,
+                       u_source.slot_parity_errors[slot]));
+      end
     end
-    $display("%t: %0d word parity errors counted", $time, u_source.parity_errors_sent);
 
     // Read the word counter while it carries into its upper byte
     u_source.parity_error_gap = 0;
@@ -754,18 +786,18 @@ module homux_tb;
       sent_first = u_source.parity_errors_sent;
       read_counter(REG_ADD_PARITY_COUNT, value);
       sent_last = u_source.parity_errors_sent;
-      if (value < sent_first - 1 || value > sent_last) begin
+      if (((value - sent_first + 1) & COUNTER_MASK) > sent_last - sent_first + 1) begin
         fail($sformatf("ADD_PARITY_COUNT reads %0d while %0d to %0d errors were sent", value, sent_first, sent_last));
       end
     end
     wait (u_source.parity_error_budget == 0);
     wait_us(40.0);
     read_counter(REG_ADD_PARITY_COUNT, value);
-    check_equal("ADD_PARITY_COUNT after the carry", value, u_source.parity_errors_sent);
+    check_equal("ADD_PARITY_COUNT after the carry", value, u_source.parity_errors_sent & COUNTER_MASK);
     for (int slot = 0; slot < SLOTS; slot += 13) begin
       read_slot_counter(slot, COUNT_PARITY, value);
       check_equal($sformatf("slot %0d parity counter after the carry", slot), value,
-                  u_source.slot_parity_errors[slot]);
+                  expected_count(slot, COUNT_PARITY));
     end
 
     // Check that bytes 1 and 2 come from the last byte 0 read, whatever was read in between
@@ -781,6 +813,14 @@ module homux_tb;
     spi_transfer(1'b1, REG_COUNT + 15'(16 + 4 * COUNT_NDF + 1), 1);
     check_equal("slot 1 NDF counter byte 1 after an ID read", spi_buffer[0], snapshot);
 
+    // Flood again until every slot parity counter has wrapped
+    $display("%t: slot parity counters wrap", $time);
+    u_source.parity_flood = 1'b1;
+    wait_slot_parity(COUNTER_MASK + 33, 1'b1);
+    u_source.parity_flood = 1'b0;
+    wait_us(40.0);
+    check_parity_counters("after the wrap");
+
     wait_frames(1);
     check_pointer_counters(0, 23, 3);
   endtask
@@ -788,6 +828,70 @@ module homux_tb;
   function automatic logic [7:0] map_pattern(input int slot);
     return {slot[0], 1'b1, 6'((5 * slot + 3) % 64)};
   endfunction
+
+  // Pulse rst_n in test mode between two rising core_clk edges
+  // The pulse must not span a rising edge, or every flop that loads its reset value while in reset
+  // would pass the check without its reset.
+  task automatic short_reset(input logic stage_map);
+    logic [7:0] state;
+    realtime    start;
+
+    // Stage a distinct entry in every MAP register
+    if (stage_map) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        spi_buffer[slot] = map_pattern(slot);
+      end
+      spi_transfer(1'b0, REG_MAP, SLOTS);
+      spi_transfer(1'b1, REG_MAP, SLOTS);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        check_equal($sformatf("MAP[%0d] read back in test mode", slot), spi_buffer[slot], map_pattern(slot) & 8'hBF);
+      end
+    end
+
+    // Wait until slots 0 to 2 read their stores
+    start = $realtime;
+    do begin
+      spi_transfer(1'b1, REG_SLOT_STATE, 3);
+      state = spi_buffer[0] & spi_buffer[1] & spi_buffer[2];
+      if ($realtime - start > 400_000.0) begin
+        fail("slots 0 to 2 not in ACQ or LOCK 400 us after reset");
+        return;
+      end
+    end while (!state[1]);
+    $display("%t: slots 0 to 2 read their stores (SLOT_STATE %0d %0d %0d)", $time, spi_buffer[0], spi_buffer[1],
+             spi_buffer[2]);
+
+    // Store words that fail parity, and stop just before the reset
+    u_source.parity_flood = 1'b1;
+    wait_us(20.0);
+    u_source.parity_flood = 1'b0;
+    wait_us(1.0);
+
+    // Pulse rst_n for half a core period
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    rst_n = 1'b0;
+    #(core_period_ns / 2.0);
+    rst_n = 1'b1;
+    $display("%t: rst_n pulsed for %0.2f ns between two core_clk edges", $time, core_period_ns / 2.0);
+    wait_us(0.2);
+
+    // Check the reset values before anything can count or load again
+    // No store is read until its fill has grown to 64 after the reset, so every counter must read 0.
+    if (stage_map) begin
+      spi_transfer(1'b1, REG_MAP, SLOTS);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        check_equal($sformatf("MAP[%0d] after a short rst_n", slot), spi_buffer[slot], 8'h00);
+      end
+      $display("%t: every MAP register read after the short reset", $time);
+    end
+    spi_transfer(1'b1, REG_COUNT, 48);
+    for (int index = 0; index < 48; index++) begin
+      check_equal($sformatf("slot %0d counter %0d byte %0d after a short rst_n", index / 16, index % 16 / 4,
+                            index % 4), spi_buffer[index], 0);
+    end
+    $display("%t: counters of slots 0 to 2 read after the short reset", $time);
+  endtask
 
   task automatic run_spi();
     logic [7:0] value;
@@ -884,7 +988,7 @@ module homux_tb;
     u_source.parity_flood = 1'b0;
     wait_us(2.0);
     read_counter(REG_ADD_PARITY_COUNT, count);
-    width = 12;
+    width = COUNTER_WIDTH;
     if (longint'(count) != longint'(u_source.parity_errors_sent) % (longint'(1) << width)) begin
       fail($sformatf("ADD_PARITY_COUNT reads %0d after %0d errors, not the %0d-bit wrapped count", count,
                      u_source.parity_errors_sent, width));
@@ -893,6 +997,18 @@ module homux_tb;
                u_source.parity_errors_sent, width);
     end
     wait_frames(1);
+
+    // Leave the line unchecked from here on, because the netlist's scan-out multiplexers drive line_data
+    // while test_mode is 1.
+    $display("%t: chip reset into test mode", $time);
+    u_checker.enable = 1'b0;
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    wait_us(0.2);
+    rst_n = 1'b1;
+    wait_us(0.2);
+    short_reset(1'b1);
+    short_reset(1'b0);
   endtask
 
   task automatic run_bist();
