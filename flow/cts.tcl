@@ -115,6 +115,47 @@ foreach net [lsort -unique $emptied] {
 }
 puts "cts: removed $removed tree buffers left without loads"
 
+# Buffer each clock gate that drives a far subtree. The tree builder puts a gated subtree's
+# root among its registers, and the weak gate then drives up to a millimetre of wire; one such
+# gate output slewed at 1.38 ns on the routed wires and took the add clock to 5.0 ns.
+set gate_buffer [[ord::get_db] findMaster $clock_gate_buffer]
+set buffered 0
+set longest 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$output getAvgXY] found gate_x gate_y
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+  set longest [expr {max($longest, $reach)}]
+  if {$reach <= $clock_gate_reach * 1000} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $gate_buffer [$inst getName]_drive]
+  set drive_net [odb::dbNet_create $block [$net getName]_drive]
+  $drive_net setSigType CLOCK
+  $output disconnect
+  $output connect $drive_net
+  [$buffer findITerm A] connect $drive_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "cts: buffered $buffered clock gates driving beyond $clock_gate_reach um, farthest load at [expr {$longest / 1000.0}] um"
+
 # Give each trunk, from its pad to the first buffer level, twice the default width and spacing
 create_ndr -name $trunk_rule -width {*2} -spacing {*2}
 foreach clock $trunk_clocks {
