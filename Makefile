@@ -14,6 +14,9 @@ export OUT
 THREADS := 4
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 OPENROAD_PYTHON := openroad -python -threads $(THREADS) -exit
+# Detailed routing is most of the run, and gets eight
+ROUTE_THREADS := 8
+OPENROAD_ROUTE := openroad -threads $(ROUTE_THREADS) -exit -no_init
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export RTL_FILES
@@ -24,7 +27,7 @@ SIGNOFF_CONFIG := signoff/homux.toml
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff-ci test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route final gds images check-clocks check-clocks-fault
+  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco final views gds images check-clocks check-clocks-fault
 
 all: place
 
@@ -89,8 +92,9 @@ $(OUT)/5_place.odb: $(OUT)/4_pdn.odb $(STAMPS)/place.md5
 INPUTS_cts := flow/cts.tcl flow/cts_shift.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_grt := flow/grt.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_route := flow/route.tcl flow/settings.tcl
+INPUTS_eco := flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_final := flow/final.tcl flow/final_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
-INPUTS_gds := flow/gds.py flow/settings.tcl
+INPUTS_gds := flow/gds.py flow/fill.py flow/settings.tcl
 
 DIE_SIZE := $(shell sed -n 's/^set die_size //p' flow/settings.tcl)
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -117,12 +121,33 @@ $(OUT)/7_grt.odb: $(OUT)/6_cts.odb $(STAMPS)/grt.md5
 route: $(OUT)/8_route.odb
 $(OUT)/8_route.odb: $(OUT)/7_grt.odb $(STAMPS)/route.md5
 	@echo "route: detailed routing"
-	$(OPENROAD) -log $(LOGS)/8_route.log flow/route.tcl > /dev/null
+	$(OPENROAD_ROUTE) -log $(LOGS)/8_route.log flow/route.tcl > /dev/null
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/8_route.log | tail -3
+
+# Post-route repair on the extracted wires in each mode, then routing and antenna repair, in two
+# rounds. Each round's buffers and reroutes move other paths, which the next round sees.
+define eco_round
+	@echo "eco $(2): extraction"
+	SOURCE_DB=$(1).odb SPEF=$(1).spef $(OPENROAD) -log $(LOGS)/$(2)_extract.log flow/extract.tcl > /dev/null
+	@echo "eco $(2): func repair"
+	ROUND=$(3) STAGE=$(2) MODE=func SOURCE_DB=$(1).odb SPEF=$(1).spef $(OPENROAD) -log $(LOGS)/$(2)_func.log flow/eco.tcl > /dev/null
+	@head -6 $(REPORTS)/$(2)_func_before_timing.txt
+	@echo "eco $(2): shift hold repair"
+	ROUND=$(3) STAGE=$(2) MODE=shift SOURCE_DB=$(2)_func.odb SPEF=$(1).spef $(OPENROAD) -log $(LOGS)/$(2)_shift.log flow/eco.tcl > /dev/null
+	@echo "eco $(2): routing and antennas"
+	STAGE=$(2) $(OPENROAD_ROUTE) -log $(LOGS)/$(2)_route.log flow/eco_route.tcl > /dev/null
+	@grep -E "DRT-0199|ANT-0002" $(LOGS)/$(2)_route.log | tail -3
+endef
+
+eco: $(OUT)/8_eco2.odb
+$(OUT)/8_eco.odb: $(OUT)/8_route.odb $(STAMPS)/eco.md5
+	$(call eco_round,8_route,8_eco,1)
+$(OUT)/8_eco2.odb: $(OUT)/8_eco.odb $(STAMPS)/eco.md5
+	$(call eco_round,8_eco,8_eco2,2)
 
 # Final database, netlist, DEF and parasitics, then routed timing in each mode and corner
 final: $(OUT)/final.odb
-$(OUT)/final.odb: $(OUT)/8_route.odb $(STAMPS)/final.md5
+$(OUT)/final.odb: $(OUT)/8_eco2.odb $(STAMPS)/final.md5
 	@echo "final: views and extraction"
 	$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl > /dev/null
 	@for mode in func shift; do for corner in slow fast; do \
@@ -131,8 +156,18 @@ $(OUT)/final.odb: $(OUT)/8_route.odb $(STAMPS)/final.md5
 	  grep -E "WNS" $(REPORTS)/final_$${mode}_$$corner.txt; \
 	done; done
 
-# GDS with every cell's layout, the seal ring and metal fill. The kit's filler script needs
-# hours for Activ on a die of this size, so it runs on the metals alone.
+# Hand-off views: abstract, timing model of each corner, netlist, parasitics and constraints
+views: $(OUT)/views/homux_fast.lib
+$(OUT)/views/homux_fast.lib: $(OUT)/final.odb flow/views.tcl
+	@for corner in slow fast; do \
+	  echo "views: $$corner"; \
+	  CORNER=$$corner $(OPENROAD) -log $(LOGS)/11_views_$$corner.log flow/views.tcl > /dev/null; \
+	done
+	@ls $(OUT)/views
+
+# GDS with every cell's layout, the seal ring, Activ, GatPoly and Metal1 fill and metal fill. The kit's
+# filler script needs hours for Activ on a die of this size, so flow/fill.py places the front-end
+# fill and Metal1 in the plain fill cells, and the kit's script runs on the metals alone.
 gds: $(OUT)/final.gds
 $(OUT)/final.gds: $(OUT)/final.odb $(STAMPS)/gds.md5
 	@echo "gds: merging the cells' layouts"
@@ -141,9 +176,13 @@ $(OUT)/final.gds: $(OUT)/final.odb $(STAMPS)/gds.md5
 	@echo "gds: seal ring"
 	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
 	  -rd input=$(OUT)/merged.gds -rd output=$(OUT)/sealed.gds > $(LOGS)/10_2_sealring.log 2>&1
+	@echo "gds: Activ, GatPoly and Metal1 fill"
+	klayout -zz -r flow/fill.py -rd source=$(OUT)/sealed.gds -rd target=$(OUT)/front_fill.gds \
+	  > $(LOGS)/10_3_front_fill.log 2>&1 || (tail -20 $(LOGS)/10_3_front_fill.log; false)
+	@grep -E "fill sites|after fill" $(LOGS)/10_3_front_fill.log
 	@echo "gds: metal fill"
 	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ \
-	  $(OUT)/sealed.gds > $(LOGS)/10_3_fill.log 2>&1
+	  $(OUT)/front_fill.gds > $(LOGS)/10_4_metal_fill.log 2>&1
 
 # Layout pictures
 images: $(OUT)/placed.png $(OUT)/routed.png
@@ -254,6 +293,45 @@ xcheck-fault:
 # Sign-off
 early: $(OUT)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/5_place.odb --out $(OUT)/early
+
+# Supply electromigration and the IR map, from the current and voltage files of the whole run
+SIGNOFF_IR := build/signoff/homux/ir
+check-em:
+	$(OPENROAD_PYTHON) scripts/em_report.py $(SIGNOFF_IR) --database $(OUT)/final.odb
+
+ir-map:
+	python3 scripts/ir_map.py $(SIGNOFF_IR) $(REPORTS)/ir_map.png
+
+# Both must fail on a corrupt input and on a tightened limit
+check-em-fault ir-map-fault:
+	@mkdir -p $(LOGS)
+	@if $(OPENROAD_PYTHON) scripts/em_report.py tests/power/corrupt > $(LOGS)/em_corrupt.log 2>&1; then \
+	  echo "check-em-fault: a corrupt current file was not caught"; exit 1; fi
+	@if $(OPENROAD_PYTHON) scripts/em_report.py $(SIGNOFF_IR) --database $(OUT)/final.odb --limit-scale 0.001 > $(LOGS)/em_tight.log 2>&1; then \
+	  echo "check-em-fault: a tightened limit was not caught"; exit 1; fi
+	@if python3 scripts/ir_map.py tests/power/corrupt $(LOGS)/ir_map_corrupt.png > $(LOGS)/ir_corrupt.log 2>&1; then \
+	  echo "ir-map-fault: a corrupt voltage file was not caught"; exit 1; fi
+	@if python3 scripts/ir_map.py $(SIGNOFF_IR) $(LOGS)/ir_map_tight.png --drop-limit 0.001 > $(LOGS)/ir_tight.log 2>&1; then \
+	  echo "ir-map-fault: a tightened drop limit was not caught"; exit 1; fi
+	@echo "check-em-fault, ir-map-fault: corrupt inputs and tightened limits caught"
+
+# Scan shift and memory BIST on the final netlist
+check-scan-final: $(OUT)/final.odb
+	python3 scripts/scan_shift.py $(OUT)/final.odb $(REPORTS)/scan_chains.txt
+
+check-bist-final: $(OUT)/final.odb
+	python3 scripts/netlist_bist.py $(OUT)/final.odb --out $(OUT)/netlist_bist_final
+
+# The whole sign-off from a clean checkout, then the project's own checks. Every check runs,
+# and the target fails if any of them failed.
+OWN_CHECKS := check-floorplan check-clocks check-clocks-fault check-scan-final check-scan-fault \
+  check-bist-final check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault \
+  check-em ir-map check-em-fault
+signoff: $(OUT)/final.gds $(OUT)/views/homux_fast.lib
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci

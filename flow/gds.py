@@ -63,6 +63,13 @@ for cell in merged.each_cell():
         print(f"gds: ERROR orphan cell {cell.name}")
         errors += 1
 
+# Count the port pins and labels, which the kit's decks read on datatypes 2 and 25
+for index in merged.layer_indexes():
+    info = merged.get_info(index)
+    if info.datatype in (2, 25) and not top.shapes(index).is_empty():
+        kind = "pin shapes" if info.datatype == 2 else "labels"
+        print(f"gds: {top.shapes(index).size()} {kind} on {info.layer}/{info.datatype}")
+
 write_options = pya.SaveLayoutOptions()
 write_options.write_context_info = False
 merged.write(target, write_options)  # noqa: F821 (given with -rd target=PATH)

@@ -16,18 +16,8 @@ global_connect
 # Route
 detailed_route -output_drc $out/reports/8_1_route_drc.rpt -droute_end_iter $route_iterations \
   -drc_report_iter_step 10 -verbose 1
-write_db $out/8_1_route.odb
 
-# Repair antennas with diodes and route the touched nets again. The fill makes way for the
-# diodes and closes the rows once more afterwards.
-check_antennas -report_file $out/reports/8_1_antenna.txt
-if {[check_antennas]} {
-  remove_fillers
-  repair_antennas $antenna_diode -iterations 3
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $out/reports/8_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-}
+# Antennas are repaired in the post-route repair stage, which routes once for both
 check_antennas -report_file $out/reports/8_antenna.txt
 
 # Check that every net is routed

@@ -105,6 +105,15 @@ set hold_margin 0.05
 set grt_setup_margin 0.1
 set repair_utilization 60
 
+# Post-route repair: a driver on a failing path that slews slower than this gets a buffer
+# beside it for its loads beyond the reach
+set eco_weak_slew 1.0
+set eco_far_load 100.0
+set eco_far_buffer sg13g2_buf_8
+# A hold buffer is taken out only where the fast corner keeps this much beyond the hold margin
+set hold_buffer_pattern sg13g2_dlygate*
+set hold_buffer_reserve 0.05
+
 # Routing
 # Over the SRAMs a global-routing cell keeps only a track or two on Metal4 and Metal5, which
 # any derating rounds down to none, so those two layers are not derated

@@ -1,0 +1,450 @@
+# Supply electromigration report
+
+import argparse
+import collections
+import csv
+import math
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+CURRENT_HEADER = [
+    "Node0 Layer",
+    "Node0 X location",
+    "Node0 Y location",
+    "Node1 Layer",
+    "Node1 X location",
+    "Node1 Y location",
+    "Current",
+]
+
+# Lifetime derating of the LEF limits, 20 years at 125 C
+HALF = 0.5
+MARGIN = 0.7
+
+BUCKET_UM = 10.0
+PROGRESS = 500000
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netdir", nargs="?", default="build/signoff/homux/ir", help="folder with NET.current.csv")
+parser.add_argument("--database", default="build/flow/final.odb", help="routed database the currents came from")
+parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+parser.add_argument("--nets", default="VDD,VSS")
+parser.add_argument("--limit-scale", type=float, default=1.0, help="factor on the derated limits, below 1 to tighten")
+parser.add_argument("--rows", type=int, default=5, help="offending lines listed per rail")
+parser.add_argument("--floor", type=float, default=1e-9, help="current in A under which a resistor off every shape is only counted")
+parser.add_argument("--judge-pins", action="store_true", help="hold cell, pad and SRAM pin shapes to the limits too")
+arguments = parser.parse_args()
+
+nets = arguments.nets.split(",")
+scale = HALF * MARGIN * arguments.limit_scale
+failures = []
+
+
+def fail(message):
+    print(f"FAIL {message}")
+    failures.append(message)
+
+
+def stop():
+    print(f"em_report: {len(failures)} failures")
+    sys.exit(1)
+
+
+print(f"em_report: {arguments.netdir}, nets {', '.join(nets)}")
+print(f"em_report: limits are {scale:.3f} of the LEF DCCURRENTDENSITY (70% of half, times {arguments.limit_scale:g})")
+
+# Read the DC limits and the layer order from the technology LEF
+if not os.path.isfile(arguments.lef):
+    fail(f"technology LEF {arguments.lef} not found")
+    stop()
+order = []
+kinds = {}
+lef_limits = {}
+layer = None
+with open(arguments.lef) as handle:
+    for number, line in enumerate(handle, 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 2 and layer is None:
+            layer = words[1]
+        elif layer is not None and words[:2] == ["END", layer]:
+            layer = None
+        elif layer is not None and words[0] == "TYPE":
+            kinds[layer] = words[1]
+            if words[1] in ("ROUTING", "CUT"):
+                order.append(layer)
+        elif layer is not None and words[0] == "DCCURRENTDENSITY":
+            if len(words) != 4 or words[1] != "AVERAGE" or words[3] != ";":
+                fail(f"{arguments.lef}:{number}: DCCURRENTDENSITY form not read: {line.strip()}")
+                continue
+            lef_limits[layer] = float(words[2])
+routing = [name for name in order if kinds[name] == "ROUTING"]
+cut_between = {}
+for lower, upper in zip(routing, routing[1:]):
+    cuts = order[order.index(lower) + 1:order.index(upper)]
+    if len(cuts) == 1:
+        cut_between[(lower, upper)] = cuts[0]
+limits = {name: value * scale for name, value in lef_limits.items()}
+print(f"em_report: {arguments.lef}, {len(routing)} routing layers, {len(cut_between)} cut layers between them")
+for name in order:
+    if name in limits:
+        unit = "mA/um" if kinds[name] == "ROUTING" else "mA/cut"
+        print(f"  {name:10s} LEF {lef_limits[name]:6.2f} {unit:6s}  derated {limits[name]:7.4f} {unit}")
+print("em_report: cut limits are taken per cut, as the kit states them per via")
+if not arguments.judge_pins:
+    print("em_report: pin shapes of cells, pads and SRAMs are listed but not judged, because the analysis")
+    print("em_report: joins them into the mesh beside the rails they overlap (--judge-pins to judge them)")
+
+# Judge every net in the folder, not only the listed ones
+if os.path.isdir(arguments.netdir):
+    for name in sorted(os.listdir(arguments.netdir)):
+        if name.endswith(".current.csv") and name[:-len(".current.csv")] not in nets:
+            fail(f"{name} is in {arguments.netdir} but its net is not in --nets")
+
+
+def read_resistors(net):
+    path = os.path.join(arguments.netdir, f"{net}.current.csv")
+    if not os.path.isfile(path):
+        fail(f"{net}: {path} not found")
+        return None
+    wires = []
+    vias = []
+    problems = 0
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != CURRENT_HEADER:
+            fail(f"{net}: {path} has an unknown header {header}")
+            return None
+        for number, row in enumerate(reader, 2):
+            try:
+                if len(row) != len(CURRENT_HEADER):
+                    raise ValueError(f"{len(row)} fields")
+                lower, upper = row[0], row[3]
+                points = [float(value) for value in (row[1], row[2], row[4], row[5])]
+                current = abs(float(row[6]))
+                if not all(math.isfinite(value) for value in points + [current]):
+                    raise ValueError("not a finite number")
+            except ValueError as error:
+                problems += 1
+                if problems <= arguments.rows:
+                    fail(f"{net}: {path}:{number}: line not read ({error}): {','.join(row)}")
+                continue
+            if lower == upper and lower in routing:
+                wires.append((lower, *points, current))
+            elif (lower, upper) in cut_between:
+                vias.append((cut_between[(lower, upper)], *points, current))
+            elif (upper, lower) in cut_between:
+                vias.append((cut_between[(upper, lower)], points[2], points[3], points[0], points[1], current))
+            else:
+                problems += 1
+                if problems <= arguments.rows:
+                    fail(f"{net}: {path}:{number}: unknown layer or layer pair {lower}, {upper}")
+    print(f"em_report: {net}: {len(wires)} wire segments and {len(vias)} via resistors read")
+    if problems:
+        fail(f"{net}: unread lines in {path}: {problems}")
+        return None
+    if not wires and not vias:
+        fail(f"{net}: {path} holds no resistor")
+        return None
+    used = {segment[0] for segment in wires} | {segment[0] for segment in vias}
+    missing = sorted(used - set(limits))
+    if missing:
+        fail(f"{net}: no DCCURRENTDENSITY in {arguments.lef} for {', '.join(missing)}")
+        return None
+    return wires, vias
+
+
+# Load the routed database once a rail's currents have been read
+design = None
+block = None
+units = None
+bucket = None
+tech = Tech()
+
+
+def load_database():
+    global design, block, units, bucket
+    if design is not None:
+        return True
+    if not os.path.isfile(arguments.database):
+        fail(f"database {arguments.database} not found")
+        return False
+    design = Design(tech)
+    design.readDb(arguments.database)
+    block = design.getBlock()
+    units = block.getDefUnits()
+    bucket = int(BUCKET_UM * units)
+    print(f"em_report: {arguments.database}, {units} units per um")
+    print("em_report: the current files give node pairs only, so wire widths and via cut counts are taken")
+    print("em_report: from the supply shapes of the routed database, read with openroad -python")
+    return True
+
+
+def um(value):
+    return value / units
+
+
+def cells(x_low, y_low, x_high, y_high):
+    for column in range(x_low // bucket, x_high // bucket + 1):
+        for row in range(y_low // bucket, y_high // bucket + 1):
+            yield column, row
+
+
+pin_cache = {}
+
+
+def master_pins(master, terminal):
+    key = (master.getName(), terminal.getName())
+    if key not in pin_cache:
+        shapes = []
+        for pin in terminal.getMPins():
+            for box in pin.getGeometry():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getType() == "ROUTING":
+                    shapes.append((layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        pin_cache[key] = shapes
+    return pin_cache[key]
+
+
+def index_net(net):
+    shapes = collections.defaultdict(list)
+    via_shapes = collections.defaultdict(list)
+    via_list = []
+
+    # Widen each shape by one unit to catch nodes on its edge
+    def add_shape(layer, x_low, y_low, x_high, y_high, source):
+        entry = (x_low - 1, y_low - 1, x_high + 1, y_high + 1, source)
+        for cell in cells(x_low, y_low, x_high, y_high):
+            shapes[(layer, *cell)].append(entry)
+
+    # Collect special wires and via arrays
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if not box.isVia():
+                add_shape(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "wire")
+                continue
+            via = box.getTechVia() or box.getBlockVia()
+            x_origin, y_origin = box.getViaXY()
+            counts = collections.Counter()
+            for part in via.getBoxes():
+                layer = part.getTechLayer()
+                if layer.getType() == "CUT":
+                    counts[layer.getName()] += 1
+                else:
+                    add_shape(layer.getName(), part.xMin() + x_origin, part.yMin() + y_origin,
+                              part.xMax() + x_origin, part.yMax() + y_origin, f"enclosure of {via.getName()}")
+            for cut, count in counts.items():
+                entry = (box.xMin() - 1, box.yMin() - 1, box.xMax() + 1, box.yMax() + 1, count, via.getName(), len(via_list))
+                via_list.append(entry)
+                for cell in cells(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+                    via_shapes[(cut, *cell)].append(entry)
+
+    # Add the pin shapes of every instance on the net
+    pins = 0
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        transform = inst.getTransform()
+        for layer, x_low, y_low, x_high, y_high in master_pins(inst.getMaster(), iterm.getMTerm()):
+            low = odb.Point(x_low, y_low)
+            high = odb.Point(x_high, y_high)
+            transform.apply(low)
+            transform.apply(high)
+            add_shape(layer, min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()),
+                      max(low.y(), high.y()), f"pin {iterm.getMTerm().getName()} of {inst.getName()}")
+            pins += 1
+    return shapes, via_shapes, via_list, pins
+
+
+def covering(shapes, layer, x, y):
+    found = shapes.get((layer, x // bucket, y // bucket), ())
+    return [entry for entry in found if entry[0] <= x <= entry[2] and entry[1] <= y <= entry[3]]
+
+
+def cross_width(entry, horizontal, vertical):
+    width = entry[2] - entry[0] - 2
+    height = entry[3] - entry[1] - 2
+    if horizontal and not vertical:
+        return height
+    if vertical and not horizontal:
+        return width
+    return min(width, height)
+
+
+def segment_width(shapes, layer, x0, y0, x1, y1):
+    horizontal = y0 == y1 and x0 != x1
+    vertical = x0 == x1 and y0 != y1
+    start = covering(shapes, layer, x0, y0)
+    both = [entry for entry in start if entry[0] <= x1 <= entry[2] and entry[1] <= y1 <= entry[3]]
+    if both:
+        best = max(both, key=lambda entry: cross_width(entry, horizontal, vertical))
+        return cross_width(best, horizontal, vertical), best[4]
+
+    # Take the narrower end where the segment crosses from one shape into another
+    end = covering(shapes, layer, x1, y1)
+    if not start or not end:
+        return None, None
+    ends = [max(group, key=lambda entry: cross_width(entry, False, False)) for group in (start, end)]
+    best = min(ends, key=lambda entry: cross_width(entry, False, False))
+    return cross_width(best, False, False), best[4]
+
+
+def via_for(via_shapes, cut, x0, y0, x1, y1):
+    x_low, x_high = min(x0, x1), max(x0, x1)
+    y_low, y_high = min(y0, y1), max(y0, y1)
+    found = {}
+    for cell in cells(x_low, y_low, x_high, y_high):
+        for entry in via_shapes.get((cut, *cell), ()):
+            if entry[0] <= x_high and x_low <= entry[2] and entry[1] <= y_high and y_low <= entry[3]:
+                found[entry[6]] = entry
+    if not found:
+        return None
+    x_middle, y_middle = (x0 + x1) / 2, (y0 + y1) / 2
+
+    # Prefer the via that holds both nodes, then the nearest, then the one with fewest cuts
+    def rank(entry):
+        inside = sum(entry[0] <= x <= entry[2] and entry[1] <= y <= entry[3] for x, y in ((x0, y0), (x1, y1)))
+        distance = math.hypot(max(entry[0] - x_middle, 0, x_middle - entry[2]), max(entry[1] - y_middle, 0, y_middle - entry[3]))
+        return (-inside, distance, entry[4])
+
+    return min(found.values(), key=rank)
+
+
+def place(x0, y0, x1, y1):
+    if (x0, y0) == (x1, y1):
+        return f"({um(x0):.3f}, {um(y0):.3f})"
+    return f"({um(x0):.3f}, {um(y0):.3f})-({um(x1):.3f}, {um(y1):.3f})"
+
+
+def table(rows):
+    widths = [max(len(str(row[column])) for row in rows) for column in range(len(rows[0]))]
+    for row in rows:
+        print("  " + "  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
+
+
+def judge(net, wires, vias):
+    db_net = block.findNet(net)
+    if db_net is None:
+        fail(f"{net}: not in {arguments.database}")
+        return
+    if db_net.getWire() is not None:
+        fail(f"{net}: has regular wiring, which this report does not read")
+    shapes, via_shapes, via_list, pins = index_net(db_net)
+    print(f"em_report: {net}: {len(via_list)} via arrays and {pins} pin shapes indexed")
+
+    # Rate every wire segment by current per um of width, grid shapes apart from cell pins
+    worst = {}
+    items = collections.Counter()
+    over = collections.Counter()
+    unmatched = []
+    stubs = []
+    for count, (layer, *points, current) in enumerate(wires, 1):
+        if count % PROGRESS == 0:
+            print(f"em_report: {net}: {count} of {len(wires)} wire segments rated")
+        x0, y0, x1, y1 = (round(value * units) for value in points)
+        width, source = segment_width(shapes, layer, x0, y0, x1, y1)
+        if width is None or width <= 0:
+            if current < arguments.floor:
+                stubs.append(current)
+            else:
+                unmatched.append(f"{layer} {place(x0, y0, x1, y1)} {current * 1e3:.4f} mA")
+            continue
+        key = (layer, "pin" if source.startswith("pin ") else "grid")
+        density = current * 1e3 / um(width)
+        share = density / limits[layer]
+        items[key] += 1
+        if share > 1:
+            over[key] += 1
+        if key not in worst or share > worst[key][0]:
+            worst[key] = (share, density, current, width, place(x0, y0, x1, y1), source)
+
+    # Sum each via array's resistors and spread the current evenly over its cuts
+    via_current = collections.Counter()
+    via_count = collections.Counter()
+    for cut, *points, current in vias:
+        x0, y0, x1, y1 = (round(value * units) for value in points)
+        entry = via_for(via_shapes, cut, x0, y0, x1, y1)
+        if entry is None:
+            if current < arguments.floor:
+                stubs.append(current)
+            else:
+                unmatched.append(f"{cut} {place(x0, y0, x1, y1)} {current * 1e3:.4f} mA")
+            continue
+        via_current[(cut, entry[6])] += current
+        via_count[(cut, entry[6])] += 1
+    for (cut, number), current in via_current.items():
+        entry = via_list[number]
+        key = (cut, "via")
+        per_cut = current * 1e3 / entry[4]
+        share = per_cut / limits[cut]
+        items[key] += 1
+        if share > 1:
+            over[key] += 1
+        if key not in worst or share > worst[key][0]:
+            center = ((entry[0] + entry[2]) // 2, (entry[1] + entry[3]) // 2)
+            resistors = via_count[(cut, number)]
+            worst[key] = (share, per_cut, current, entry[4], place(*center, *center),
+                          f"{entry[5]}, {resistors} resistor{'s' if resistors > 1 else ''}")
+    print(f"em_report: {net}: {len(via_current)} via arrays carry current")
+
+    # Count near-zero resistors off every shape, seen as stubs beside signal pads whose straps were removed
+    if stubs:
+        print(f"em_report: {net}: note: {len(stubs)} resistors lie on no supply shape but carry at most"
+              f" {max(stubs):.1e} A, under the {arguments.floor:.0e} A floor, and are not rated")
+    if unmatched:
+        fail(f"{net}: {len(unmatched)} resistors lie on no supply shape of the database,"
+             f" first {', '.join(unmatched[:arguments.rows])}")
+
+    # Print the per-layer table
+    rows = [("layer", "shapes", "items", "limit", "worst", "share", "current mA", "width or cuts", "where", "shape")]
+    for name in order:
+        for kind in ("grid", "pin", "via"):
+            if (name, kind) not in worst:
+                continue
+            share, density, current, size, where, source = worst[(name, kind)]
+            unit = "mA/cut" if kind == "via" else "mA/um"
+            size_text = f"{size} cuts" if kind == "via" else f"{um(size):.3f} um"
+            rows.append((name, kind, items[(name, kind)], f"{limits[name]:.3f} {unit}", f"{density:.4f} {unit}",
+                         f"{share:.1%}", f"{current * 1e3:.4f}", size_text, where, source))
+    print(f"em_report: {net} per layer")
+    if len(rows) > 1:
+        table(rows)
+
+    # Report the worst grid wire, via and pin of the rail
+    for kind, label in (("grid", "wire"), ("via", "via"), ("pin", "pin")):
+        group = [key for key in worst if key[1] == kind]
+        if not group:
+            if kind != "pin":
+                fail(f"{net} {label}: nothing rated")
+            continue
+        key = max(group, key=lambda key: worst[key][0])
+        share, density, current, size, where, source = worst[key]
+        unit = "mA/cut" if kind == "via" else "mA/um"
+        line = (f"{net} worst {label}: {share:.1%} of the derated limit on {key[0]} at {where} um,"
+                f" {density:.4f} of {limits[key[0]]:.4f} {unit} ({source})")
+        if kind == "pin" and not arguments.judge_pins:
+            print(f"NOTE {line}, not judged")
+        elif share <= 1:
+            print(f"PASS {line}")
+        else:
+            fail(line)
+    for key, count in sorted(over.items(), key=lambda item: order.index(item[0][0])):
+        if key[1] != "pin" or arguments.judge_pins:
+            fail(f"{net}: {count} {key[1]} items on {key[0]} over the derated limit")
+
+
+# Judge each rail
+for net in nets:
+    resistors = read_resistors(net)
+    if resistors is None:
+        continue
+    if not load_database():
+        break
+    judge(net, *resistors)
+
+print(f"em_report: {len(failures)} failures")
+sys.exit(1 if failures else 0)
