@@ -2,10 +2,14 @@ include = "signoff/homux.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; -D flow=NAME judges a copy kept under build/NAME
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "build/$flow/1_synth.v"
+odb = "build/$flow/final.odb"
+gds = "build/$flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
@@ -52,11 +56,8 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "chip reset, asserted asynchronously and released through a reset synchronizer in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed and rst_n drives every register's reset directly"
+# The shift mode only shifts the chains and is not searched for crossings, so the test-mode
+# reset bypass has no entry of its own
 
 # Add to core
 [[crossing]]
@@ -113,3 +114,12 @@ reason = "soft reset of the transmit domain, registered in the core domain, asse
 scheme = "synchroniser"
 from = ["u_core.u_gearbox.rd_ptr_gray*", "u_core.u_rst_tx.stage2_q*"]
 reason = "Gray-coded gearbox read pointer and the transmit domain's reset state"
+
+# Power from the peak-workload run, with the core supply fed only at the ten core supply pads.
+# The feed points are printed by flow/power_sources.py from the power-grid database. Each point
+# is where a ring strap lands on the pad ring's rail over a core supply pad.
+[power]
+mode = "func"
+workload = "test=workload"
+sources.VDD = [["TopMetal2", 300.000, 1465.995], ["TopMetal2", 1465.995, 2500.000], ["TopMetal2", 2500.000, 1465.995], ["TopMetal2", 1121.995, 300.000], ["TopMetal2", 1809.995, 300.000]]
+sources.VSS = [["TopMetal2", 310.000, 1390.000], ["TopMetal2", 310.000, 1492.655], ["TopMetal2", 1390.000, 2490.000], ["TopMetal2", 1492.655, 2490.000], ["TopMetal2", 2490.000, 1390.000], ["TopMetal2", 2490.000, 1492.655], ["TopMetal2", 1046.000, 310.000], ["TopMetal2", 1148.655, 310.000], ["TopMetal2", 1734.000, 310.000], ["TopMetal2", 1836.655, 310.000]]
