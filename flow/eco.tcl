@@ -92,8 +92,11 @@ proc remove_spare_hold_buffers {} {
       -endpoint_path_count 1 -slack_max 0.0] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      set inst [get_cells -of_objects $pin]
-      if {[get_property $pin direction] eq "output" && [string match $::hold_buffer_pattern [get_property $inst ref_name]]} {
+      set inst [get_cells -quiet -of_objects $pin]
+      if {[llength $inst] != 1 || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {[string match $::hold_buffer_pattern [get_property $inst ref_name]]} {
         lappend candidates [get_full_name $inst]
       }
     }
@@ -107,8 +110,8 @@ proc remove_spare_hold_buffers {} {
     if {$worst eq ""} {
       continue
     }
-    set delay [expr {[get_property $output arrival_min_fall] - [get_property $input arrival_min_fall]}]
     set slack [get_property $worst slack]
+    set delay [expr {[get_property $output arrival_min_fall] - [get_property $input arrival_min_fall]}]
     if {$slack - $delay < $::hold_margin + $::hold_buffer_reserve} {
       continue
     }
@@ -117,6 +120,88 @@ proc remove_spare_hold_buffers {} {
     incr removed
   }
   puts "eco: removed $removed spare hold buffers"
+}
+
+# Buffer the loads of long nets that slew past their limits. The resizer judges the nets that it
+# makes itself by wire-load models here, so long routed nets kept slews of up to 3.5 ns, and the
+# SRAMs' BIST inputs 2.2 ns against 1.0. Each group of slow loads gets a buffer at its centre,
+# and a weak driver gets one beside it.
+proc buffer_slow_loads {} {
+  set block [ord::get_db_block]
+  set plan {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      continue
+    }
+    set driver ""
+    set on_pad 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isPad]} {
+        set on_pad 1
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$on_pad || $driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+      continue
+    }
+    array unset groups
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set limit [expr {[[[$iterm getInst] getMaster] isBlock] ? $::eco_macro_slew : $::eco_cell_slew}]
+      if {$slew > $limit} {
+        lassign [$iterm getAvgXY] found x y
+        set key "[expr {int($x / ($::eco_group_size * 1000))}] [expr {int($y / ($::eco_group_size * 1000))}]"
+        lappend groups($key) [list $pin $x $y]
+      }
+    }
+    foreach key [array names groups] {
+      lappend plan [list $sta_net $groups($key)]
+    }
+  }
+
+  set count 0
+  set weak {}
+  foreach entry $plan {
+    lassign $entry sta_net members
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member pin x y
+      lappend pins $pin
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members] / 1000.0}]
+    set y [expr {$sum_y / [llength $members] / 1000.0}]
+    insert_buffer -buffer_cell $::eco_far_buffer -buffer_name eco_slow_$count -net_name eco_slow_$count \
+      -load_pins $pins -location [list $x $y]
+    puts [format "eco: %s at %.1f %.1f for %d slow loads of %s" $::eco_far_buffer $x $y [llength $pins] [get_full_name $sta_net]]
+    lappend weak [get_full_name $sta_net]
+    incr count
+  }
+
+  # Give each weak driver of those nets a buffer beside it
+  set strengthened 0
+  foreach name [lsort -unique $weak] {
+    set sta_net [get_nets $name]
+    set pin [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+    if {[llength $pin] != 1 || max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $::eco_weak_slew} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+    insert_buffer -buffer_cell $::eco_far_buffer -buffer_name eco_drive_$strengthened \
+      -net_name eco_drive_$strengthened -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr strengthened
+  }
+  puts "eco: buffered $count groups of slow loads and $strengthened weak drivers"
 }
 
 # Note each cell's master and place before repair
@@ -136,6 +221,9 @@ set_dont_touch $line_nets
 if {$mode eq "func"} {
   if {$::env(ROUND) > 1} {
     remove_spare_hold_buffers
+  }
+  if {$::env(ROUND) > 2} {
+    buffer_slow_loads
   }
   buffer_far_loads
   repair_design

@@ -110,6 +110,10 @@ set repair_utilization 60
 set eco_weak_slew 1.0
 set eco_far_load 100.0
 set eco_far_buffer sg13g2_buf_8
+# Slow loads of long nets, grouped in squares of this size, get a buffer at slews past these
+set eco_macro_slew 0.8
+set eco_cell_slew 2.0
+set eco_group_size 400.0
 # A hold buffer is taken out only where the fast corner keeps this much beyond the hold margin
 set hold_buffer_pattern sg13g2_dlygate*
 set hold_buffer_reserve 0.05
