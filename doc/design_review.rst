@@ -91,12 +91,12 @@ First review
      - Serious
      - The SRAM input register is stage R0. Only wire stands between the
        ``es_lane`` address register and the SRAM pins.
-     - Open. No check of its own measures the depth yet: the bench sees only
-       the ports, and its Verilator build runs without assertions. The depth
-       rests on the stage registers (``es_lane`` address, ``es_ram`` read
-       register, lane select, overhead merge, gearbox write), which
-       ``+test=workload`` exercises. Sign-off timing slack on the SRAM read
-       path, first full layout pass.
+     - ``make check-pipeline``: a bench of ``homux_core`` checks on every lane
+       that the read address reaches the SRAM pins in its issue cycle, that
+       the SRAM data comes out at R1, and that each read reaches the gearbox
+       exactly five core cycles after issue. ``make check-pipeline-fault``
+       adds one register on the read address and must fail. Sign-off timing
+       slack on the SRAM read path, first full layout pass.
    * - 8
      - Yosys can only tie a clock gate's test enable low, so gated flip-flops
        would not shift.

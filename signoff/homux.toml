@@ -39,6 +39,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 name = ["g_pad_line_data*.u_pad/pad", "u_pad_line_fp/pad", "u_pad_line_clk/pad", "u_pad_spi_miso/pad"]
 reason = "the 5 pF board load exceeds the 2.1 pF and 1.2 ns limits of sg13g2_IOPadOut16mA but lies inside its delay tables, which reach 15 pF"
 
+# Add input registers on their own branch of the add tree
+[[timing.offset]]
+name = ["u_core.u_add_capture.pad_*_reg"]
+reason = "the 38 add input registers hang on a short branch of the add tree and take their clock about 1.5 ns before the rest of it, so that the 1.0 ns minimum input delay meets hold without about 2.8 ns of padding on every add input; the paths from them into the add domain are timed as ordinary setup and hold"
+
 # Scan is added by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
