@@ -27,7 +27,7 @@ SIGNOFF_CONFIG := signoff/homux.toml
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco final views gds images check-clocks check-clocks-fault
+  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco trunk final views gds images check-clocks check-clocks-fault
 
 all: place
 
@@ -93,6 +93,7 @@ INPUTS_cts := flow/cts.tcl flow/cts_shift.tcl flow/stage_report.tcl flow/setting
 INPUTS_grt := flow/grt.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_route := flow/route.tcl flow/settings.tcl
 INPUTS_eco := flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_trunk := flow/trunk_pins.tcl flow/settings.tcl
 INPUTS_final := flow/final.tcl flow/final_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_gds := flow/gds.py flow/fill.py flow/settings.tcl
 
@@ -147,9 +148,16 @@ $(OUT)/8_eco2.odb: $(OUT)/8_eco.odb $(STAMPS)/eco.md5
 $(OUT)/8_eco3.odb: $(OUT)/8_eco2.odb $(STAMPS)/eco.md5
 	$(call eco_round,8_eco2,8_eco3,3)
 
+# Route the clock trunks again onto their pads' Metal2 pins
+trunk: $(OUT)/8_trunk.odb
+$(OUT)/8_trunk.odb: $(OUT)/8_eco3.odb $(STAMPS)/trunk.md5
+	@echo "trunk: clock trunks onto the pad pins"
+	$(OPENROAD_ROUTE) -log $(LOGS)/8_trunk.log flow/trunk_pins.tcl > /dev/null
+	@grep -E "trunk_pins:|DRT-0199" $(LOGS)/8_trunk.log | tail -4
+
 # Final database, netlist, DEF and parasitics, then routed timing in each mode and corner
 final: $(OUT)/final.odb
-$(OUT)/final.odb: $(OUT)/8_eco3.odb $(STAMPS)/final.md5
+$(OUT)/final.odb: $(OUT)/8_trunk.odb $(STAMPS)/final.md5
 	@echo "final: views and extraction"
 	$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl > /dev/null
 	@for mode in func shift; do for corner in slow fast; do \
