@@ -8,8 +8,8 @@ its budgets, and reported the faults they could show. A second review of the
 plan added five cases. The plan was changed wherever a fix is given, and the
 HOMUX Specification and the HOMUX Interface state the result.
 
-Bench runs are named by their plusargs. Rows covered by a layout or sign-off
-check will be confirmed at the first full layout pass.
+Bench runs are named by their plusargs. The rows covered by a layout or sign-off
+check are confirmed on the whole sign-off run r11 in the table at the end.
 
 First review
 ============
@@ -259,3 +259,50 @@ by a rule of the HOMUX Specification.
      - The counter crosses as a registered Gray code through the synchronizers
        and is converted in the core.
      - ``+test=parity``. Sign-off crossings.
+
+Layout and sign-off rows on run r11
+===================================
+
+The whole sign-off run r11 on the final database, and the project's own checks on the same
+database (run r10), give these results for the rows that name them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Row
+     - Check
+     - Result
+   * - 1, 16, 17, 27
+     - Sign-off crossings, with the gearbox and map crossings listed
+     - Pass. No chain ends on a synchronizer's first stage.
+   * - 1
+     - Sign-off timing slack
+     - Setup misses by up to 0.339 ns on 37 endpoints at the slow corner,
+       one of them a BIST fail register (``es_ram`` ``fail_q``). Hold and
+       the other corners are listed in ``signoff/pending``.
+   * - 5
+     - The ``test_mode`` gate at every chain head, in ``func``
+     - Pass. The constrained and exception checks are clean.
+   * - 6
+     - Pad fillers and full-chip DRC
+     - Every pad has at least 6 um of I/O filler on each side. For the full-chip DRC,
+       see ``runs/r11_signoff.rst``.
+   * - 9
+     - ``spi_miso`` bound by ``set_max_delay``
+     - Pass, with 5.0 ns of slack at the slow corner.
+   * - 10
+     - The pads' outside pins under ``[[timing.macro_pin]]``
+     - Pass. The 35 listed pad pins are held to their tables' range.
+   * - 11
+     - Transmit insertion to the line launching flip-flops
+     - 1.83 ns against 3.0 ns. The line bus meets setup and hold at every
+       corner.
+   * - 12
+     - Add input hold
+     - Met at every corner. The add input registers' offset from the rest of
+       the add tree is declared under ``[[timing.offset]]``.
+   * - 19
+     - IR script at 1.25 times the workload's power
+     - VDD 0.40% and VSS 0.30% against 2%.
+

@@ -128,3 +128,53 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.349
      - not counted
      - 54%
+   * - r10_second_pass, global route
+     - grt
+     - -1.240 (add_clk, 29 endpoints), core 0.000
+     - -12.25
+     - -2.273 (fast, two corners; 33 of 38 on the line bus)
+     - 0
+     - not run
+     - 2.348
+     - not counted
+     - 54%
+   * - r10_second_pass, detailed route
+     - route
+     - -1.937 (core_clk, extracted)
+     - -23.58
+     - -0.292 (slow)
+     - 0
+     - 0 router markers; 23 antenna nets
+     - 2.348
+     - not counted
+     - 54%
+   * - r10_second_pass, final
+     - eco rounds 1 to 3, trunks
+     - 0.000 (all clocks, flow's extraction)
+     - 0.00
+     - -0.208 (add_clk, fast, 3 endpoints)
+     - 0
+     - 0 router markers; 0 antenna nets by the flow's check
+     - 2.360
+     - 66,194 (sign-off's count of placed cells, round 1)
+     - 54%
+   * - r11_signoff, round 1 database
+     - whole sign-off run
+     - -1.604 (add_clk, 235 endpoints)
+     - -80.88
+     - met
+     - routed
+     - see runs/r11_signoff.rst
+     - 2.354
+     - 66,194
+     - 54%
+   * - r11_signoff, final database
+     - whole sign-off run
+     - -0.339 (core_clk, 37 endpoints)
+     - -4.47
+     - -0.312 (slow, 1 endpoint)
+     - routed
+     - see runs/r11_signoff.rst
+     - 2.360
+     - see the run
+     - 54%

@@ -8,49 +8,44 @@ frame to the transmit clock, and a 32-bit SDR line bus with a forwarded clock dr
 serializer at 2,488.32 Mb/s. An SPI port gives access to the concatenation map, the fill
 thresholds, the pointer and parity counters, and the memory BIST.
 
-![Routed HOMUX layout, first pass](doc/images/homux_routed.png)
+![Routed HOMUX layout with seal ring and fill](doc/images/homux_routed.png)
 
-The design is **not signed off**. The first full layout pass reached a detailed route with no
-router marker and a GDS with seal ring and metal fill (runs/r08_detailed_route.rst), but the
-routed timing, the add clock's insertion delay and the antenna repair are not closed yet, and
-the whole sign-off run has not been made (see Status). The picture is that routed GDS with its
-seal ring, before metal fill, drawn by flow/image.py and copied to doc/images/;
-doc/images/homux_placed.png shows the placed design.
+The design is **not signed off**. The whole sign-off run on the routed, filled GDS gives
+SIGNOFF OPEN, with every miss listed in `signoff/pending` (run r11 in runs/, from commit
+8461cea). The picture is that GDS, drawn by flow/image.py; doc/images/homux_placed.png shows
+the placed design and doc/images/homux_ir_map.png the IR map at 1.25 times the workload's power.
 
 ## Targets and results
 
+Figures are from the whole sign-off run r11 on the final database unless the run column names
+another. The flow's own figures (runs r10) come from the platform's RCX rules without the
+sign-off's 1.12 capacitance factor at the slow corner.
+
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Line rate | 2,488.32 Mb/s | 2,488.32 Mb/s | bench `+test=workload` (`bench_line_mbps`) |
-| Core clock setup, slow corner, 5% OCV, placed, ideal clocks | WNS >= -0.43 ns | 0.000 ns (no failing path) | runs/table.rst, r05 |
-| Add and transmit clocks, placed | WNS >= 0 | 0.000 ns (no failing path) | runs/table.rst, r05 |
-| Line bus output delay 8.4 ns against `line_clk` | slack >= 0 | -0.347 ns (ideal clocks; judged after the tree) | runs/table.rst, r05 |
-| Core utilization | <= 52% | 49.6% (2,800 um die) | runs/table.rst, r05 |
+| Line rate | 2,488.32 Mb/s | 2,488.32 Mb/s | r11, goal `bench_line_mbps` |
+| Setup, slow corner, 5% OCV, extracted | >= 0 | -0.339 ns, 37 of 22,858 endpoints (ptr_gen, add_pointer, es_lane read addresses) | r11 |
+| Hold, all corners and both modes | >= 0 | -0.312 ns at slow, one add_pointer scan path; met elsewhere | r11 |
+| Port budgets and skew at port registers | pass | pass, with the add input registers' offset declared | r11 |
+| Clock-pin slew at the typical corner | <= 150 ps | 467 ps, 342 of 10,670 clock pins over | r11 |
+| Slew and capacitance, all corners | within Liberty's | 56 pins over at slow (SRAM BIST address inputs up to 0.89 ns against 0.60) | r11 |
+| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 3.02, tx 1.83, add 4.99 ns (two gated subtrees) | r10, `scripts/clock_insertion.py` |
+| Transmit insertion to the line launching flops | <= 3.0 ns | 1.83 ns | r10 |
+| Clock trunks at twice width and spacing | on routed nets | all three pad nets at the rule's width | r10, `scripts/check_trunks.py` |
+| Routing on Metal1 to Metal5, no open, short or marker | pass | pass (82 port pins on Metal5) | r11 |
+| Antennas | none | one net, `tx_clk_in` on Metal3, ratio 220 against 200 | r11 |
+| Static IR drop at the workload's power | <= 1.6% per rail | 0.32% (3.8 mV) | r11 |
+| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.40%, VSS 0.30% | r11, `scripts/ir_map.py` |
+| Supply EM, 70% of half the LEF DC limit | < 100% | wires 65%, vias 5.8%; 308 pad-ring resistors unrated | r11, `scripts/em_report.py` |
+| Power on the workload | reported | 96.7 mW, of which 50.0 mW in the pads | r11 |
+| Memory BIST on all 12 SRAMs, final netlist | pass | pass | `make check-bist-final` |
+| Scan shift through every chain, final netlist | pass | 32 chains, 10,670 flops | `make check-scan-final` |
+| Read pipeline depth | 5 core cycles | 5 on every lane | `make check-pipeline` |
+| Core utilization, placed design | <= 52% | 49.6% (2,800 um die) | r10, `make check-floorplan` |
 | Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 47,154 logic cells | runs/cell_count.rst |
-| Scan chains | <= 32 chains, <= 400 flops | 32 chains, longest 349 flops | runs/table.rst, r05 |
-| Hold, slow and fast, after the tree | >= 0 | met at global route except 6 add_pointer endpoints at fast (-0.068 ns) | runs/r07_global_route.rst |
-| Clock insertion from each pad, slow, placement parasitics | <= 3.5 ns | core 3.030, add 3.183 ns | runs/r06_clock_trees.rst |
-| Transmit insertion to the line launching flops | <= 3.0 ns | 2.227 ns | runs/r06_clock_trees.rst |
-| Line bus setup and hold against `line_clk`, one corner | >= 0 | setup 1.34 / hold 1.23 ns slow, 2.65 / 0.44 ns fast | runs/r06_clock_trees.rst |
-| Global route overflow, Metal2 to Metal5 | 0 | 0 | runs/r07_global_route.rst |
-| Detailed route, Metal2 to Metal5 | no marker | 0 markers after four iterations | runs/r08_detailed_route.rst |
-| Setup after routing, extracted, slow corner | >= 0 | core_clk -1.962 ns (48 endpoints), add_clk -0.034 ns; tx and line met | runs/r08_detailed_route.rst |
-| Hold after routing, extracted | >= 0 | add_clk -0.386 ns fast, -0.357 ns slow; core_clk -0.019 ns fast; tx and line met | runs/r08_detailed_route.rst |
-| Clock insertion after routing, slow corner | <= 3.5 ns | core 3.083 ns, add 5.016 ns (miss), tx line launch 1.828 ns | runs/r08_detailed_route.rst |
-| Sign-off placement, macros, grid on the routed database | pass | pass | runs/r09_layout_checks.rst |
-| Sign-off routing and antenna on the routed database | pass | no open, short or rule violation; 82 port pins on TopMetal2 fail top_layer; 21 antenna nets before the unfinished repair | runs/r09_layout_checks.rst |
-| Static IR drop at 1.25 x peak power | <= 2% per rail | not analysed yet | - |
-| Supply EM at peak current | < 70% of half the LEF DC limit | not analysed yet | - |
-| Clock trunks at twice width and spacing | on routed nets | rule on all three pad nets, routed at its width | runs/r08_detailed_route.rst |
-| DRC and LVS with seal ring and fill | clean | not run yet | - |
-| Scan shift through every chain | pass | 32 chains, 10,670 flops pass on the placed netlist (`make check-scan`) | CI |
-| Memory BIST on all 12 SRAMs | pass | passes in RTL simulation (`+test=bist`); final netlist not run | bench |
-| Bench coverage | 90% lines and branches | 99.4% lines, 98.0% branches | CI (`signoff --only coverage`) |
-| Bench mutants | 85% / 70% caught | 29 of 30 / 19 of 20 | CI (`signoff --only mutants`) |
-
-Figures from the placement row come from the run recorded as r05 in runs/table.rst, and the
-clock-tree and global-route figures from runs r06 and r07. Slacks of 0.000 mean that no path
-fails; the flow reports the worst negative slack.
+| Bench coverage | 90% lines and branches | 99.4% lines, 98.0% branches | r11 |
+| Bench mutants | 85% / 70% caught | 30 of 30 / 20 of 20 | r11 |
+| DRC and LVS with seal ring and fill | clean | see Status | r11 |
 
 ## Die size
 
@@ -67,45 +62,48 @@ the tree and global-route repair.
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL (all 12 SRAMs and 48 slots), the
-self-checking testbench (12 runs, all passing, with coverage and mutants in CI), the
-constraints for both modes, the flow through placement with scan chains stitched, and a first
-clock-tree, routing and GDS pass.
+Closed in this revision: the full layout flow from synthesis to a filled GDS with seal ring under
+`make`, with three rounds of post-route repair on the extracted wires and a reroute of the clock
+trunks onto their pads' Metal2 pins; the whole sign-off run in both modes at all corners; the IR
+map and the per-rail EM report from that run's files; memory BIST and scan shift on the final
+netlist; and a check of its own for the read pipeline depth.
 
-Open:
+Open (each miss of the sign-off run and of the own scripts has its row in `signoff/pending`):
 
-- The first detailed route (r08) has no router marker, but post-route timing repair is not
-  scripted yet: core_clk misses setup by 1.96 ns on the write-pointer synchronizer to fill
-  paths of `es_lane`, and add_clk misses hold by up to 0.39 ns. The add clock's insertion
-  reaches 5.0 ns, because the tree builder put the root of each gated subtree far from its
-  clock gate. The antenna repair of the routed wires was still running when this revision
-  was made, and the GDS puts pins on datatype 2 where KLayout's DRC wants 20. So the whole sign-off run (gate simulation, equivalence, crossings, extracted
-  timing in both modes, power, IR drop, DRC and LVS) has not been made, and no
-  `signoff/pending` list exists yet; every check of that run is open. The GDS has no Activ
-  and GatPoly fill, so the density rules will fail on those layers.
-- The IR map at 1.25 times peak power and the per-rail electromigration report need the
-  sign-off run's voltage and current files, and their scripts are not written yet. The ring,
-  strap and SRAM grid sizes are estimates from an assumed 150 mW.
-- Utilization is 49.6% at placement but 54% after the tree, the 2,816 tie cells and hold
-  repair, above the 52% that fixed the die.
-- The bench runs take about 270 s of processor time against the 40 s that sign-off aims at,
-  because Verilator slows down on the 714 clock gates. Mutants and gate simulation are slow
-  as a result, and CI takes about 26 minutes against the 20 minutes aimed at.
-- Per-tributary counter wrap is not simulated (ADD_PARITY_COUNT wraps in `+test=spi`).
-  Two mutants survive, both flops without reset that load 0 while in reset, which no port
-  can show.
-- The pad ring's DRC, which fixes the least filler between pads, has not been run.
+- Setup misses by 0.339 ns on 37 endpoints at the slow corner, and one `add_pointer` scan
+  path misses hold by 0.312 ns. The flow's own extraction meets setup, because it lacks
+  sign-off's 1.12 capacitance factor; the post-route repair should time with it.
+- Clock-pin slew at the typical corner reaches 467 ps against 150 ps on 342 pins, behind the
+  weak `sg13g2_slgcp_1` clock gates and long leaf nets, and the add clock's insertion is
+  4.99 ns against 3.5 ns through two gated subtrees whose roots sit 257 and 281 um from their
+  gates. Both need a new tree: a reach check after legalization, a buffer after every gate.
+- 56 pins exceed their slew limit at the slow corner, mostly the SRAMs' BIST address inputs,
+  and 14 exceed 300 fF.
+- One antenna: `tx_clk_in` on Metal3, ratio 220 against 200, left by the trunk reroute.
+- Gate simulation of the final netlist fails `+test=upstream_ndf`, because the scan-out
+  multiplexers select on `test_mode` instead of `scan_en`. The fix changes placement.
+- DRC: see `runs/r11_signoff.rst`. The first run's DRC failed the Metal2 to Metal4 window
+  density (M2Fil.h to M4Fil.h) in seven 800 um windows over the logic, where the kit's metal
+  fill leaves the rows empty.
+- The EM report rates every grid wire and via (worst 65% and 5.8% of the derated limit) but
+  fails on 308 pad-ring resistors that it cannot match to a database shape.
+- The cell count is 47,154 logic cells at `COUNTER_WIDTH` 12 against the planned 31,000
+  (runs/cell_count.rst), and utilization grows from 49.6% at placement to 54% after the tree
+  and repair, above the 52% that fixed the die.
+- The bench takes 163 s in all (r11) against sign-off's 40 s aim, because
+  Verilator slows on the 714 clock gates, so gate simulation and mutants are slow.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, coverage and mutants beside the flow through placement, then the constraint, floorplan and early sign-off checks, the scan shift simulation, the four-state reset check and the model tests. CI runs it through `.ci/run`. |
-| `make cts grt route final gds` | Clock trees, global and detailed routing, the final database with parasitics and routed timing, and the GDS with seal ring and metal fill. |
-| `make check-clocks` | Insertion delay from each clock pad and the trunk rule on the routed database. |
+| `make ci` | The test command: the bench, coverage and mutants beside the flow through placement, then the constraint, floorplan and early sign-off checks, the scan shift and memory BIST simulations of the placed netlist, the read pipeline depth check, the four-state reset check (each with its fault case) and the model tests. CI runs it through `.ci/run`. |
 | `make` | Synthesis, floorplan with pads and macros, scan flops, power grid, placement and scan stitching into `build/flow/`. |
-| `make check-floorplan` | Holds the placed design to the floorplan and scan targets. |
-| `signoff run signoff/homux.toml` | The sign-off. Only SIGNOFF PASS is signed off. |
+| `make cts grt route eco trunk final gds` | Clock trees, global and detailed routing, three rounds of post-route repair, the clock trunks' reroute, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
+| `make views` | Hand-off views in `build/flow/views/`: abstract LEF, a Liberty timing model per corner, netlist, SPEF and SDC. |
+| `make signoff` | Rebuilds everything to GDS, runs the whole sign-off and then the project's own checks, and fails if any of them failed. |
+| `make check-clocks`, `check-scan-final`, `check-bist-final`, `check-em`, `ir-map` | The own checks on the routed design and the sign-off run's current and voltage files; each has a `-fault` target or case that must fail. |
+| `signoff run signoff/homux.toml` | The sign-off. Only SIGNOFF PASS is signed off. `-D flow=NAME` judges a copy kept under `build/NAME`. |
 | `python3 -m pytest -q tests` | The reference model's tests. |
 
 Each flow stage saves a database in `build/flow/` and reruns only when the content of its
@@ -123,7 +121,7 @@ copied into the repository.
 | `model/` | The Python reference model |
 | `tests/` | Model tests and the generated tables in `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Synthesis, floorplan, pad ring, macros, scan, power grid and placement scripts |
+| `flow/` | The layout flow, from synthesis to the GDS and the hand-off views |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, the locked limits, and the pending list |
 | `doc/` | Specification, interface, integration notes and the design review table |
