@@ -48,7 +48,46 @@ select on ``scan_en``, which changes placement, and was not made in this pass.
 Final database
 --------------
 
-RESULTS_FINAL
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, crossings, equiv, grid, bench, macros
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners, coverage, exceptions, constrained, sdc, power, ir, routing, lvs, rtl, mutants
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: tx_clk_in on Metal3 at clkbuf_0_tx_clk_in/A (ratio 220.14, at most 200.00)
+   FAIL  electrical   9 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 56 pins over; worst u_core.g_ram[2].u_es_ram.u_sram/B_BIST_ADDR[3] 0.8942 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 14 pins over; worst u_core.u_es_write.g_lane[0].data[4]_reg/Q 340.2 fF (at most 300)
+   FAIL  slack        29 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.33939 ns (at least 0), u_core.g_lane[2].u_es_lane.r2_j[0]_reg/Q to
+                u_core.g_lane[1].u_es_lane.r3_par_err_reg/D; 37 of 22858 endpoints miss, by 4.466 ns in all
+           fail hold/func/slow_1p08V_125C: -0.31178 ns (at least 0), u_core.u_add_pointer.g_slot[46].slot_inc_reg/Q to
+                u_core.u_add_pointer.g_slot[34].slot_dec_reg/SCD; 1 of 22156 endpoints miss
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 467.18 ps (at most 150), u_core.u_es_write.g_row[1].g_macro[1].macro_enable_reg/CLK; 342 of 10670 pins over
+   FAIL  gatesim      23 of 24 items passed
+           fail final/test=upstream_ndf: fails from seed1, seed2, seed3, ones
+
+The failing setup endpoints are the ``ptr_gen`` candidate registers (16), ``add_pointer`` slot
+pointers (9), ``es_lane`` read addresses (9), one clock-gate enable, one ``es_ram`` BIST fail flag
+and one ``es_lane`` parity flag. Setup fell from -1.604 ns on 235 endpoints to -0.339 ns on 37, and
+the pins over their slew limit at the slow corner from 168 to 56.
+
+Power on the workload was 96.7 mW in the first run, 50.0 mW of it in the pads; the static drop
+was 3.8 mV (0.32%). The own scripts on the second run's files give, at 1.25 times that power,
+a drop of 4.77 mV (0.40%) on VDD and 3.59 mV (0.30%) on VSS. The EM report rates every grid wire
+and via, the worst at 65% (VSS, Metal1 beside a TopMetal1 strap) and 5.8% (VDD, TopVia2) of 70%
+of half the LEF limit, but fails on 176 VDD and 132 VSS resistors in the west pad row that lie
+on no database shape, carrying up to 1.55 mA.
+
+DRC on the filled GDS: the kit's main deck (front and back end) and the well rules found no
+marker apart from the bond pads' ``Pad.fR`` markers against their I/O cells, which sign-off notes
+and does not count. Activ (36.9%), GatPoly (16.5%) and Metal1 (52.2%) meet their densities with
+the project's fill. The window rules M2Fil.h to M5Fil.h fail in seven 800 um windows each over the
+logic, because the kit's metal fill leaves the placed rows empty; the global Metal2 to Metal5
+densities (35.4% to 43.5%) pass. Of the extra rules, five of the six parts had finished without a
+marker when this record was written; the first part was still running, so the run's verdict
+and the DRC check's own result were not yet known.
 
 Not checked
 -----------
