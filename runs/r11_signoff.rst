@@ -85,9 +85,18 @@ marker apart from the bond pads' ``Pad.fR`` markers against their I/O cells, whi
 and does not count. Activ (36.9%), GatPoly (16.5%) and Metal1 (52.2%) meet their densities with
 the project's fill. The window rules M2Fil.h to M5Fil.h fail in seven 800 um windows each over the
 logic, because the kit's metal fill leaves the placed rows empty; the global Metal2 to Metal5
-densities (35.4% to 43.5%) pass. Of the extra rules, five of the six parts had finished without a
-marker when this record was written; the first part was still running, so the run's verdict
-and the DRC check's own result were not yet known.
+densities (35.4% to 43.5%) pass. The extra rules found no marker. The run took 104 minutes on eight cores.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 7 items passed, 6248 s
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for homux: run once with --record, and commit it
+   figures: bench_line_mbps=2488.3 ... power_mw=96.718 period_ns=8.5734 setup_slack_ns=-0.33939 hold_slack_ns=-0.31179
+   SIGNOFF FAIL homux (not signed off): 23 passed; failed: gatesim, antenna, drc, slack, clocks, electrical, record
+
+The run was made without ``--record``, so the record check failed; the next whole run records its
+figures. The pending list was written while the run was going, and it now holds every miss.
 
 Not checked
 -----------

@@ -10,10 +10,11 @@ thresholds, the pointer and parity counters, and the memory BIST.
 
 ![Routed HOMUX layout with seal ring and fill](doc/images/homux_routed.png)
 
-The design is **not signed off**. The whole sign-off run on the routed, filled GDS gives
-SIGNOFF OPEN, with every miss listed in `signoff/pending` (run r11 in runs/, from commit
-8461cea). The picture is that GDS, drawn by flow/image.py; doc/images/homux_placed.png shows
-the placed design and doc/images/homux_ir_map.png the IR map at 1.25 times the workload's power.
+The design is **not signed off**. The whole sign-off run on the routed, filled GDS (run r11 in
+runs/, from commit 8461cea) ended SIGNOFF FAIL on gatesim, antenna, drc, slack, clocks,
+electrical and record, with 23 checks passed. The pending list was completed while that run was
+going, and every miss now stands in `signoff/pending` with its figure. The picture is that GDS, drawn by flow/image.py; doc/images/homux_placed.png
+shows the placed design and doc/images/homux_ir_map.png the IR map at 1.25 times the workload's power.
 
 ## Targets and results
 
@@ -34,10 +35,10 @@ sign-off's 1.12 capacitance factor at the slow corner.
 | Clock trunks at twice width and spacing | on routed nets | all three pad nets at the rule's width | r10, `scripts/check_trunks.py` |
 | Routing on Metal1 to Metal5, no open, short or marker | pass | pass (82 port pins on Metal5) | r11 |
 | Antennas | none | one net, `tx_clk_in` on Metal3, ratio 220 against 200 | r11 |
-| Static IR drop at the workload's power | <= 1.6% per rail | 0.32% (3.8 mV) | r11 |
+| Static IR drop at the workload's power | <= 1.6% per rail | 0.32% (3.8 mV, VDD) | r11 |
 | Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.40%, VSS 0.30% | r11, `scripts/ir_map.py` |
 | Supply EM, 70% of half the LEF DC limit | < 100% | wires 65%, vias 5.8%; 308 pad-ring resistors unrated | r11, `scripts/em_report.py` |
-| Power on the workload | reported | 96.7 mW, of which 50.0 mW in the pads | r11 |
+| Power on the workload | reported | 96.7 mW, of which 50.0 mW in the pads (round-1 database) | r11 |
 | Memory BIST on all 12 SRAMs, final netlist | pass | pass | `make check-bist-final` |
 | Scan shift through every chain, final netlist | pass | 32 chains, 10,670 flops | `make check-scan-final` |
 | Read pipeline depth | 5 core cycles | 5 on every lane | `make check-pipeline` |
@@ -45,7 +46,8 @@ sign-off's 1.12 capacitance factor at the slow corner.
 | Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 47,154 logic cells | runs/cell_count.rst |
 | Bench coverage | 90% lines and branches | 99.4% lines, 98.0% branches | r11 |
 | Bench mutants | 85% / 70% caught | 30 of 30 / 20 of 20 | r11 |
-| DRC and LVS with seal ring and fill | clean | see Status | r11 |
+| LVS with seal ring and fill | clean | clean | r11 |
+| DRC with seal ring and fill | clean | main deck and wells clean; Metal2 to Metal5 window density fails in 7 windows each | r11 |
 
 ## Die size
 
@@ -82,9 +84,9 @@ Open (each miss of the sign-off run and of the own scripts has its row in `signo
 - One antenna: `tx_clk_in` on Metal3, ratio 220 against 200, left by the trunk reroute.
 - Gate simulation of the final netlist fails `+test=upstream_ndf`, because the scan-out
   multiplexers select on `test_mode` instead of `scan_en`. The fix changes placement.
-- DRC: see `runs/r11_signoff.rst`. The first run's DRC failed the Metal2 to Metal4 window
-  density (M2Fil.h to M4Fil.h) in seven 800 um windows over the logic, where the kit's metal
-  fill leaves the rows empty.
+- DRC: the main deck and the well rules are clean, but the Metal2 to Metal5 window density
+  (M2Fil.h to M5Fil.h) fails in seven 800 um windows each over the logic, where the kit's
+  metal fill leaves the placed rows empty. A fill of its own for those layers is the fix.
 - The EM report rates every grid wire and via (worst 65% and 5.8% of the derated limit) but
   fails on 308 pad-ring resistors that it cannot match to a database shape.
 - The cell count is 47,154 logic cells at `COUNTER_WIDTH` 12 against the planned 31,000
