@@ -92,9 +92,9 @@ $(OUT)/5_place.odb: $(OUT)/4_pdn.odb $(STAMPS)/place.md5
 INPUTS_cts := flow/cts.tcl flow/cts_shift.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_grt := flow/grt.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_route := flow/route.tcl flow/settings.tcl
-INPUTS_eco := flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_eco := flow/extract.tcl flow/corner_spef.tcl flow/eco.tcl flow/eco_route.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_trunk := flow/trunk_pins.tcl flow/settings.tcl
-INPUTS_final := flow/final.tcl flow/final_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_final := flow/final.tcl flow/corner_spef.tcl flow/final_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_gds := flow/gds.py flow/fill.py flow/settings.tcl
 
 DIE_SIZE := $(shell sed -n 's/^set die_size //p' flow/settings.tcl)
@@ -126,7 +126,8 @@ $(OUT)/8_route.odb: $(OUT)/7_grt.odb $(STAMPS)/route.md5
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/8_route.log | tail -3
 
 # Post-route repair on the extracted wires in each mode, then routing and antenna repair, in three
-# rounds. Each round's buffers and reroutes move other paths, which the next round sees.
+# rounds. Each round's buffers and reroutes move other paths, which the next round sees, and the
+# last round repairs hold alone.
 define eco_round
 	@echo "eco $(2): extraction"
 	SOURCE_DB=$(1).odb SPEF=$(1).spef $(OPENROAD) -log $(LOGS)/$(2)_extract.log flow/extract.tcl > /dev/null

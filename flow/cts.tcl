@@ -69,11 +69,11 @@ set root_y [expr {min(max($pad_y, [$core yMin]), [$core yMax] - 20000)}]
 $branch_root setLocation $root_x $root_y
 $branch_root setPlacementStatus PLACED
 
-# Move each group of eight onto its own leaf buffer at the group's centre
+# Move each group onto its own leaf buffer at the group's centre
 set emptied {}
 set group 0
-for {set first 0} {$first < [llength $ordered]} {incr first $cts_cluster_size} {
-  set members [lrange $ordered $first [expr {$first + $cts_cluster_size - 1}]]
+for {set first 0} {$first < [llength $ordered]} {incr first $add_branch_group} {
+  set members [lrange $ordered $first [expr {$first + $add_branch_group - 1}]]
   set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $add_branch_buffer] add_clk_branch_leaf_$group]
   [$leaf findITerm A] connect $branch_net
   set leaf_net [odb::dbNet_create $block add_clk_branch_$group]
@@ -115,9 +115,22 @@ foreach net [lsort -unique $emptied] {
 }
 puts "cts: removed $removed tree buffers left without loads"
 
+# Give each trunk, from its pad to the first buffer level, twice the default width and spacing
+create_ndr -name $trunk_rule -width {*2} -spacing {*2}
+foreach clock $trunk_clocks {
+  set net [[[$block findInst u_pad_$clock] findITerm p2c] getNet]
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+  puts "cts: $trunk_rule on [$net getName], [expr {[llength [$net getITerms]] - 1}] loads"
+}
+
+# Legalize the tree buffers
+global_connect
+detailed_placement
+
 # Buffer each clock gate that drives a far subtree. The tree builder puts a gated subtree's
 # root among its registers, and the weak gate then drives up to a millimetre of wire; one such
-# gate output slewed at 1.38 ns on the routed wires and took the add clock to 5.0 ns.
+# gate output slewed at 1.38 ns on the routed wires and took the add clock to 5.0 ns. This runs
+# on legal places, since legalization moved one such root by over 140 um.
 set gate_buffer [[ord::get_db] findMaster $clock_gate_buffer]
 set buffered 0
 set longest 0
@@ -156,16 +169,107 @@ foreach inst [$block getInsts] {
 }
 puts "cts: buffered $buffered clock gates driving beyond $clock_gate_reach um, farthest load at [expr {$longest / 1000.0}] um"
 
-# Give each trunk, from its pad to the first buffer level, twice the default width and spacing
-create_ndr -name $trunk_rule -width {*2} -spacing {*2}
-foreach clock $trunk_clocks {
-  set net [[[$block findInst u_pad_$clock] findITerm p2c] getNet]
-  assign_ndr -ndr $trunk_rule -net [$net getName]
-  puts "cts: $trunk_rule on [$net getName], [expr {[llength [$net getITerms]] - 1}] loads"
-}
 
-# Legalize the tree buffers
-global_connect
+# Split clock nets whose sinks lie far from their driver. The tree builder gives a gated subtree
+# spread over 800 um a few levels with long leaf nets, and their clock pins slewed at up to
+# 470 ps at the typical corner against 150.
+set split_buffer [[ord::get_db] findMaster $clock_split_buffer]
+set reach_dbu [expr {$clock_split_reach * 1000}]
+set group_dbu [expr {$clock_split_group * 1000}]
+set pending {}
+foreach clock $trunk_clocks {
+  lappend pending [[[$block findInst u_pad_$clock] findITerm p2c] getNet]
+}
+set visited {}
+set split_nets 0
+set split_buffers 0
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+
+  # Sort the net's loads into tree cells to follow and sinks
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$master isPad]} {
+      continue
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    } else {
+      lappend sinks $iterm
+      if {[$master getName] eq $clock_gate_cell && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  if {$driver eq "" || [string match add_clk_branch* [$net getName]]} {
+    continue
+  }
+
+  # Group the far sinks, farthest first, and give each group a buffer at its centre
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $reach_dbu} {
+      lappend far [list $distance $x $y $iterm]
+    }
+  }
+  if {$far eq {}} {
+    continue
+  }
+  set far [lsort -integer -decreasing -index 0 $far]
+  incr split_nets
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] distance seed_x seed_y
+    set members {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry distance x y iterm
+      if {[llength $members] < $cts_cluster_size && abs($x - $seed_x) + abs($y - $seed_y) <= $group_dbu} {
+        lappend members $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set buffer [odb::dbInst_create $block $split_buffer clock_split_$split_buffers]
+    set group_net [odb::dbNet_create $block clock_split_$split_buffers]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $members {
+      lassign $entry distance x y iterm
+      $iterm disconnect
+      $iterm connect $group_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+}
+puts "cts: split $split_nets clock nets with sinks beyond $clock_split_reach um, $split_buffers buffers"
+
+# Legalize the new buffers
 detailed_placement
 
 # Time with the built trees. The constraints are read again so that they see the tree.

@@ -25,9 +25,10 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Read the routed wires' parasitics, which both corners share
-read_spef -corner slow $out/$::env(SPEF)
-read_spef -corner fast $out/$::env(SPEF)
+# Read the routed wires' parasitics of each corner
+set spef_base [file rootname $out/$::env(SPEF)]
+read_spef -corner slow ${spef_base}_slow.spef
+read_spef -corner fast ${spef_base}_fast.spef
 report_stage ${stage}_${mode}_before
 
 # Buffer the far loads of each weak driver on a failing path. Where a wire must run around an
@@ -218,11 +219,10 @@ global_route -start_incremental
 set line_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_core.u_line_out.*_reg] -filter "direction == output"]]
 set line_nets [concat $line_nets [get_nets -of_objects [get_pins {g_pad_line_data*/c2p u_pad_line_fp/c2p}]]]
 set_dont_touch $line_nets
-if {$mode eq "func"} {
+if {$mode eq "func" && $::env(ROUND) < $eco_hold_round} {
   if {$::env(ROUND) > 1} {
     remove_spare_hold_buffers
-  }
-  if {$::env(ROUND) > 2} {
+  } else {
     buffer_slow_loads
   }
   buffer_far_loads

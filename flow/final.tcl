@@ -1,6 +1,7 @@
 # Final database and views
 
 source flow/settings.tcl
+source flow/corner_spef.tcl
 set out $::env(OUT)
 
 foreach lib $slow_libs {
@@ -21,3 +22,4 @@ write_verilog $out/final.v
 # Extract the routed wires
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $out/final.spef
+write_corner_spefs $out/final.spef

@@ -14,7 +14,7 @@ read_db $out/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $out/final.spef
+read_spef $out/final_$corner.spef
 
 # Report each clock's worst setup and hold
 set report $out/reports/final_${mode}_${corner}.txt

@@ -88,13 +88,20 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
-# Clusters of at most 8 add input registers per leaf buffer on their own short branch
+# Groups of add input registers on leaf buffers of their own short branch. Groups of eight
+# spanned 640 um of the pad row, and the farthest clock pin slewed at 320 ps.
+set add_branch_group 4
 set add_branch_buffer sg13g2_buf_8
 set add_branch_root sg13g2_buf_16
 # A clock gate whose farthest load lies beyond this reach gets a buffer at its output
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_buffer sg13g2_buf_8
 set clock_gate_reach 150.0
+# A clock sink beyond this reach of its driver goes, with up to 7 neighbours within the group
+# size, onto a buffer of its own
+set clock_split_buffer sg13g2_buf_8
+set clock_split_reach 100.0
+set clock_split_group 100.0
 set trunk_rule clock_trunk
 set trunk_clocks {core_clk add_clk tx_clk}
 
@@ -105,18 +112,25 @@ set hold_margin 0.05
 set grt_setup_margin 0.1
 set repair_utilization 60
 
+# The kit's extraction rules are nominal. Each corner takes this share of the extracted
+# capacitance, the spread of the kit's other rule sets.
+set rc_corner_scale {slow 1.12 fast 0.88}
+
 # Post-route repair: a driver on a failing path that slews slower than this gets a buffer
 # beside it for its loads beyond the reach
 set eco_weak_slew 1.0
 set eco_far_load 100.0
 set eco_far_buffer sg13g2_buf_8
 # Slow loads of long nets, grouped in squares of this size, get a buffer at slews past these
-set eco_macro_slew 0.8
+# The SRAMs' inputs allow 0.6 ns at the slow corner
+set eco_macro_slew 0.5
 set eco_cell_slew 2.0
 set eco_group_size 400.0
 # A hold buffer is taken out only where the fast corner keeps this much beyond the hold margin
 set hold_buffer_pattern sg13g2_dlygate*
 set hold_buffer_reserve 0.05
+# The last round repairs only hold, so that no later buffer speeds a path past its hold repair
+set eco_hold_round 3
 
 # Routing
 # Over the SRAMs a global-routing cell keeps only a track or two on Metal4 and Metal5, which

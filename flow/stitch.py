@@ -128,6 +128,7 @@ if len(chains) > max_chains:
 and_master = database.findMaster("sg13g2_and2_1")
 mux_master = database.findMaster("sg13g2_mux2_1")
 test_mode = pad_net("u_pad_test_mode", "p2c")
+scan_enable = pad_net("u_pad_scan_en", "p2c")
 core = block.getCoreArea()
 
 
@@ -160,13 +161,14 @@ for index, (name, chain) in enumerate(chains):
         flop.findITerm("SCD").connect(previous)
         previous = flop.findITerm("Q").getNet()
 
-    # Select the chain's tail onto the line_data pad in test mode
+    # Select the chain's tail onto the line_data pad while shifting, so that capture cycles
+    # and test_mode alone leave the line outputs functional
     pad_input = out_pad.findITerm("c2p")
     functional = pad_input.getNet()
     tail = odb.dbInst_create(block, mux_master, f"scan_out_mux_{index}")
     tail.findITerm("A0").connect(functional)
     tail.findITerm("A1").connect(previous)
-    tail.findITerm("S").connect(test_mode)
+    tail.findITerm("S").connect(scan_enable)
     pad_input.disconnect()
     scan_out = odb.dbNet_create(block, f"scan_out_{index}")
     tail.findITerm("X").connect(scan_out)

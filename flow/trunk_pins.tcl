@@ -42,12 +42,21 @@ foreach clock $trunk_clocks {
 }
 global_route -end_incremental
 
-# Route, then take the blockages away again
+# Route, and repair antennas on the new trunks with the stubs still blocked
 detailed_route -output_drc $out/reports/8_trunk_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas -report_file $out/reports/8_trunk_antenna_$round.txt]} {incr round} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 3
+  detailed_route -output_drc $out/reports/8_trunk_route_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
+  filler_placement $fill_cells
+  global_connect
+}
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
-check_antennas -report_file $out/reports/8_trunk_antenna.txt
+if {[check_antennas -report_file $out/reports/8_trunk_antenna.txt]} {
+  puts "trunk_pins: antenna violations remain"
+}
 if {![design_is_routed]} {
   error "trunk_pins: some nets are not routed"
 }

@@ -13,7 +13,7 @@ read_db $out/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $out/final.spef
+read_spef $out/final_$corner.spef
 
 # Write the timing model of this corner
 write_timing_model -library_name homux_$corner $out/views/homux_$corner.lib
