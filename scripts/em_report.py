@@ -244,6 +244,18 @@ def index_net(net):
                 for cell in cells(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
                     via_shapes[(cut, *cell)].append(entry)
 
+    # Add the net's port shapes as wires, because the sign-off converts them into wires before it
+    # solves. The ring-to-pad straps over signal pads and fillers remain only as port shapes after
+    # the grid script removes their special wires, and they are still drawn on TopMetal2.
+    ports = 0
+    for bterm in net.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getType() == "ROUTING":
+                    add_shape(layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), f"port {bterm.getName()}")
+                    ports += 1
+
     # Add the pin shapes of every instance on the net
     pins = 0
     for iterm in net.getITerms():
@@ -257,7 +269,7 @@ def index_net(net):
             add_shape(layer, min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()),
                       max(low.y(), high.y()), f"pin {iterm.getMTerm().getName()} of {inst.getName()}")
             pins += 1
-    return shapes, via_shapes, via_list, pins
+    return shapes, via_shapes, via_list, ports, pins
 
 
 def covering(shapes, layer, x, y):
@@ -333,10 +345,10 @@ def judge(net, wires, vias):
         return
     if db_net.getWire() is not None:
         fail(f"{net}: has regular wiring, which this report does not read")
-    shapes, via_shapes, via_list, pins = index_net(db_net)
-    print(f"em_report: {net}: {len(via_list)} via arrays and {pins} pin shapes indexed")
+    shapes, via_shapes, via_list, ports, pins = index_net(db_net)
+    print(f"em_report: {net}: {len(via_list)} via arrays, {ports} port shapes and {pins} cell pin shapes indexed")
 
-    # Rate every wire segment by current per um of width, grid shapes apart from cell pins
+    # Rate every wire segment by current per um of width, grid, pad straps and cell pins apart
     worst = {}
     items = collections.Counter()
     over = collections.Counter()
@@ -353,7 +365,8 @@ def judge(net, wires, vias):
             else:
                 unmatched.append(f"{layer} {place(x0, y0, x1, y1)} {current * 1e3:.4f} mA")
             continue
-        key = (layer, "pin" if source.startswith("pin ") else "grid")
+        kind = "pin" if source.startswith("pin ") else "strap" if source.startswith("port ") else "grid"
+        key = (layer, kind)
         density = current * 1e3 / um(width)
         share = density / limits[layer]
         items[key] += 1
@@ -402,7 +415,7 @@ def judge(net, wires, vias):
     # Print the per-layer table
     rows = [("layer", "shapes", "items", "limit", "worst", "share", "current mA", "width or cuts", "where", "shape")]
     for name in order:
-        for kind in ("grid", "pin", "via"):
+        for kind in ("grid", "strap", "pin", "via"):
             if (name, kind) not in worst:
                 continue
             share, density, current, size, where, source = worst[(name, kind)]
@@ -414,12 +427,14 @@ def judge(net, wires, vias):
     if len(rows) > 1:
         table(rows)
 
-    # Report the worst grid wire, via and pin of the rail
-    for kind, label in (("grid", "wire"), ("via", "via"), ("pin", "pin")):
+    # Report the worst grid wire, via, pad strap and pin of the rail
+    for kind, label in (("grid", "wire"), ("via", "via"), ("strap", "pad strap"), ("pin", "pin")):
         group = [key for key in worst if key[1] == kind]
         if not group:
-            if kind != "pin":
+            if kind in ("grid", "via"):
                 fail(f"{net} {label}: nothing rated")
+            elif kind == "strap" and ports:
+                print(f"NOTE {net} pad strap: {ports} port shapes but no resistor lies on them alone")
             continue
         key = max(group, key=lambda key: worst[key][0])
         share, density, current, size, where, source = worst[key]
