@@ -205,11 +205,19 @@ proc buffer_slow_loads {} {
   puts "eco: buffered $count groups of slow loads and $strengthened weak drivers"
 }
 
-# Note each cell's master and place before repair
+# Note each cell's master, place and nets before repair
+proc pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
 set block [ord::get_db_block]
 array set before {}
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [pin_nets $inst]]
 }
 
 # Repair on the extracted wires. The line outputs stay untouched, since they are judged in
@@ -252,6 +260,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells"
+
+# Count cells whose pins the repair swapped as changed too. Their nets keep wires to the old
+# pins otherwise, and the router stopped on them with a connectivity error.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [lindex $before($name) 3] ne [pin_nets $inst]} {
+    lappend changed $inst
+    incr swapped
+  }
+}
+puts "eco: $swapped cells with swapped pins"
 
 # Take the wires off every net that touches a changed cell, and route those nets again
 set touched {}
