@@ -176,9 +176,10 @@ $(OUT)/views/homux_fast.lib: $(OUT)/final.odb flow/views.tcl
 	done
 	@ls $(OUT)/views
 
-# GDS with every cell's layout, the seal ring, Activ, GatPoly and Metal1 fill and metal fill. The kit's
-# filler script needs hours for Activ on a die of this size, so flow/fill.py places the front-end
-# fill and Metal1 in the plain fill cells, and the kit's script runs on the metals alone.
+# GDS with every cell's layout, the seal ring, and front-end and metal fill. The kit's filler script
+# needs hours for Activ on a die of this size and leaves the routed rows short of metal, so
+# flow/fill.py places the front-end fill, Metal1 in the plain fill cells and Metal2 to Metal5 over
+# the rows, and the kit's script then fills the metals everywhere else.
 gds: $(OUT)/final.gds
 $(OUT)/final.gds: $(OUT)/final.odb $(STAMPS)/gds.md5
 	@echo "gds: merging the cells' layouts"
@@ -187,10 +188,10 @@ $(OUT)/final.gds: $(OUT)/final.odb $(STAMPS)/gds.md5
 	@echo "gds: seal ring"
 	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
 	  -rd input=$(OUT)/merged.gds -rd output=$(OUT)/sealed.gds > $(LOGS)/10_2_sealring.log 2>&1
-	@echo "gds: Activ, GatPoly and Metal1 fill"
+	@echo "gds: Activ, GatPoly, Metal1 and row metal fill"
 	klayout -zz -r flow/fill.py -rd source=$(OUT)/sealed.gds -rd target=$(OUT)/front_fill.gds \
 	  > $(LOGS)/10_3_front_fill.log 2>&1 || (tail -20 $(LOGS)/10_3_front_fill.log; false)
-	@grep -E "fill sites|after fill" $(LOGS)/10_3_front_fill.log
+	@grep -E "fill sites|after fill|% fill over" $(LOGS)/10_3_front_fill.log
 	@echo "gds: metal fill"
 	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ \
 	  $(OUT)/front_fill.gds > $(LOGS)/10_4_metal_fill.log 2>&1

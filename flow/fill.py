@@ -1,4 +1,4 @@
-# Activ, GatPoly and Metal1 fill
+# Activ, GatPoly and metal fill
 
 import sys
 import time
@@ -313,6 +313,141 @@ progress(f"{len(bars)} Metal1 bars placed, {bar_area / 1e6:.3f} mm2")
 # Report the Metal1 density. The bars keep clear of all other Metal1, so their area adds.
 progress(f"after fill: Metal1 {100 * (metal1_before + bar_area) / die_area:.2f}% of the die, "
          f"{100 * metal1_before / die_area:.2f}% before")
+
+# Metal2 to Metal5 layers, with the vias below and above, and whether their wires run vertically
+TOP_VIA1 = 125
+METALS = [
+    ("Metal2", 10, (19, 29), True),
+    ("Metal3", 30, (29, 49), False),
+    ("Metal4", 50, (49, 66), True),
+    ("Metal5", 67, (66, TOP_VIA1), False),
+]
+
+# Metal fill bands and tiles. The target of 35% is 10 points above the window minimum (MnFil.h) and
+# keeps the whole die well under the global maximum of 60% (Mn.k).
+BAND = 2.0
+TILE = 100.0
+TARGET = 0.35
+
+# The kit's metal filler places squares on fixed lattices of 2.5 to 6 um pitch, which seldom line up
+# with the gaps between routed wires, so the windows over the rows fall below the density minimum.
+# Bars go into those gaps first, in bands across the wires, up to the target in each tile. The fill
+# rules for Metal2 to Metal5 are those of Metal1, so the bars are cut alike.
+progress("Metal2 to Metal5 fill over the rows")
+band = round(BAND / dbu)
+tile = round(TILE / dbu)
+trans_spacing = round(TRANS_SPACING / dbu)
+
+# Find the rows, as the outlines of every cell one row high
+heights = {layout.cell(index).bbox(boundary_layer).height() for index in bands}
+if len(heights) != 1:
+    fail(f"fill cells of {len(heights)} heights, expected one")
+row_height = heights.pop()
+rows = pya.Region()
+for instance in top.each_inst():
+    outline = instance.cell.bbox(boundary_layer)
+    if outline.empty() or outline.height() != row_height:
+        continue
+    for transform in instance.cell_inst.each_cplx_trans():
+        rows.insert(outline.transformed(transform))
+rows = rows.merged() & openings
+if rows.is_empty():
+    fail("found no rows")
+rows_area = rows.area() * dbu * dbu
+rows_box = rows.bbox()
+tiles = [pya.Box(x, y, x + tile, y + tile)
+         for x in range(rows_box.left // grid * grid, rows_box.right, tile)
+         for y in range(rows_box.bottom // grid * grid, rows_box.top, tile)]
+progress(f"rows cover {rows_area / 1e6:.3f} mm2 in {len(tiles)} tiles of {TILE:.0f} um")
+
+
+def shapes_in(box, numbers, datatypes):
+    found = pya.Region()
+    for index in layers_on(numbers, datatypes):
+        shapes = top.begin_shapes_rec(index)
+        shapes.region = box
+        found += pya.Region(shapes)
+    return found
+
+
+# Cut horizontal bands into bars, in two sets of alternate bands, so that a blocked piece grown
+# over its whole band never reaches the next band of its set. The sizing mode must be given,
+# because sized(0, band) is taken as a size of 0 in mode band.
+def bars_in_bands(free):
+    extent = free.bbox()
+    pitch = band + metal1_spacing
+    bottom = extent.bottom // grid * grid
+    count = (extent.top - bottom) // pitch + 1
+    bars = []
+    for phase in (0, 1):
+        strips = pya.Region([pya.Box(extent.left, bottom + k * pitch, extent.right,
+                                     bottom + k * pitch + band) for k in range(phase, count, 2)])
+        blocked = (strips - free).extents().sized(0, band, 2) & strips
+        for polygon in (strips - blocked).each():
+            run = polygon.bbox()
+            bars.extend(cut(run.left, run.right, run.bottom, run.top))
+    return bars
+
+
+# Turn the free space for vertical bands, so that they need no code of their own
+turn = pya.Trans(pya.Trans.R90)
+
+
+def band_bars(free, horizontal):
+    if horizontal:
+        return bars_in_bands(free)
+    back = turn.inverted()
+    return [bar.transformed(back) for bar in bars_in_bands(free.transformed(turn))]
+
+
+# Fill each layer tile by tile
+for name, metal, vias, vertical in METALS:
+    fill_layer = layout.layer(metal, FILLER)
+    metal_area = fill_area = 0
+    bar_count = short_tiles = 0
+    for box in tiles:
+        area = rows & pya.Region(box)
+        if area.is_empty():
+            continue
+        present = (shapes_in(box, {metal}, {0, FILLER}) & area).area()
+        metal_area += present
+        need = TARGET * area.area() - present
+        if need <= 0:
+            continue
+
+        # Keep clear of wires, pins, vias, fill, the no-fill layers and the bars of the next tile
+        reach = box.enlarged(trans_spacing)
+        wires = shapes_in(reach, {metal}, {0, PIN, FILLER}) + shapes_in(reach, set(vias), {0})
+        keep_out = wires.sized(metal1_spacing) + shapes_in(reach, {TRANS}, {0}).sized(trans_spacing)
+        keep_out += shapes_in(reach, {metal}, {NOFILL, SLIT})
+        keep_out += shapes_in(reach, {NO_METAL_FILL}, {0})
+        free = (area & pya.Region(box.enlarged(-metal1_spacing // 2))) - keep_out
+
+        # Take an even share of the bars, enough for the target
+        bars = sorted(band_bars(free, vertical), key=lambda bar: (bar.bottom, bar.left))
+        if not (pya.Region(bars) - free).is_empty():
+            fail(f"{name} bars leave the free space in the tile at {box.p1.to_dtype(dbu)}")
+        offered = sum(bar.area() for bar in bars)
+        if offered < need:
+            short_tiles += 1
+        share = min(1.0, need / offered) if offered else 0.0
+        credit = 0.0
+        for bar in bars:
+            credit += share * bar.area()
+            if credit >= bar.area():
+                credit -= bar.area()
+                top.shapes(fill_layer).insert(bar)
+                fill_area += bar.area()
+                bar_count += 1
+    if not bar_count:
+        fail(f"no {name} bar fits over the rows")
+
+    # Report the density
+    metal_area *= dbu * dbu
+    fill_area *= dbu * dbu
+    progress(f"{name}: {bar_count} bars, {100 * metal_area / rows_area:.1f}% metal and "
+             f"{100 * fill_area / rows_area:.1f}% fill over the rows, {short_tiles} tiles short of "
+             f"{100 * TARGET:.0f}%, {100 * fill_area / die_area:.2f}% of the die added")
 
 # Write
 options = pya.SaveLayoutOptions()
