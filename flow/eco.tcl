@@ -227,6 +227,14 @@ global_route -start_incremental
 set line_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_core.u_line_out.*_reg] -filter "direction == output"]]
 set line_nets [concat $line_nets [get_nets -of_objects [get_pins {g_pad_line_data*/c2p u_pad_line_fp/c2p}]]]
 set_dont_touch $line_nets
+
+# Keep the clock trunks and the cells on them as routed. A repair that resized a trunk's first
+# buffer had the double-width trunk rerouted, which then failed to reach its pad pin, and the
+# router stopped with a connectivity error on core_clk_in.
+set trunk_nets [get_nets -of_objects [get_pins [lmap clock $trunk_clocks {string cat u_pad_$clock/p2c}]]]
+set trunk_cells [get_cells -of_objects [get_pins -of_objects $trunk_nets -filter "direction == input"]]
+set_dont_touch $trunk_nets
+set_dont_touch $trunk_cells
 if {$mode eq "func" && $::env(ROUND) < $eco_hold_round} {
   if {$::env(ROUND) > 1} {
     remove_spare_hold_buffers
@@ -239,6 +247,8 @@ if {$mode eq "func" && $::env(ROUND) < $eco_hold_round} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 unset_dont_touch $line_nets
+unset_dont_touch $trunk_nets
+unset_dont_touch $trunk_cells
 
 # Legalize the new and resized cells alone, with every other cell locked
 set changed {}
