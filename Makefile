@@ -27,7 +27,7 @@ SIGNOFF_CONFIG := signoff/homux.toml
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco eco3 trunk final views gds images check-clocks check-clocks-fault
+  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco trunk final views gds images check-clocks check-clocks-fault
 
 all: place
 
@@ -125,9 +125,8 @@ $(OUT)/8_route.odb: $(OUT)/7_grt.odb $(STAMPS)/route.md5
 	$(OPENROAD_ROUTE) -log $(LOGS)/8_route.log flow/route.tcl > /dev/null
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/8_route.log | tail -3
 
-# Post-route repair on the extracted wires in each mode, then routing and antenna repair, in two
-# rounds. Each round's buffers and reroutes move other paths, which the next round sees. A third
-# round, which repairs hold alone, can follow with make eco3.
+# Post-route repair on the extracted wires in each mode, then routing and antenna repair, in three
+# rounds. Each round's buffers and reroutes move other paths, which the next round sees.
 define eco_round
 	@echo "eco $(2): extraction"
 	SOURCE_DB=$(1).odb SPEF=$(1).spef $(OPENROAD) -log $(LOGS)/$(2)_extract.log flow/extract.tcl > /dev/null
@@ -141,8 +140,7 @@ define eco_round
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/$(2)_route.log | tail -3
 endef
 
-eco: $(OUT)/8_eco2.odb
-eco3: $(OUT)/8_eco3.odb
+eco: $(OUT)/8_eco3.odb
 $(OUT)/8_eco.odb: $(OUT)/8_trunk.odb $(STAMPS)/eco.md5
 	$(call eco_round,8_trunk,8_eco,1)
 $(OUT)/8_eco2.odb: $(OUT)/8_eco.odb $(STAMPS)/eco.md5
@@ -160,7 +158,7 @@ $(OUT)/8_trunk.odb: $(OUT)/8_route.odb $(STAMPS)/trunk.md5
 
 # Final database, netlist, DEF and parasitics, then routed timing in each mode and corner
 final: $(OUT)/final.odb
-$(OUT)/final.odb: $(OUT)/8_eco2.odb $(STAMPS)/final.md5
+$(OUT)/final.odb: $(OUT)/8_eco3.odb $(STAMPS)/final.md5
 	@echo "final: views and extraction"
 	$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl > /dev/null
 	@for mode in func shift; do for corner in slow fast; do \

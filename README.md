@@ -101,7 +101,7 @@ Open (each miss of the sign-off run and of the own scripts has its row in `signo
 |---|---|
 | `make ci` | The test command: the bench, coverage and mutants beside the flow through placement, then the constraint, floorplan and early sign-off checks, the scan shift and memory BIST simulations of the placed netlist, the read pipeline depth check, the four-state reset check (each with its fault case) and the model tests. CI runs it through `.ci/run`. |
 | `make` | Synthesis, floorplan with pads and macros, scan flops, power grid, placement and scan stitching into `build/flow/`. |
-| `make cts grt route trunk eco final gds` | Clock trees, global and detailed routing, the clock trunks' reroute onto their pads' Metal2 pins, two rounds of post-route repair (`make eco3` adds a third for hold alone), the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
+| `make cts grt route trunk eco final gds` | Clock trees, global and detailed routing, the clock trunks' reroute onto their pads' Metal2 pins, three rounds of post-route repair, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
 | `make views` | Hand-off views in `build/flow/views/`: abstract LEF, a Liberty timing model per corner, netlist, SPEF and SDC. |
 | `make signoff` | Rebuilds everything to GDS, runs the whole sign-off and then the project's own checks, and fails if any of them failed. |
 | `make check-clocks`, `check-scan-final`, `check-bist-final`, `check-em`, `ir-map` | The own checks on the routed design and the sign-off run's current and voltage files; each has a `-fault` target or case that must fail. |
