@@ -248,7 +248,9 @@ while {[llength $pending] > 0} {
       }
     }
     set far $rest
-    set buffer [odb::dbInst_create $block $split_buffer clock_split_$split_buffers]
+    # Name the buffer apart from its net. With one name for both, the SPEF reader took the net's
+    # nodes (NAME:N) for pins of the buffer and dropped them.
+    set buffer [odb::dbInst_create $block $split_buffer clock_split_buffer_$split_buffers]
     set group_net [odb::dbNet_create $block clock_split_$split_buffers]
     $group_net setSigType CLOCK
     [$buffer findITerm A] connect $net

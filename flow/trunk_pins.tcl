@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set out $::env(OUT)
 
-read_db $out/8_eco3.odb
+read_db $out/8_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
