@@ -136,7 +136,7 @@ define eco_round
 	@echo "eco $(2): shift hold repair"
 	ROUND=$(3) STAGE=$(2) MODE=shift SOURCE_DB=$(2)_func.odb SPEF=$(1).spef $(OPENROAD) -log $(LOGS)/$(2)_shift.log flow/eco.tcl > /dev/null
 	@echo "eco $(2): routing and antennas"
-	STAGE=$(2) $(OPENROAD_ROUTE) -log $(LOGS)/$(2)_route.log flow/eco_route.tcl > /dev/null
+	STAGE=$(2) $(OPENROAD_ROUTE) -log $(LOGS)/$(2)_route.log flow/eco_route.tcl > $(LOGS)/$(2)_route.out
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/$(2)_route.log | tail -3
 endef
 

@@ -174,6 +174,7 @@ def domain(flop):
 
 
 test_mode = block.findInst("u_pad_test_mode").findITerm("p2c").getNet()
+scan_enable = block.findInst("u_pad_scan_en").findITerm("p2c").getNet()
 max_length = int(setting("scan_max_length"))
 max_chains = int(setting("scan_max_chains"))
 scan_flops = [inst for inst in insts if inst.getMaster().getName().startswith("sg13g2_sdf")]
@@ -223,8 +224,8 @@ for index in range(32):
             follower = clean(members[position + 1].getName()) if position + 1 < len(members) else ""
             if follower != name.replace("stage1_q", "stage2_q"):
                 chain_problems.append(f"chain {index}: {name} not followed by its second stage")
-    if tail is None or root(tail.findITerm("S").getNet()) != test_mode.getName():
-        chain_problems.append(f"chain {index} tail has no scan-out mux under test_mode")
+    if tail is None or root(tail.findITerm("S").getNet()) != scan_enable.getName():
+        chain_problems.append(f"chain {index} tail has no scan-out mux under scan_en")
     else:
         outputs = [iterm for iterm in through_buffers(tail.findITerm("X").getNet())
                    if clean(iterm.getInst().getName()) == f"g_pad_line_data[{index}].u_pad"]
