@@ -1,6 +1,7 @@
 # Clock trunk pin access
 
 source flow/settings.tcl
+source flow/trunk_stubs.tcl
 set out $::env(OUT)
 
 read_db $out/8_route.odb
@@ -9,37 +10,9 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route each trunk again with its pad pin's Metal3 stub blocked. The wide trunk wire took the
-# 0.5 x 0.29 um Metal3 stub of the input pad's pin, which the pad's layout does not join to its
-# Metal2 pin, and sign-off's LVS found each trunk in two pieces.
-set block [ord::get_db_block]
-set stub_layer [[ord::get_db_tech] findLayer Metal3]
-set blockages {}
+# Route each trunk again with its pad pin's Metal3 stub blocked
 global_route -start_incremental
-foreach clock $trunk_clocks {
-  set pin [[$block findInst u_pad_$clock] findITerm p2c]
-  set net [$pin getNet]
-  set transform [[$pin getInst] getTransform]
-  foreach mpin [[$pin getMTerm] getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[$box getTechLayer] ne $stub_layer} {
-        continue
-      }
-      set corners {}
-      foreach point [list [odb::new_Point [$box xMin] [$box yMin]] [odb::new_Point [$box xMax] [$box yMax]]] {
-        $transform apply $point
-        lappend corners [$point x] [$point y]
-      }
-      lassign $corners x1 y1 x2 y2
-      set margin 500
-      lappend blockages [odb::dbObstruction_create $block $stub_layer \
-        [expr {min($x1, $x2) - $margin}] [expr {min($y1, $y2) - $margin}] \
-        [expr {max($x1, $x2) + $margin}] [expr {max($y1, $y2) + $margin}]]
-    }
-  }
-  odb::dbWire_destroy [$net getWire]
-  puts "trunk_pins: [$net getName] routed again, Metal3 pin stub blocked"
-}
+set blockages [block_trunk_stubs]
 global_route -end_incremental
 
 # Route, and repair antennas on the new trunks with the stubs still blocked
