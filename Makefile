@@ -92,8 +92,8 @@ $(OUT)/5_place.odb: $(OUT)/4_pdn.odb $(STAMPS)/place.md5
 INPUTS_cts := flow/cts.tcl flow/cts_shift.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_grt := flow/grt.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_route := flow/route.tcl flow/settings.tcl
-INPUTS_eco := flow/extract.tcl flow/corner_spef.tcl flow/eco.tcl flow/eco_route.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
-INPUTS_trunk := flow/trunk_pins.tcl flow/settings.tcl
+INPUTS_eco := flow/extract.tcl flow/corner_spef.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_stubs.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_trunk := flow/trunk_pins.tcl flow/trunk_stubs.tcl flow/settings.tcl
 INPUTS_final := flow/final.tcl flow/corner_spef.tcl flow/final_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_gds := flow/gds.py flow/fill.py flow/settings.tcl
 
