@@ -9,7 +9,7 @@ plan added five cases. The plan was changed wherever a fix is given, and the
 HOMUX Specification and the HOMUX Interface state the result.
 
 Bench runs are named by their plusargs. The rows covered by a layout or sign-off
-check are confirmed on the whole sign-off run r11 in the table at the end.
+check are confirmed on the whole sign-off run r13 in the table at the end.
 
 First review
 ============
@@ -260,11 +260,11 @@ by a rule of the HOMUX Specification.
        and is converted in the core.
      - ``+test=parity``. Sign-off crossings.
 
-Layout and sign-off rows on run r11
+Layout and sign-off rows on run r13
 ===================================
 
-The whole sign-off run r11 on the final database, and the project's own checks on the same
-database (run r10), give these results for the rows that name them.
+The whole sign-off run r13 on the final database, and the project's own checks on the same
+database (run r12), give these results for the rows that name them.
 
 .. list-table::
    :header-rows: 1
@@ -278,25 +278,26 @@ database (run r10), give these results for the rows that name them.
      - Pass. No chain ends on a synchronizer's first stage.
    * - 1
      - Sign-off timing slack
-     - Setup misses by up to 0.339 ns on 37 endpoints at the slow corner,
-       one of them a BIST fail register (``es_ram`` ``fail_q``). Hold and
-       the other corners are listed in ``signoff/pending``.
+     - Setup misses by up to 0.453 ns on three endpoints at the slow corner,
+       the parity flags of the three ``es_lane`` instances. Hold is met at
+       every corner in both modes.
    * - 5
      - The ``test_mode`` gate at every chain head, in ``func``
      - Pass. The constrained and exception checks are clean.
    * - 6
      - Pad fillers and full-chip DRC
-     - Every pad has at least 6 um of I/O filler on each side. For the full-chip DRC,
-       see ``runs/r11_signoff.rst``.
+     - Every pad has at least 6 um of I/O filler on each side. Full-chip
+       DRC is clean; the 1,130 ``Pad.fR`` markers where bond pads meet their
+       I/O cells are not counted by sign-off.
    * - 9
      - ``spi_miso`` bound by ``set_max_delay``
-     - Pass, with 5.0 ns of slack at the slow corner.
+     - Pass, with 5.1 ns of slack at the slow corner.
    * - 10
      - The pads' outside pins under ``[[timing.macro_pin]]``
      - Pass. The 35 listed pad pins are held to their tables' range.
    * - 11
      - Transmit insertion to the line launching flip-flops
-     - 1.83 ns against 3.0 ns. The line bus meets setup and hold at every
+     - 2.03 ns against 3.0 ns. The line bus meets setup and hold at every
        corner.
    * - 12
      - Add input hold
@@ -304,5 +305,4 @@ database (run r10), give these results for the rows that name them.
        the add tree is declared under ``[[timing.offset]]``.
    * - 19
      - IR script at 1.25 times the workload's power
-     - VDD 0.40% and VSS 0.30% against 2%.
-
+     - VDD 0.42% and VSS 0.32% against 2%.

@@ -178,3 +178,23 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.360
      - see the run
      - 54%
+   * - r12_third_pass
+     - route and three repair rounds, routed timing per mode and corner
+     - -0.453 (core_clk, 3 endpoints)
+     - -0.91
+     - met
+     - 0
+     - 0 router markers; 0 antenna nets by the flow's check
+     - 2.385
+     - 67,486 (placed cells without fill, pads and covers)
+     - 55%
+   * - r13_signoff
+     - whole sign-off run
+     - -0.453 (core_clk, 3 endpoints)
+     - -0.91
+     - met
+     - routed
+     - see runs/r13_signoff.rst
+     - 2.385
+     - 67,486
+     - 55%

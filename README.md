@@ -10,44 +10,48 @@ thresholds, the pointer and parity counters, and the memory BIST.
 
 ![Routed HOMUX layout with seal ring and fill](doc/images/homux_routed.png)
 
-The design is **not signed off**. The whole sign-off run on the routed, filled GDS (run r11 in
-runs/, from commit 8461cea) ended SIGNOFF FAIL on gatesim, antenna, drc, slack, clocks,
-electrical and record, with 23 checks passed. The pending list was completed while that run was
-going, and every miss now stands in `signoff/pending` with its figure. The picture is that GDS, drawn by flow/image.py; doc/images/homux_placed.png
-shows the placed design and doc/images/homux_ir_map.png the IR map at 1.25 times the workload's power.
+The design is **not signed off**. The whole sign-off run on the third layout pass (run r13 in
+runs/, on the database of run r12) has setup 0.453 ns short on three endpoints at the slow corner,
+slew, capacitance and fanout misses on a few dozen pins, and clock-pin slew over its limit on five
+pins. It ended SIGNOFF FAIL because the pending list still held five rows that r12 closed
+and the new fanout miss had no row yet. Every miss now stands in `signoff/pending` with its
+figure. LVS, DRC, routing, antennas, crossings, equivalence,
+gate simulation, power, IR, coverage and mutants pass. The picture is that GDS, drawn by
+flow/image.py; doc/images/homux_placed.png shows the placed design and doc/images/homux_ir_map.png
+the IR map at 1.25 times the workload's power.
 
 ## Targets and results
 
-Figures are from the whole sign-off run r11 on the final database unless the run column names
-another. The flow's own figures (runs r10) come from the platform's RCX rules without the
-sign-off's 1.12 capacitance factor at the slow corner.
+Figures are from the whole sign-off run r13 unless the run column names another. The flow's own
+routed timing (r12) scales the extracted capacitance by 1.12 and 0.88 at the slow and fast
+corners, as the sign-off does, and gave the same setup figure.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Line rate | 2,488.32 Mb/s | 2,488.32 Mb/s | r11, goal `bench_line_mbps` |
-| Setup, slow corner, 5% OCV, extracted | >= 0 | -0.339 ns, 37 of 22,858 endpoints (ptr_gen, add_pointer, es_lane read addresses) | r11 |
-| Hold, all corners and both modes | >= 0 | -0.312 ns at slow, one add_pointer scan path; met elsewhere | r11 |
-| Port budgets and skew at port registers | pass | pass, with the add input registers' offset declared | r11 |
-| Clock-pin slew at the typical corner | <= 150 ps | 467 ps, 342 of 10,670 clock pins over | r11 |
-| Slew and capacitance, all corners | within Liberty's | 56 pins over at slow (SRAM BIST address inputs up to 0.89 ns against 0.60) | r11 |
-| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 3.02, tx 1.83, add 4.99 ns (two gated subtrees) | r10, `scripts/clock_insertion.py` |
-| Transmit insertion to the line launching flops | <= 3.0 ns | 1.83 ns | r10 |
-| Clock trunks at twice width and spacing | on routed nets | all three pad nets at the rule's width | r10, `scripts/check_trunks.py` |
-| Routing on Metal1 to Metal5, no open, short or marker | pass | pass (82 port pins on Metal5) | r11 |
-| Antennas | none | one net, `tx_clk_in` on Metal3, ratio 220 against 200 | r11 |
-| Static IR drop at the workload's power | <= 1.6% per rail | 0.32% (3.8 mV, VDD) | r11 |
-| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.40%, VSS 0.30% | r11, `scripts/ir_map.py` |
-| Supply EM, 70% of half the LEF DC limit | < 100% | wires 65%, vias 5.8%; 308 pad-ring resistors unrated | r11, `scripts/em_report.py` |
-| Power on the workload | reported | 96.7 mW, of which 50.0 mW in the pads (round-1 database) | r11 |
-| Memory BIST on all 12 SRAMs, final netlist | pass | pass | `make check-bist-final` |
-| Scan shift through every chain, final netlist | pass | 32 chains, 10,670 flops | `make check-scan-final` |
+| Line rate | 2,488.32 Mb/s | 2,488.32 Mb/s | r13, goal `bench_line_mbps` |
+| Setup, slow corner, 5% OCV, extracted | >= 0 | -0.453 ns, 3 of 22,858 endpoints (one es_lane register to the three lanes' parity flags) | r13 |
+| Hold, all corners and both modes | >= 0 | met | r13 |
+| Port budgets and skew at port registers | pass | pass, tx port registers within 0.17 ns of their mean | r13 |
+| Clock-pin slew at the typical corner | <= 150 ps | 188 ps on 5 of 10,670 clock pins (467 ps on 342 in r11) | r13 |
+| Slew, capacitance and fanout, all corners | within Liberty's | 11 pins over in slew and 15 in capacitance at slow; the add branch root drives 10 leaf buffers against 8 | r13 |
+| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 3.42, tx 2.03, add 3.64 ns | r12, `scripts/clock_insertion.py` |
+| Transmit insertion to the line launching flops | <= 3.0 ns | 2.03 ns | r12 |
+| Clock trunks at twice width and spacing | on routed nets | add and tx pass; 2.1 um of `core_clk_in` at default width | r12, `scripts/check_trunks.py` |
+| Routing on Metal1 to Metal5, no open, short or marker | pass | pass | r13 |
+| Antennas | none | none | r13 |
+| Static IR drop at the workload's power | <= 1.6% per rail | pass | r13 |
+| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.42%, VSS 0.32% | r13, `scripts/ir_map.py` |
+| Supply EM, 70% of half the LEF DC limit | < 100% | VDD wires 53.5%, vias 6.0%; VSS wires 63.0%, vias 4.5%; pad straps under 2.5% | r13, `scripts/em_report.py` |
+| Power on the workload | reported | 97.8 mW | r13 |
+| Memory BIST on all 12 SRAMs, final netlist | pass | pass | r12, `make check-bist-final` |
+| Scan shift through every chain, final netlist | pass | 32 chains, 10,670 flops | r12, `make check-scan-final` |
 | Read pipeline depth | 5 core cycles | 5 on every lane | `make check-pipeline` |
-| Core utilization, placed design | <= 52% | 49.6% (2,800 um die) | r10, `make check-floorplan` |
+| Core utilization, placed design | <= 52% | 49.6% (2,800 um die) | `make check-floorplan` |
 | Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 47,154 logic cells | runs/cell_count.rst |
-| Bench coverage | 90% lines and branches | 99.4% lines, 98.0% branches | r11 |
-| Bench mutants | 85% / 70% caught | 30 of 30 / 20 of 20 | r11 |
-| LVS with seal ring and fill | clean | clean | r11 |
-| DRC with seal ring and fill | clean | main deck and wells clean; Metal2 to Metal5 window density fails in 7 windows each | r11 |
+| Bench coverage | 90% lines and branches | 99.4% lines, 98.0% branches | r13 |
+| Bench mutants | 85% / 70% caught | 30 of 30 / 20 of 20 | r13 |
+| LVS with seal ring and fill | clean | clean | r13 |
+| DRC with seal ring and fill | clean | clean on the main deck, densities, wells and extra rules; 1,130 Pad.fR markers where bond pads meet their I/O cells, which sign-off does not count | r13 |
 
 ## Die size
 
@@ -64,36 +68,37 @@ the tree and global-route repair.
 
 ## Status
 
-Closed in this revision: the full layout flow from synthesis to a filled GDS with seal ring under
-`make`, with three rounds of post-route repair on the extracted wires and a reroute of the clock
-trunks onto their pads' Metal2 pins; the whole sign-off run in both modes at all corners; the IR
-map and the per-rail EM report from that run's files; memory BIST and scan shift on the final
-netlist; and a check of its own for the read pipeline depth.
+Closed in this revision: the scan-out multiplexers select on `scan_en`, so the final netlist
+passes gate simulation; the tree stage splits far clock sinks onto buffers of their own and
+checks the clock gates' reach on legal places; the repair rounds time with the corners' wire
+capacitance, and the flow's routed setup figure now equals the sign-off's; the clock trunks are
+rerouted onto their pads' Metal2 pins before the repair rounds and in each of them, with antenna
+repair; flow/fill.py fills Metal2 to Metal5 over the rows, so the window densities pass; and the
+EM report rates the supply ports' strap shapes. Hold and antennas are clean on the final layout.
 
 Open (each miss of the sign-off run and of the own scripts has its row in `signoff/pending`):
 
-- Setup misses by 0.339 ns on 37 endpoints at the slow corner, and one `add_pointer` scan
-  path misses hold by 0.312 ns. The flow's own extraction meets setup, because it lacks
-  sign-off's 1.12 capacitance factor; the post-route repair should time with it.
-- Clock-pin slew at the typical corner reaches 467 ps against 150 ps on 342 pins, behind the
-  weak `sg13g2_slgcp_1` clock gates and long leaf nets, and the add clock's insertion is
-  4.99 ns against 3.5 ns through two gated subtrees whose roots sit 257 and 281 um from their
-  gates. Both need a new tree: a reach check after legalization, a buffer after every gate.
-- 56 pins exceed their slew limit at the slow corner, mostly the SRAMs' BIST address inputs,
-  and 14 exceed 300 fF.
-- One antenna: `tx_clk_in` on Metal3, ratio 220 against 200, left by the trunk reroute.
-- Gate simulation of the final netlist fails `+test=upstream_ndf`, because the scan-out
-  multiplexers select on `test_mode` instead of `scan_en`. The fix changes placement.
-- DRC: the main deck and the well rules are clean, but the Metal2 to Metal5 window density
-  (M2Fil.h to M5Fil.h) fails in seven 800 um windows each over the logic, where the kit's
-  metal fill leaves the placed rows empty. A fill of its own for those layers is the fix.
-- The EM report rates every grid wire and via (worst 65% and 5.8% of the derated limit) but
-  fails on 308 pad-ring resistors that it cannot match to a database shape.
+- Setup misses by 0.453 ns on three endpoints at the slow corner: one `es_lane` register drives
+  the parity flags of all three lanes and takes 2.62 ns, and the last repair round did not
+  buffer it.
+- 11 pins exceed their slew limit and 15 their capacitance limit at the slow corner, on long
+  register nets that the repair rounds do not buffer.
+- The add branch root drives ten leaf buffers against the fanout limit of 8, because r12 put the
+  38 add input registers in groups of four (groups of five make eight).
+- The add clock's insertion is 3.64 ns against 3.5 ns, at `add_pointer` `h1_delay[110]`, down
+  from 4.99 ns.
+- The third repair round's trunk reroute left 2.1 um of `core_clk_in` at the default width.
+- Clock-pin slew at the typical corner is 188 ps against 150 ps on 5 of 10,670 pins, in
+  `add_pointer`, down from 467 ps on 342 pins.
+- The build of r12 deviates from a clean `make` at four points that were mended during the run
+  (runs/r12_third_pass.rst). A clean rebuild from the committed scripts was not run.
 - The cell count is 47,154 logic cells at `COUNTER_WIDTH` 12 against the planned 31,000
-  (runs/cell_count.rst), and utilization grows from 49.6% at placement to 54% after the tree
+  (runs/cell_count.rst), and utilization grows from 49.6% at placement to 55% after the tree
   and repair, above the 52% that fixed the die.
-- The bench takes 163 s in all (r11) against sign-off's 40 s aim, because
-  Verilator slows on the 714 clock gates, so gate simulation and mutants are slow.
+- The bench takes about 200 s in all (r13) against sign-off's 40 s aim, because Verilator slows
+  on the 714 clock gates, so gate simulation and mutants are slow.
+- The EM report does not judge pin shapes. The worst is a pad filler's Metal3 supply pin at 115%
+  of the derated limit, taken at the filler's 1 um width where the pad ring's bus is 18 um wide.
 
 ## Using the repository
 
