@@ -97,6 +97,9 @@ Open (each miss of the sign-off run and of the own scripts has its row in `signo
   and repair, above the 52% that fixed the die.
 - The bench takes about 200 s in all (r13) against sign-off's 40 s aim, because Verilator slows
   on the 714 clock gates, so gate simulation and mutants are slow.
+- The grid script removes the ring-to-pad strap wires over signal pads and fillers, but their
+  TopMetal2 port shapes and TopVia2 arrays stay (one array sits at the `add_par` pad). LVS is
+  clean, so nothing is shorted, but the shapes carry no current and were not looked at further.
 - The EM report does not judge pin shapes. The worst is a pad filler's Metal3 supply pin at 115%
   of the derated limit, taken at the filler's 1 um width where the pad ring's bus is 18 um wide.
 
