@@ -22,6 +22,8 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 export RTL_FILES
 
 SIGNOFF_CONFIG := signoff/homux.toml
+# The whole run records its figures in runs/signoff.csv, and runs its checks twelve at a time
+SIGNOFF_JOBS := 12
 
 # Worst core_clk slack allowed after placement, with ideal clocks
 PLACED_CORE_WNS := -0.43
@@ -341,7 +343,7 @@ OWN_CHECKS := check-floorplan check-clocks check-clocks-fault check-scan-final c
   check-em ir-map check-em-fault
 signoff: $(OUT)/final.gds $(OUT)/views/homux_fast.lib
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -205,6 +205,117 @@ proc buffer_slow_loads {} {
   puts "eco: buffered $count groups of slow loads and $strengthened weak drivers"
 }
 
+# Strengthen drivers that the resizer leaves weak. Its own repairs judge the nets that it makes by
+# estimates, and the third round of the r12 pass left buffers of size 1 and 2 on routed nets of
+# up to 0.72 pF: 15 pins over their capacitance limit, 11 over the slew limit, and the one failing
+# setup path ran through three such buffers (1.1 to 1.4 ns each). A buffer or inverter that slews
+# past the weak-driver slew, or past the path slew on a path within the setup margin, takes the
+# next stronger size in place; any other such driver gets a strong buffer beside it for its loads.
+proc stronger_cell {master} {
+  if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> base size]} {
+    return ""
+  }
+  set next [dict get {1 4 2 4 4 8 8 16 16 16} $size]
+  return [expr {$next == $size ? "" : "${base}_$next"}]
+}
+
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc strengthen_drivers {} {
+  array set on_path {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $::setup_margin] {
+    foreach point [get_property $path points] {
+      set on_path([get_full_name [get_property $point pin]]) 1
+    }
+  }
+  set block [ord::get_db_block]
+  set resized 0
+  set buffered 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set skip 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isPad] || [$master isBlock]} {
+        set skip 1
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$skip || $driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set name "[$inst getName]/[[$driver getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$pin eq "" || $sta_net eq "" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[$inst isDoNotTouch] || [$net isDoNotTouch]} {
+      continue
+    }
+    set slew [pin_slew $pin]
+    if {$slew <= $::eco_weak_slew && !([info exists on_path($name)] && $slew > $::eco_path_slew)} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set stronger [stronger_cell $master]
+    if {$stronger ne ""} {
+      replace_cell [get_cells [$inst getName]] $stronger
+      puts [format "eco: %s %s to %s at %.2f ns" [$inst getName] $master $stronger $slew]
+      incr resized
+    } elseif {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      lassign [$driver getAvgXY] found x y
+      set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+      insert_buffer -buffer_cell $::eco_far_buffer -buffer_name eco_strong_$buffered \
+        -net_name eco_strong_$buffered -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      puts [format "eco: %s beside %s for %d loads at %.2f ns" $::eco_far_buffer $name [llength $loads] $slew]
+      incr buffered
+    }
+  }
+  puts "eco: strengthened $resized drivers in place and buffered $buffered"
+}
+
+# Give a clock buffer whose sinks slew past the clock slew at the slow corner the next stronger
+# size. The r13 run found clock pins over the typical corner's 150 ps on long leaf nets of the
+# add_pointer slot gates (188 ps at a buf_8 driving 0.38 pF).
+proc strengthen_clock_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set stronger [stronger_cell $master]
+    if {$stronger eq "" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if {[llength $output] != 1} {
+      continue
+    }
+    set sta_net [get_nets -quiet -of_objects $output]
+    set net [[sta::sta_to_db_pin $output] getNet]
+    if {$sta_net eq "" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
+      set worst [expr {max($worst, [pin_slew $load])}]
+    }
+    if {$worst > $::eco_clock_slew} {
+      replace_cell [get_cells [$inst getName]] $stronger
+      puts [format "eco: clock buffer %s %s to %s, sink slew %.3f ns" [$inst getName] $master $stronger $worst]
+      incr count
+    }
+  }
+  puts "eco: strengthened $count clock buffers"
+}
+
 # Note each cell's master, place and nets before repair
 proc pin_nets {inst} {
   set nets {}
@@ -243,6 +354,8 @@ if {$mode eq "func" && $::env(ROUND) < $eco_hold_round} {
   }
   buffer_far_loads
   repair_design
+  strengthen_drivers
+  strengthen_clock_buffers
   repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization

@@ -89,8 +89,9 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 # Groups of add input registers on leaf buffers of their own short branch. Groups of eight
-# spanned 640 um of the pad row, and the farthest clock pin slewed at 320 ps.
-set add_branch_group 4
+# spanned 640 um of the pad row, and the farthest clock pin slewed at 320 ps. Groups of four
+# gave the branch root ten leaf buffers against the fanout limit of 8; five give it eight.
+set add_branch_group 5
 set add_branch_buffer sg13g2_buf_8
 set add_branch_root sg13g2_buf_16
 # A clock gate whose farthest load lies beyond this reach gets a buffer at its output
@@ -125,6 +126,12 @@ set eco_far_buffer sg13g2_buf_8
 # The SRAMs' inputs allow 0.6 ns at the slow corner
 set eco_macro_slew 0.5
 set eco_cell_slew 2.0
+# A driver on a path within the setup margin that slews past this gets a stronger size
+set eco_path_slew 0.4
+# A clock buffer whose sinks slew past this at the slow corner gets a stronger size. The
+# sign-off limit is 150 ps at the typical corner, where slews are about two thirds of the slow
+# corner's.
+set eco_clock_slew 0.2
 set eco_group_size 400.0
 # A hold buffer is taken out only where the fast corner keeps this much beyond the hold margin
 set hold_buffer_pattern sg13g2_dlygate*
