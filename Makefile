@@ -29,7 +29,7 @@ SIGNOFF_JOBS := 12
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco trunk final views gds images check-clocks check-clocks-fault
+  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco trunk final views gds images check-clocks check-clocks-fault check-antenna-strict check-antenna-strict-fault
 
 all: place
 
@@ -317,6 +317,24 @@ ir-map:
 	python3 scripts/ir_map.py $(SIGNOFF_IR) $(REPORTS)/ir_map.png
 
 # Both must fail on a corrupt input and on a tightened limit
+# Antennas in the GDS by the kit's deck without credit for a diode off the gate's own connection,
+# which the router's check and the sign-off cannot see across the SRAMs' edges
+check-antenna-strict: $(OUT)/final.gds
+	python3 scripts/antenna_strict.py $(OUT)/final.gds homux $(OUT)/antenna_strict --threads 3
+
+check-antenna-strict-fault:
+	@mkdir -p $(OUT)/antenna_fault
+	$${PYTHON_EXE:-python3} scripts/antenna_strict.py --make-fault $(OUT)/antenna_fault/fault.gds
+	@if python3 scripts/antenna_strict.py $(OUT)/antenna_fault/fault.gds antenna_fault $(OUT)/antenna_fault --threads 1 \
+	  > $(LOGS)/antenna_strict_fault.log 2>&1; then \
+	  echo "check-antenna-strict-fault: a gate on a bare Metal1 plate was not caught"; exit 1; \
+	else \
+	  grep "^FAIL" $(LOGS)/antenna_strict_fault.log | head -2; \
+	  grep -q "^FAIL Ant.b_Metal1: 1 markers" $(LOGS)/antenna_strict_fault.log || \
+	    { echo "check-antenna-strict-fault: the check failed without the Metal1 marker"; exit 1; }; \
+	  echo "check-antenna-strict-fault: unprotected gate caught"; \
+	fi
+
 check-em-fault ir-map-fault:
 	@mkdir -p $(LOGS)
 	@if $(OPENROAD_PYTHON) scripts/em_report.py tests/power/corrupt > $(LOGS)/em_corrupt.log 2>&1; then \
@@ -340,7 +358,7 @@ check-bist-final: $(OUT)/final.odb
 # and the target fails if any of them failed.
 OWN_CHECKS := check-floorplan check-clocks check-clocks-fault check-scan-final check-scan-fault \
   check-bist-final check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault \
-  check-em ir-map check-em-fault
+  check-em ir-map check-em-fault check-antenna-strict check-antenna-strict-fault
 signoff: $(OUT)/final.gds $(OUT)/views/homux_fast.lib
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || status=1; \
