@@ -346,6 +346,10 @@ set trunk_nets [get_nets -of_objects [get_pins [lmap clock $trunk_clocks {string
 set trunk_cells [get_cells -of_objects [get_pins -of_objects $trunk_nets -filter "direction == input"]]
 set_dont_touch $trunk_nets
 set_dont_touch $trunk_cells
+# The first round buffers the slow loads of long nets, and later rounds strengthen weak drivers.
+# With both in the first round, and with pin swaps, that round took the wires off 6,375 nets and
+# the incremental global route had not finished after half an hour, where 2,706 nets took a
+# few minutes. Pin swaps gain little on these paths and cost a reroute of every swapped net.
 if {$mode eq "func" && $::env(ROUND) < $eco_hold_round} {
   if {$::env(ROUND) > 1} {
     remove_spare_hold_buffers
@@ -354,9 +358,11 @@ if {$mode eq "func" && $::env(ROUND) < $eco_hold_round} {
   }
   buffer_far_loads
   repair_design
-  strengthen_drivers
-  strengthen_clock_buffers
-  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+  if {$::env(ROUND) > 1} {
+    strengthen_drivers
+    strengthen_clock_buffers
+  }
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_pin_swap
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 unset_dont_touch $line_nets
