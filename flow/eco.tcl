@@ -358,9 +358,11 @@ if {$mode eq "func" && $::env(ROUND) < $eco_hold_round} {
   }
   buffer_far_loads
   repair_design
+  # The clock buffers are not strengthened: with both procedures in one round, the incremental
+  # global route had not finished after 14 to 37 minutes in four runs, while either procedure
+  # alone finished it in a few minutes on the same database
   if {$::env(ROUND) > 1} {
     strengthen_drivers
-    strengthen_clock_buffers
   }
   repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_pin_swap
 }
