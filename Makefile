@@ -128,7 +128,8 @@ $(OUT)/8_route.odb: $(OUT)/7_grt.odb $(STAMPS)/route.md5
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/8_route.log | tail -3
 
 # Post-route repair on the extracted wires in each mode, then routing and antenna repair, in three
-# rounds. Each round's buffers and reroutes move other paths, which the next round sees.
+# rounds and a fourth for hold alone. Each round's buffers and reroutes move other paths, which
+# the next round sees.
 define eco_round
 	@echo "eco $(2): extraction"
 	SOURCE_DB=$(1).odb SPEF=$(1).spef $(OPENROAD) -log $(LOGS)/$(2)_extract.log flow/extract.tcl > /dev/null
@@ -142,13 +143,16 @@ define eco_round
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/$(2)_route.log | tail -3
 endef
 
-eco: $(OUT)/8_eco3.odb
+eco: $(OUT)/8_eco4.odb
 $(OUT)/8_eco.odb: $(OUT)/8_trunk.odb $(STAMPS)/eco.md5
 	$(call eco_round,8_trunk,8_eco,1)
 $(OUT)/8_eco2.odb: $(OUT)/8_eco.odb $(STAMPS)/eco.md5
 	$(call eco_round,8_eco,8_eco2,2)
 $(OUT)/8_eco3.odb: $(OUT)/8_eco2.odb $(STAMPS)/eco.md5
 	$(call eco_round,8_eco2,8_eco3,3)
+# A fourth round repairs hold alone, so that no buffer of a setup repair speeds a path after it
+$(OUT)/8_eco4.odb: $(OUT)/8_eco3.odb $(STAMPS)/eco.md5
+	$(call eco_round,8_eco3,8_eco4,4)
 
 # Route the clock trunks again onto their pads' Metal2 pins, ahead of the repair rounds, whose
 # router stops on a trunk that ends on a pad's unjoined Metal3 stub
@@ -160,7 +164,7 @@ $(OUT)/8_trunk.odb: $(OUT)/8_route.odb $(STAMPS)/trunk.md5
 
 # Final database, netlist, DEF and parasitics, then routed timing in each mode and corner
 final: $(OUT)/final.odb
-$(OUT)/final.odb: $(OUT)/8_eco3.odb $(STAMPS)/final.md5
+$(OUT)/final.odb: $(OUT)/8_eco4.odb $(STAMPS)/final.md5
 	@echo "final: views and extraction"
 	$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl > /dev/null
 	@for mode in func shift; do for corner in slow fast; do \
