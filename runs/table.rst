@@ -198,3 +198,33 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.385
      - 67,486
      - 55%
+   * - r14_fourth_pass
+     - clean rebuild to the routed, filled GDS, three repair rounds, routed timing
+     - met (setup); hold -0.011 (add_clk, fast, 1 endpoint)
+     - 0.00
+     - -0.011
+     - 0
+     - 0 router markers; 0 antenna nets by the flow's check
+     - 2.403
+     - 68,468 (placed cells without fill, pads and covers)
+     - 55%
+   * - r15_partial_signoff
+     - sign-off timing group, routing and antenna on r14
+     - met (setup, worst 0.036); hold -0.011 (1 endpoint)
+     - 0.00
+     - -0.011
+     - routed
+     - see runs/r15_partial_signoff.rst
+     - 2.403
+     - 68,468
+     - 55%
+   * - r16_hold_round
+     - fourth, hold-only repair round on r14, routed timing, sign-off timing group, routing and antenna
+     - met (setup, worst 0.032)
+     - 0.00
+     - met
+     - routed
+     - see runs/r16_hold_round.rst
+     - 2.403
+     - 68,481
+     - 55%
