@@ -51,5 +51,9 @@ Setup (worst 0.032 ns) and hold (worst 0.052 ns) are met in both modes at every 
 failed only on the two hold rows of the pending list, under which nothing failed any more; they
 were removed. Corners, parasitics, constrained, sdc and exceptions pass.
 
+With the rewritten list, ``--only slack,electrical,clocks`` on the same database ended SIGNOFF
+PARTIAL: slack passes (36 of 36 items), and electrical and clocks are open with every failing
+item under its row.
+
 The GDS, the hand-off views, the strict antenna check, the EM report, the IR map and the whole
 sign-off run were not made on this database.
