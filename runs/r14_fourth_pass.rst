@@ -121,7 +121,7 @@ Not done in this pass
 ---------------------
 
 The whole sign-off run was not made on this database: the two stalls of the repair rounds cost
-about 1.5 hours, and a whole run takes about 95 minutes. The strict antenna check, the GDS
+about two hours, and a whole run takes about 95 minutes. The strict antenna check, the GDS
 picture, the EM report and the IR map were not run on it. ``make signoff`` was not run end to
 end: the flow was built by ``make gds views`` in the clean clone, and the sign-off groups and own
 checks above were run by hand. The hold miss of 11 ps was then repaired by a fourth, hold-only
