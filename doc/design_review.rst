@@ -9,7 +9,7 @@ plan added five cases. The plan was changed wherever a fix is given, and the
 HOMUX Specification and the HOMUX Interface state the result.
 
 Bench runs are named by their plusargs. The rows covered by a layout or sign-off
-check are confirmed on the whole sign-off run r13 in the table at the end.
+check are confirmed on the whole sign-off run r17 in the table at the end.
 
 First review
 ============
@@ -260,11 +260,12 @@ by a rule of the HOMUX Specification.
        and is converted in the core.
      - ``+test=parity``. Sign-off crossings.
 
-Layout and sign-off rows on run r13
+Layout and sign-off rows on run r17
 ===================================
 
-The whole sign-off run r13 on the final database, and the project's own checks on the same
-database (run r12), give these results for the rows that name them.
+The whole sign-off run r17 on the final database of the fourth pass (r16), and the project's
+own checks on the same design (runs r16 and r18), give these results for the rows that name
+them.
 
 .. list-table::
    :header-rows: 1
@@ -278,9 +279,8 @@ database (run r12), give these results for the rows that name them.
      - Pass. No chain ends on a synchronizer's first stage.
    * - 1
      - Sign-off timing slack
-     - Setup misses by up to 0.453 ns on three endpoints at the slow corner,
-       the parity flags of the three ``es_lane`` instances. Hold is met at
-       every corner in both modes.
+     - Pass. Setup is met with 0.032 ns to spare at the slow corner, and hold
+       with 0.052 ns at the fast corner, in both modes.
    * - 5
      - The ``test_mode`` gate at every chain head, in ``func``
      - Pass. The constrained and exception checks are clean.
@@ -297,7 +297,7 @@ database (run r12), give these results for the rows that name them.
      - Pass. The 35 listed pad pins are held to their tables' range.
    * - 11
      - Transmit insertion to the line launching flip-flops
-     - 2.03 ns against 3.0 ns. The line bus meets setup and hold at every
+     - 2.01 ns against 3.0 ns. The line bus meets setup and hold at every
        corner.
    * - 12
      - Add input hold

@@ -228,3 +228,23 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.403
      - 68,481
      - 55%
+   * - r17_signoff
+     - whole sign-off run on r16's final database, with its GDS and views
+     - met (setup, worst 0.032)
+     - 0.00
+     - met (worst 0.052)
+     - routed
+     - DRC clean; see runs/r17_signoff.rst
+     - 2.403
+     - 68,481
+     - 55%
+   * - r18_make_signoff
+     - ``make signoff`` from a fresh clone with an empty build folder: the flow, the whole sign-off run and the own checks
+     - met (setup, worst 0.032)
+     - 0.00
+     - met (worst 0.052)
+     - routed
+     - DRC clean; see runs/r18_make_signoff.rst
+     - 2.403
+     - 68,481
+     - 55%
