@@ -29,7 +29,7 @@ SIGNOFF_JOBS := 12
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco trunk final views gds images check-clocks check-clocks-fault check-antenna-strict check-antenna-strict-fault
+  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco trunk final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault
 
 all: place
 
@@ -213,9 +213,12 @@ $(OUT)/placed.png: $(OUT)/placed.gds flow/image.py
 $(OUT)/routed.png: $(OUT)/final.gds flow/image.py
 	klayout -zz -r flow/image.py -rd source=$< -rd image=$@
 
-# Clock insertion and trunk rule on the routed database
+# Clock insertion and trunk rule on the routed database. They are separate targets, so that a
+# failing insertion check cannot stop the trunk check from running.
 check-clocks: $(OUT)/final.odb
 	$(OPENROAD_PYTHON) scripts/clock_insertion.py $(OUT)/final.odb
+
+check-trunks: $(OUT)/final.odb
 	$(OPENROAD_PYTHON) scripts/check_trunks.py $(OUT)/final.odb
 
 # The same checks must fail against tighter limits
@@ -360,7 +363,7 @@ check-bist-final: $(OUT)/final.odb
 
 # The whole sign-off from a clean checkout, then the project's own checks. Every check runs,
 # and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan check-clocks check-clocks-fault check-scan-final check-scan-fault \
+OWN_CHECKS := check-floorplan check-clocks check-trunks check-clocks-fault check-scan-final check-scan-fault \
   check-bist-final check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault \
   check-em ir-map check-em-fault check-antenna-strict check-antenna-strict-fault
 signoff: $(OUT)/final.gds $(OUT)/views/homux_fast.lib
