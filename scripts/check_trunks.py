@@ -68,6 +68,7 @@ for pad_name in ["u_pad_core_clk", "u_pad_add_clk", "u_pad_tx_clk"]:
     last = None
     length = 0
     narrow = 0
+    narrow_runs = []
     stubs = []
     opcode = decoder.next()
     while opcode != codes.END_DECODE:
@@ -94,6 +95,7 @@ for pad_name in ["u_pad_core_clk", "u_pad_add_clk", "u_pad_tx_clk"]:
                             stubs.append(run)
                         else:
                             narrow += run
+                            narrow_runs.append((layer.getName(), last, point))
             last = point
         opcode = decoder.next()
     # The router tapers to the default width over the last micron or two into a pin
@@ -103,6 +105,11 @@ for pad_name in ["u_pad_core_clk", "u_pad_add_clk", "u_pad_tx_clk"]:
         f"{verdict} {net.getName()}: {length / 1000:.1f} um routed, {narrow / 1000:.1f} um narrower than the rule"
         f" beyond {len(stubs)} pin tapers of up to {longest:.2f} um"
     )
+    for name, start, end in narrow_runs:
+        print(
+            f"  narrow {name} from ({start[0] / 1000:.2f}, {start[1] / 1000:.2f})"
+            f" to ({end[0] / 1000:.2f}, {end[1] / 1000:.2f}) um"
+        )
     if verdict == "FAIL":
         failures += 1
 
