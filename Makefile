@@ -29,7 +29,7 @@ SIGNOFF_JOBS := 12
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco trunk final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault
+  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco eco5 trunk final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault
 
 all: place
 
@@ -95,6 +95,7 @@ INPUTS_cts := flow/cts.tcl flow/cts_shift.tcl flow/stage_report.tcl flow/setting
 INPUTS_grt := flow/grt.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_route := flow/route.tcl flow/settings.tcl
 INPUTS_eco := flow/extract.tcl flow/corner_spef.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_stubs.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_eco5 := flow/extract.tcl flow/corner_spef.tcl flow/clock_slew_typ.tcl flow/eco_electrical.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_stubs.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_trunk := flow/trunk_pins.tcl flow/trunk_stubs.tcl flow/settings.tcl
 INPUTS_final := flow/final.tcl flow/corner_spef.tcl flow/final_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_gds := flow/gds.py flow/fill.py flow/settings.tcl
@@ -153,6 +154,29 @@ $(OUT)/8_eco3.odb: $(OUT)/8_eco2.odb $(STAMPS)/eco.md5
 # A fourth round repairs hold alone, so that no buffer of a setup repair speeds a path after it
 $(OUT)/8_eco4.odb: $(OUT)/8_eco3.odb $(STAMPS)/eco.md5
 	$(call eco_round,8_eco3,8_eco4,4)
+# A fifth round strengthens the drivers of clock pins that slew past their limit at the typical
+# corner and of SRAM inputs that slew past theirs at the slow corner, then repairs setup and hold.
+# It is built on request (make eco5) and the final stage does not read it yet, so that make
+# signoff still builds the design that the last whole sign-off run judged.
+eco5: $(OUT)/8_eco5.odb
+$(OUT)/8_eco5.odb: $(OUT)/8_eco4.odb $(STAMPS)/eco5.md5
+	@echo "eco 8_eco5: extraction"
+	SOURCE_DB=8_eco4.odb SPEF=8_eco4.spef $(OPENROAD) -log $(LOGS)/8_eco5_extract.log flow/extract.tcl > /dev/null
+	@echo "eco 8_eco5: clock-pin slew at the typical corner"
+	SOURCE_DB=8_eco4.odb SPEF=8_eco4.spef CLOCK_PIN_SLEW=0.130 LIST=$(REPORTS)/8_eco5_clock_slew.txt \
+	  $(OPENROAD) -log $(LOGS)/8_eco5_clock_slew.log flow/clock_slew_typ.tcl > $(LOGS)/8_eco5_clock_slew.out 2>&1 \
+	  || (tail -5 $(LOGS)/8_eco5_clock_slew.out; false)
+	@grep "^clock_slew_typ:" $(LOGS)/8_eco5_clock_slew.log
+	@echo "eco 8_eco5: electrical and timing repair"
+	STAGE=8_eco5 SOURCE_DB=8_eco4.odb SPEF=8_eco4.spef CLOCK_LIST=$(REPORTS)/8_eco5_clock_slew.txt \
+	  $(OPENROAD) -log $(LOGS)/8_eco5_func.log flow/eco_electrical.tcl > $(LOGS)/8_eco5_func.out 2>&1 \
+	  || (tail -5 $(LOGS)/8_eco5_func.out; false)
+	@grep -E "^eco: (strengthened|buffered|[0-9]+ new)" $(LOGS)/8_eco5_func.log
+	@echo "eco 8_eco5: shift hold repair"
+	ROUND=5 STAGE=8_eco5 MODE=shift SOURCE_DB=8_eco5_func.odb SPEF=8_eco4.spef $(OPENROAD) -log $(LOGS)/8_eco5_shift.log flow/eco.tcl > /dev/null
+	@echo "eco 8_eco5: routing and antennas"
+	STAGE=8_eco5 $(OPENROAD_ROUTE) -log $(LOGS)/8_eco5_route.log flow/eco_route.tcl > $(LOGS)/8_eco5_route.out
+	@grep -E "DRT-0199|ANT-0002" $(LOGS)/8_eco5_route.log | tail -3
 
 # Route the clock trunks again onto their pads' Metal2 pins, ahead of the repair rounds, whose
 # router stops on a trunk that ends on a pad's unjoined Metal3 stub
