@@ -248,3 +248,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.403
      - 68,481
      - 55%
+   * - r19_electrical_round
+     - the fifth repair round's scripts by hand on the first detailed route of a rebuild (trials), beside that rebuild through the fourth round
+     - not measured
+     - not measured
+     - not measured
+     - routed
+     - not run; see runs/r19_electrical_round.rst
+     - not measured
+     - not measured
+     - 54% (first detailed route)

@@ -18,7 +18,10 @@ typical corner. Setup and hold are met in both modes at every corner, and LVS, D
 simulation, power and IR pass. Two of the project's own checks fail, with rows of their own:
 the add clock's insertion (3.751 ns against 3.5) and 2.1 um of the core clock's trunk at the
 default width. `make signoff` from a fresh clone with an empty build folder (r18) rebuilt the
-same final DEF and netlist byte for byte and ended its sign-off run the same way. The picture is
+same final DEF and netlist byte for byte and ended its sign-off run the same way. A fifth,
+electrical repair round aimed at the two open pins is written and built on request (`make eco5`,
+runs/r19_electrical_round.rst), but it has not yet run on the fourth round's database, and the
+final stage does not read it, so `make signoff` still builds the design that r17 judged. The picture is
 the r18 GDS, drawn by flow/image.py (`make images`), which also drew
 doc/images/homux_placed.png of the placed design; doc/images/homux_ir_map.png is the r18 IR map
 at 1.25 times the workload's power, drawn by scripts/ir_map.py.
@@ -72,28 +75,45 @@ the tree and global-route repair.
 
 ## Status
 
-Closed in this revision: the whole sign-off run on the fourth pass (r17), which ended SIGNOFF
-OPEN with every failing item under its row of `signoff/pending`; the GDS and hand-off views of
-the final database; the strict antenna check, the EM report, the IR map and the layout picture
-on the fourth pass; and `make signoff` end to end from a fresh clone (r18), which rebuilt r16's
-design byte for byte, so the round-1 database that r14 kept made no difference.
+Closed on the fourth pass: the whole sign-off run (r17), which ended SIGNOFF OPEN with every
+failing item under its row of `signoff/pending`; the GDS and hand-off views of the final
+database; the strict antenna check, the EM report, the IR map and the layout picture; and
+`make signoff` end to end from a fresh clone (r18), which rebuilt r16's design byte for byte, so
+the round-1 database that r14 kept made no difference.
+
+Added since: the fifth repair round (`make eco5`), tried by hand on the first detailed route
+but not yet on the fourth round's database (r19); and the trunk check now prints where each
+narrow run lies, which placed the 2.1 um of `core_clk_in` beside its pad's pin.
 
 Open (each miss of the sign-off runs and of the own scripts has its row in `signoff/pending`):
 
 - One SRAM BIST address pin slews at 0.791 ns against 0.595 at the slow corner. Its driver, a
   buf_4 beside the pin, also drives 0.38 pF toward a buffer that the first repair round put
   300 um away for the net's far loads. The later rounds' driver strengthening skips nets that
-  reach an SRAM, and the slow-load buffering runs in the first round alone.
+  reach an SRAM, and the slow-load buffering runs in the first round alone. The fifth round
+  gives the driver of each SRAM input over 0.5 ns the next stronger size; on the first detailed
+  route it strengthened 77 such drivers and buffered 25 (r19). Its effect on the fourth round's
+  database has not been measured.
 - One clock pin slews at 179 ps against 150 ps at the typical corner, in an `add_pointer` slot
   subtree whose registers spread over 800 um. Strengthening the clock buffers in the repair
   rounds was tried and taken out: with it and the driver strengthening in one round, the
-  incremental global route did not finish (runs/r14_fourth_pass.rst).
+  incremental global route did not finish (runs/r14_fourth_pass.rst). The fifth round instead
+  lists the clock nets over 130 ps at the typical corner in a session of their own and
+  strengthens only their drivers (12 pins on 8 nets on the first detailed route, the slot-31 pin
+  among them at 191 ps); its incremental global route finished within the four-minute func
+  session there (r19).
 - The add clock's insertion is 3.751 ns against 3.5 ns, at `add_pointer`. On the worst path the
   wire from the pad to the tree's root near the die centre takes 0.6 ns, an upper tree net
   0.93 ns and a slot subtree's leaf net 0.4 ns. That upper net, with five pins and a 940 um
   half-perimeter, has 2,294 um of route in r18's database, where its path crosses the SRAM rows.
+  A repeater on each clock net with more than 0.15 ns of wire, added after routing, was tried on
+  the first detailed route: 36 repeaters, most inside the SRAM rows, and a reroute that began
+  with 10,040 router markers against 3,967 without them. It was stopped unfinished for time and
+  is not in the flow (r19).
 - The trunk reroute leaves 2.1 um of `core_clk_in` at the default width, in r12 and the fourth
-  pass alike.
+  pass alike. It is one Metal3 run beside the core_clk pad's pin, where the reroute blocks the
+  pin's Metal3 stub, 0.1 um longer than the 2 um that the check allows a taper into a pin, and it
+  is there from the trunk stage on (r19).
 - The cell count is 47,154 logic cells at `COUNTER_WIDTH` 12 against the planned 31,000
   (runs/cell_count.rst), and utilization grows from 49.6% at placement to 55% after the tree
   and repair, above the 52% that fixed the die.
@@ -113,6 +133,7 @@ Open (each miss of the sign-off runs and of the own scripts has its row in `sign
 | `make ci` | The test command: the bench, coverage and mutants beside the flow through placement, then the constraint, floorplan and early sign-off checks, the scan shift and memory BIST simulations of the placed netlist, the read pipeline depth check, the four-state reset check (each with its fault case) and the model tests. CI runs it through `.ci/run`. |
 | `make` | Synthesis, floorplan with pads and macros, scan flops, power grid, placement and scan stitching into `build/flow/`. |
 | `make cts grt route trunk eco final gds` | Clock trees, global and detailed routing, the clock trunks' reroute onto their pads' Metal2 pins, three rounds of post-route repair and a fourth for hold alone, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
+| `make eco5` | The fifth, electrical repair round on the fourth round's database: drivers of clock pins over 130 ps at the typical corner and of SRAM inputs over 0.5 ns at the slow corner take a stronger size, then setup and hold repair and a reroute. The final stage does not read it yet. |
 | `make views` | Hand-off views in `build/flow/views/`: abstract LEF, a Liberty timing model per corner, netlist, SPEF and SDC. |
 | `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) and then the project's own checks, and fails if any of them failed. It took 335 minutes from a fresh clone (r18). |
 | `make check-clocks`, `check-trunks`, `check-scan-final`, `check-bist-final`, `check-em`, `ir-map`, `check-antenna-strict` | The own checks on the routed design, the sign-off run's current and voltage files, and the GDS (the kit's antenna deck without credit for a diode off the gate's own connection); each has a `-fault` target or case that must fail. |
