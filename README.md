@@ -19,10 +19,10 @@ simulation, power and IR pass. Two of the project's own checks fail, with rows o
 the add clock's insertion (3.751 ns against 3.5) and 2.1 um of the core clock's trunk at the
 default width. `make signoff` from a fresh clone with an empty build folder (r18) rebuilt the
 same final DEF and netlist byte for byte and ended its sign-off run the same way. A fifth,
-electrical repair round aimed at the two open pins is written and built on request (`make eco5`,
-runs/r19_electrical_round.rst), but it has not yet run on the fourth round's database, and the
-final stage does not read it, so `make signoff` still builds the design that r17 judged. The picture is
-the r18 GDS, drawn by flow/image.py (`make images`), which also drew
+electrical repair round aimed at the two open pins is written and built on request (`make
+eco5`, runs/r19_electrical_round.rst), but it has not yet run on the fourth round's database,
+and the final stage does not read it, so `make signoff` still builds the design that r17
+judged. The picture is the r18 GDS, drawn by flow/image.py (`make images`), which also drew
 doc/images/homux_placed.png of the placed design; doc/images/homux_ir_map.png is the r18 IR map
 at 1.25 times the workload's power, drawn by scripts/ir_map.py.
 
