@@ -75,10 +75,10 @@ where the reroute blocks the pin's Metal3 stub, and it is 0.1 um longer than the
 check allows a taper into a pin. The detailed route before the reroute passes the check
 (pin tapers of up to 1.86 um).
 
-The rebuild's repair rounds ran slower than in r18 while the trials shared the machine (round
-2 alone took about an hour), and the fourth round had not finished when this record was
-written, so the fifth round has not run on the fourth round's database and no sign-off check
-has judged it.
+The rebuild's repair rounds ran slower than in r18 while the trials shared the machine: rounds
+1 and 2 took about 87 and 79 minutes, against 47 and 39 in r18. The fourth round had not
+finished when this record was written, so the fifth round has not run on the fourth round's
+database and no sign-off check has judged it.
 
 ``flow/eco_electrical.tcl`` repeats the legalize-and-reroute tail of ``flow/eco.tcl`` (21
 lines). Sharing it changes ``flow/eco.tcl``, an input of the four rounds, and so reruns them
