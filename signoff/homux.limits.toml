@@ -97,3 +97,9 @@ density = true
 [[goal]]
 figure = "bench_line_mbps"
 min = 2488.32
+
+# Die fixed at RTL freeze: 2,800 um square, from 52% core utilization of the placed design,
+# which is larger than the pad ring's 2,700 um
+[[goal]]
+figure = "die_area_um2"
+max = 7840000
