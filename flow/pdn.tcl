@@ -14,9 +14,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core ring and grid on the two thick top metals. The ring is joined only to the pads with a
-# TopMetal2 supply pin, which are the five VDD and five VSS pads; every other pad carries the
-# core rails on lower metals only.
+# Core ring and grid on the two thick top metals
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
   -widths $ring_width -spacings $ring_spacing -core_offsets $ring_core_offset \
@@ -36,33 +34,36 @@ add_pdn_stripe -grid sram_grid -layer Metal5 -width $sram_strap_width -pitch $sr
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
-pdngen
-
-# Every pad carries the core rails on TopMetal2, so pdngen joins the ring to all of them.
-# Remove the straps that land on any other pad, corner or filler, so that the core supply enters
-# only at the ten core supply pads.
+# Detach the core rail pins of all pads, corners and fillers but the core supply pads, so that
+# pdngen joins the ring to those ten pads alone. Every pad carries the core rails on TopMetal2,
+# and pdngen makes a strap, a TopVia2 array and a port shape to each pad pin on the ring's nets.
 set block [ord::get_db_block]
-set removed 0
+set detached {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![[$inst getMaster] isPad] || $master in {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
+  set master [$inst getMaster]
+  if {![$master isPad] || [$master getName] in {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
     continue
   }
-  set pad [$inst getBBox]
-  foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [$box xMax] <= [$pad xMin] || [$box xMin] >= [$pad xMax]
-            || [$box yMax] <= [$pad yMin] || [$box yMin] >= [$pad yMax]} {
-          continue
-        }
-        odb::dbSBox_destroy $box
-        incr removed
-      }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] in {VDD VSS}} {
+      lappend detached $iterm $net
+      $iterm disconnect
     }
   }
 }
-puts "removed $removed straps to pads that are not core supply pads"
+puts "detached [expr {[llength $detached] / 2}] core rail pins of other pads, corners and fillers"
+
+# Build the grid without a warning for each detached pin. Open supply pins are still counted by
+# the constraint check after placement.
+suppress_message PDN 189
+pdngen
+unsuppress_message PDN 189
+
+# Attach the detached pins again
+foreach {iterm net} $detached {
+  $iterm connect $net
+}
 
 # Check that every supply net reaches its pads
 foreach net {VDD VSS} {

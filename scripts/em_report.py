@@ -245,8 +245,7 @@ def index_net(net):
                     via_shapes[(cut, *cell)].append(entry)
 
     # Add the net's port shapes as wires, because the sign-off converts them into wires before it
-    # solves. The ring-to-pad straps over signal pads and fillers remain only as port shapes after
-    # the grid script removes their special wires, and they are still drawn on TopMetal2.
+    # solves
     ports = 0
     for bterm in net.getBTerms():
         for bpin in bterm.getBPins():

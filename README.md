@@ -83,7 +83,11 @@ the round-1 database that r14 kept made no difference.
 
 Added since: the fifth repair round (`make eco5`), tried by hand on the first detailed route
 but not yet on the fourth round's database (r19); and the trunk check now prints where each
-narrow run lies, which placed the 2.1 um of `core_clk_in` beside its pad's pin.
+narrow run lies, which placed the 2.1 um of `core_clk_in` beside its pad's pin. The power grid
+now joins the ring to the ten core supply pads alone, so no strap, TopVia2 array or port shape
+is left over the other pads, and 21 TopMetal2 straps (13 VDD, 8 VSS) that were cut short beside
+those pads now reach their ring at both ends. That grid has been built through the power-grid
+stage only, not yet routed or checked for DRC and LVS.
 
 Open (each miss of the sign-off runs and of the own scripts has its row in `signoff/pending`):
 
@@ -119,9 +123,6 @@ Open (each miss of the sign-off runs and of the own scripts has its row in `sign
   and repair, above the 52% that fixed the die.
 - The bench takes 154 to 209 s in all (r17, r18) against sign-off's 40 s aim, because
   Verilator slows on the 714 clock gates, so gate simulation and mutants are slow.
-- The grid script removes the ring-to-pad strap wires over signal pads and fillers, but their
-  TopMetal2 port shapes and TopVia2 arrays stay (one array sits at the `add_par` pad). LVS is
-  clean, so nothing is shorted, but the shapes carry no current and were not looked at further.
 - The EM report does not judge pin shapes. The worst is a pad filler's Metal3 supply pin at 116%
   of the derated limit (r17), taken at the filler's 1 um width where the pad ring's bus is
   18 um wide.
