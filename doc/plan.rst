@@ -959,6 +959,20 @@ overflow. The round trip from an issue to the returning read pointer is about
 nine core cycles and three transmit cycles, about 116 ns, in which the line
 takes about 36 bytes, so 58 bytes of credit keep the FIFO from running dry.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 4a0e072 and has not changed since. From that
+commit on, the die is 2,800 um square, derived in Die above from the measured
+cell and macro area, and the sign-off limits hold it at 7,840,000 um2.
+
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test. You name that reason in the commit message and in the run record
+under runs/. A change of the architecture, such as a register stage added in
+the BIST path, is first read by one reviewer who had no part in it, against the
+changed plan and the requirements, and its cases are added to the HOMUX Design
+Review.
+
 Measured figures
 ================
 
