@@ -14,8 +14,8 @@ export OUT
 THREADS := 4
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 OPENROAD_PYTHON := openroad -python -threads $(THREADS) -exit
-# Detailed routing is most of the run, and gets eight
-ROUTE_THREADS := 8
+# Detailed routing is most of the run and runs alone, so it gets twelve
+ROUTE_THREADS := 12
 OPENROAD_ROUTE := openroad -threads $(ROUTE_THREADS) -exit -no_init
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -29,7 +29,7 @@ SIGNOFF_JOBS := 12
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco eco5 trunk final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault
+  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault
 
 all: place
 
@@ -92,11 +92,9 @@ $(OUT)/5_place.odb: $(OUT)/4_pdn.odb $(STAMPS)/place.md5
 
 # Clock trees, routing and GDS
 INPUTS_cts := flow/cts.tcl flow/cts_shift.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
-INPUTS_grt := flow/grt.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc
-INPUTS_route := flow/route.tcl flow/settings.tcl
-INPUTS_eco := flow/extract.tcl flow/corner_spef.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_stubs.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
-INPUTS_eco5 := flow/extract.tcl flow/corner_spef.tcl flow/clock_slew_typ.tcl flow/eco_electrical.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_stubs.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
-INPUTS_trunk := flow/trunk_pins.tcl flow/trunk_stubs.tcl flow/settings.tcl
+INPUTS_grt := flow/grt.tcl flow/trunk_stubs.tcl flow/stage_report.tcl flow/clock_slew_typ.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_route := flow/route.tcl flow/trunk_stubs.tcl flow/settings.tcl
+INPUTS_eco := flow/extract.tcl flow/corner_spef.tcl flow/clock_slew_typ.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_stubs.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_final := flow/final.tcl flow/corner_spef.tcl flow/final_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_gds := flow/gds.py flow/fill.py flow/settings.tcl
 
@@ -120,6 +118,13 @@ $(OUT)/7_grt.odb: $(OUT)/6_cts.odb $(STAMPS)/grt.md5
 	$(OPENROAD) -log $(LOGS)/7_grt.log flow/grt.tcl > /dev/null
 	@grep -A9 "GRT-0096" $(LOGS)/7_grt.log | tail -10
 	@head -6 $(REPORTS)/7_grt_timing.txt
+	@grep -E "^(max slew|max capacitance|max fanout)|violations" $(REPORTS)/7_grt_electrical.txt || true
+	@echo "grt: clock-pin slew at the typical corner and insertion, on the global routes"
+	SOURCE_DB=7_grt.odb LIST=$(REPORTS)/7_grt_clock_slew.txt $(OPENROAD) -log $(LOGS)/7_grt_clock_slew.log \
+	  flow/clock_slew_typ.tcl > $(LOGS)/7_grt_clock_slew.out 2>&1 || (tail -5 $(LOGS)/7_grt_clock_slew.out; false)
+	@grep "^clock_slew_typ:" $(LOGS)/7_grt_clock_slew.log
+	$(OPENROAD_PYTHON) scripts/clock_insertion.py $(OUT)/7_grt.odb > $(REPORTS)/7_grt_insertion.txt 2>&1 || true
+	@grep -E "^(PASS|FAIL) (core|add|tx)_clk" $(REPORTS)/7_grt_insertion.txt
 
 # Detailed routing, antennas and fill cells
 route: $(OUT)/8_route.odb
@@ -128,14 +133,20 @@ $(OUT)/8_route.odb: $(OUT)/7_grt.odb $(STAMPS)/route.md5
 	$(OPENROAD_ROUTE) -log $(LOGS)/8_route.log flow/route.tcl > /dev/null
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/8_route.log | tail -3
 
-# Post-route repair on the extracted wires in each mode, then routing and antenna repair, in three
-# rounds and a fourth for hold alone. Each round's buffers and reroutes move other paths, which
-# the next round sees.
+# Post-route repair on the extracted wires in each mode, then routing and antenna repair. Each
+# round lists the clock nets whose pins slew past the target at the typical corner, strengthens
+# them, and repairs slew, setup and hold; the last round repairs hold alone, so that no buffer of
+# a setup repair speeds a path after it.
 define eco_round
 	@echo "eco $(2): extraction"
 	SOURCE_DB=$(1).odb SPEF=$(1).spef $(OPENROAD) -log $(LOGS)/$(2)_extract.log flow/extract.tcl > /dev/null
+	@echo "eco $(2): clock-pin slew at the typical corner"
+	SOURCE_DB=$(1).odb SPEF=$(1).spef LIST=$(REPORTS)/$(2)_clock_slew.txt $(OPENROAD) -log $(LOGS)/$(2)_clock_slew.log \
+	  flow/clock_slew_typ.tcl > $(LOGS)/$(2)_clock_slew.out 2>&1 || (tail -5 $(LOGS)/$(2)_clock_slew.out; false)
+	@grep "^clock_slew_typ:" $(LOGS)/$(2)_clock_slew.log
 	@echo "eco $(2): func repair"
-	ROUND=$(3) STAGE=$(2) MODE=func SOURCE_DB=$(1).odb SPEF=$(1).spef $(OPENROAD) -log $(LOGS)/$(2)_func.log flow/eco.tcl > /dev/null
+	ROUND=$(3) STAGE=$(2) MODE=func SOURCE_DB=$(1).odb SPEF=$(1).spef CLOCK_LIST=$(REPORTS)/$(2)_clock_slew.txt \
+	  $(OPENROAD) -log $(LOGS)/$(2)_func.log flow/eco.tcl > $(LOGS)/$(2)_func.out 2>&1 || (tail -5 $(LOGS)/$(2)_func.out; false)
 	@head -6 $(REPORTS)/$(2)_func_before_timing.txt
 	@echo "eco $(2): shift hold repair"
 	ROUND=$(3) STAGE=$(2) MODE=shift SOURCE_DB=$(2)_func.odb SPEF=$(1).spef $(OPENROAD) -log $(LOGS)/$(2)_shift.log flow/eco.tcl > /dev/null
@@ -144,51 +155,15 @@ define eco_round
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/$(2)_route.log | tail -3
 endef
 
-eco: $(OUT)/8_eco4.odb
-$(OUT)/8_eco.odb: $(OUT)/8_trunk.odb $(STAMPS)/eco.md5
-	$(call eco_round,8_trunk,8_eco,1)
+eco: $(OUT)/8_eco2.odb
+$(OUT)/8_eco.odb: $(OUT)/8_route.odb $(STAMPS)/eco.md5
+	$(call eco_round,8_route,8_eco,1)
 $(OUT)/8_eco2.odb: $(OUT)/8_eco.odb $(STAMPS)/eco.md5
 	$(call eco_round,8_eco,8_eco2,2)
-$(OUT)/8_eco3.odb: $(OUT)/8_eco2.odb $(STAMPS)/eco.md5
-	$(call eco_round,8_eco2,8_eco3,3)
-# A fourth round repairs hold alone, so that no buffer of a setup repair speeds a path after it
-$(OUT)/8_eco4.odb: $(OUT)/8_eco3.odb $(STAMPS)/eco.md5
-	$(call eco_round,8_eco3,8_eco4,4)
-# A fifth round strengthens the drivers of clock pins that slew past their limit at the typical
-# corner and of SRAM inputs that slew past theirs at the slow corner, then repairs setup and hold.
-# It is built on request (make eco5) and the final stage does not read it yet, so that make
-# signoff still builds the design that the last whole sign-off run judged.
-eco5: $(OUT)/8_eco5.odb
-$(OUT)/8_eco5.odb: $(OUT)/8_eco4.odb $(STAMPS)/eco5.md5
-	@echo "eco 8_eco5: extraction"
-	SOURCE_DB=8_eco4.odb SPEF=8_eco4.spef $(OPENROAD) -log $(LOGS)/8_eco5_extract.log flow/extract.tcl > /dev/null
-	@echo "eco 8_eco5: clock-pin slew at the typical corner"
-	SOURCE_DB=8_eco4.odb SPEF=8_eco4.spef CLOCK_PIN_SLEW=0.130 LIST=$(REPORTS)/8_eco5_clock_slew.txt \
-	  $(OPENROAD) -log $(LOGS)/8_eco5_clock_slew.log flow/clock_slew_typ.tcl > $(LOGS)/8_eco5_clock_slew.out 2>&1 \
-	  || (tail -5 $(LOGS)/8_eco5_clock_slew.out; false)
-	@grep "^clock_slew_typ:" $(LOGS)/8_eco5_clock_slew.log
-	@echo "eco 8_eco5: electrical and timing repair"
-	STAGE=8_eco5 SOURCE_DB=8_eco4.odb SPEF=8_eco4.spef CLOCK_LIST=$(REPORTS)/8_eco5_clock_slew.txt \
-	  $(OPENROAD) -log $(LOGS)/8_eco5_func.log flow/eco_electrical.tcl > $(LOGS)/8_eco5_func.out 2>&1 \
-	  || (tail -5 $(LOGS)/8_eco5_func.out; false)
-	@grep -E "^eco: (strengthened|buffered|[0-9]+ new)" $(LOGS)/8_eco5_func.log
-	@echo "eco 8_eco5: shift hold repair"
-	ROUND=5 STAGE=8_eco5 MODE=shift SOURCE_DB=8_eco5_func.odb SPEF=8_eco4.spef $(OPENROAD) -log $(LOGS)/8_eco5_shift.log flow/eco.tcl > /dev/null
-	@echo "eco 8_eco5: routing and antennas"
-	STAGE=8_eco5 $(OPENROAD_ROUTE) -log $(LOGS)/8_eco5_route.log flow/eco_route.tcl > $(LOGS)/8_eco5_route.out
-	@grep -E "DRT-0199|ANT-0002" $(LOGS)/8_eco5_route.log | tail -3
-
-# Route the clock trunks again onto their pads' Metal2 pins, ahead of the repair rounds, whose
-# router stops on a trunk that ends on a pad's unjoined Metal3 stub
-trunk: $(OUT)/8_trunk.odb
-$(OUT)/8_trunk.odb: $(OUT)/8_route.odb $(STAMPS)/trunk.md5
-	@echo "trunk: clock trunks onto the pad pins"
-	$(OPENROAD_ROUTE) -log $(LOGS)/8_trunk.log flow/trunk_pins.tcl > /dev/null
-	@grep -E "trunk_pins:|DRT-0199" $(LOGS)/8_trunk.log | tail -4
 
 # Final database, netlist, DEF and parasitics, then routed timing in each mode and corner
 final: $(OUT)/final.odb
-$(OUT)/final.odb: $(OUT)/8_eco4.odb $(STAMPS)/final.md5
+$(OUT)/final.odb: $(OUT)/8_eco2.odb $(STAMPS)/final.md5
 	@echo "final: views and extraction"
 	$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl > /dev/null
 	@for mode in func shift; do for corner in slow fast; do \
@@ -385,15 +360,20 @@ check-scan-final: $(OUT)/final.odb
 check-bist-final: $(OUT)/final.odb
 	python3 scripts/netlist_bist.py $(OUT)/final.odb --out $(OUT)/netlist_bist_final
 
-# The whole sign-off from a clean checkout, then the project's own checks. Every check runs,
-# and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan check-clocks check-trunks check-clocks-fault check-scan-final check-scan-fault \
+# The whole sign-off from a clean checkout, and the project's own checks. The checks that read the
+# layout run beside the sign-off, and those that read its supply analysis run after it. Every check
+# runs, and the target fails if any of them failed.
+LAYOUT_CHECKS := check-floorplan check-clocks check-trunks check-clocks-fault check-scan-final check-scan-fault \
   check-bist-final check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault \
-  check-em ir-map check-em-fault check-antenna-strict check-antenna-strict-fault
+  check-antenna-strict check-antenna-strict-fault
+SUPPLY_CHECKS := check-em ir-map check-em-fault
 signoff: $(OUT)/final.gds $(OUT)/views/homux_fast.lib
 	@status=0; \
+	$(MAKE) -k $(LAYOUT_CHECKS) > $(LOGS)/layout_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	wait $$checks || status=1; \
+	cat $(LOGS)/layout_checks.log; \
+	$(MAKE) -k $(SUPPLY_CHECKS) || status=1; \
 	exit $$status
 
 signoff-ci:

@@ -1,10 +1,12 @@
-# Clock-pin slew at the typical corner, with that corner alone loaded as the sign-off loads it.
-# Writes each clock net whose worst register or macro clock pin slews past the target, with its driver, for the
-# electrical repair round.
+# Clock-pin slew at the typical corner
+
+# The typical corner is loaded alone, as the sign-off loads it. Each clock net whose worst
+# register or macro clock pin slews past the target is written with its driver, for the repair
+# rounds to strengthen.
 
 source flow/settings.tcl
 set out $::env(OUT)
-set target $::env(CLOCK_PIN_SLEW)
+set target $clock_pin_slew
 set typ_libs [list \
   $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $io_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -16,7 +18,12 @@ read_db $out/$::env(SOURCE_DB)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $out/$::env(SPEF)
+if {[info exists ::env(SPEF)]} {
+  read_spef $out/$::env(SPEF)
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -global_routing
+}
 
 # Judge the registers' and macros' clock pins, as the sign-off does
 set handle [open $::env(LIST) w]

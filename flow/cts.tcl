@@ -115,6 +115,33 @@ foreach net [lsort -unique $emptied] {
 }
 puts "cts: removed $removed tree buffers left without loads"
 
+# End each listed trunk at a root buffer on the pad's inner edge. The tree builder puts its root
+# at the middle of the sinks, over a millimetre from the add pad.
+set trunk_root [[ord::get_db] findMaster $cts_root_buffer]
+foreach clock $trunk_root_clocks {
+  set pad_pin [[$block findInst u_pad_$clock] findITerm p2c]
+  set pad_net [$pad_pin getNet]
+  set root [odb::dbInst_create $block $trunk_root ${clock}_trunk_root]
+  set root_net [odb::dbNet_create $block ${clock}_trunk]
+  $root_net setSigType CLOCK
+  set moved 0
+  foreach iterm [$pad_net getITerms] {
+    if {$iterm eq $pad_pin || [string match add_clk_branch* [[$iterm getInst] getName]]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $root_net
+    incr moved
+  }
+  [$root findITerm A] connect $pad_net
+  [$root findITerm X] connect $root_net
+  lassign [$pad_pin getAvgXY] found pad_x pad_y
+  $root setLocation [expr {min(max($pad_x, [$core xMin]), [$core xMax] - 20000)}] \
+    [expr {min(max($pad_y, [$core yMin]), [$core yMax] - 20000)}]
+  $root setPlacementStatus PLACED
+  puts "cts: $clock trunk ends at a root buffer by its pad, driving $moved loads"
+}
+
 # Give each trunk, from its pad to the first buffer level, twice the default width and spacing
 create_ndr -name $trunk_rule -width {*2} -spacing {*2}
 foreach clock $trunk_clocks {
@@ -216,7 +243,7 @@ while {[llength $pending] > 0} {
       }
     }
   }
-  if {$driver eq "" || [string match add_clk_branch* [$net getName]]} {
+  if {$driver eq "" || [string match add_clk_branch* [$net getName]] || [string match *_clk_trunk [$net getName]]} {
     continue
   }
 

@@ -283,37 +283,100 @@ proc strengthen_drivers {} {
   puts "eco: strengthened $resized drivers in place and buffered $buffered"
 }
 
-# Give a clock buffer whose sinks slew past the clock slew at the slow corner the next stronger
-# size. The r13 run found clock pins over the typical corner's 150 ps on long leaf nets of the
-# add_pointer slot gates (188 ps at a buf_8 driving 0.38 pF).
-proc strengthen_clock_buffers {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
+# Strengthen the driver of each clock net that the typical-corner session listed. A buffer takes
+# the next stronger size in place; a clock gate or a strongest buffer gets a strongest buffer
+# beside it for its loads. insert_buffer may append a number to the net name that it is given,
+# so the new net is found through one of its loads.
+proc strengthen_clock_nets {list} {
+  set handle [open $list]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set resized 0
+  set buffered 0
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    # Split on spaces alone: the names carry backslashes that a Tcl list would take away
+    set fields [split $line " "]
+    if {[llength $fields] != 5} {
+      error "eco: cannot read '$line' in $list"
+    }
+    lassign $fields net_name inst_name listed slew count
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name"
+    }
     set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isPad] || [$inst isDoNotTouch]} {
+      puts [format "eco: clock net %s from %s slews %.1f ps at typical; a trunk, left as routed" \
+        $net_name $inst_name [expr {$slew * 1000}]]
+      continue
+    }
     set stronger [stronger_cell $master]
-    if {$stronger eq "" || [$inst isDoNotTouch]} {
+    if {$stronger ne ""} {
+      replace_cell [get_cells $inst_name] $stronger
+      puts [format "eco: clock driver %s %s to %s, %d loads up to %.1f ps at typical" \
+        $inst_name $master $stronger $count [expr {$slew * 1000}]]
+      incr resized
       continue
     }
-    set output [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-    if {[llength $output] != 1} {
+    set sta_net [get_nets $net_name]
+    set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+    set driver [get_pins -of_objects $sta_net -filter "direction == output"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    insert_buffer -buffer_cell $::cts_root_buffer -buffer_name eco_clock_$buffered \
+      -net_name eco_clock_$buffered -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+    puts [format "eco: %s beside %s (%s) for %d loads up to %.1f ps at typical" \
+      $::cts_root_buffer $inst_name $master [llength $loads] [expr {$slew * 1000}]]
+    incr buffered
+  }
+  puts "eco: strengthened $resized clock drivers in place and buffered $buffered"
+}
+
+# Strengthen the driver of each SRAM input that still slews past the macro slew at the slow
+# corner. The other procedures skip nets that reach an SRAM, and one BIST address pin was left
+# at 0.791 ns against the SRAM's 0.595.
+proc strengthen_macro_inputs {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set sta_net [get_nets -quiet -of_objects $output]
-    set net [[sta::sta_to_db_pin $output] getNet]
-    if {$sta_net eq "" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set worst 0.0
-    foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
-      set worst [expr {max($worst, [pin_slew $load])}]
-    }
-    if {$worst > $::eco_clock_slew} {
-      replace_cell [get_cells [$inst getName]] $stronger
-      puts [format "eco: clock buffer %s %s to %s, sink slew %.3f ns" [$inst getName] $master $stronger $worst]
-      incr count
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin is_clock] || [pin_slew $pin] <= $::eco_macro_slew} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        error "eco: [get_full_name $pin] has no single driver"
+      }
+      puts [format "eco: %s slews %.3f ns, driven by %s" [get_full_name $pin] [pin_slew $pin] [get_full_name $driver]]
+      dict set drivers [get_full_name $driver] $driver
     }
   }
-  puts "eco: strengthened $count clock buffers"
+  set resized 0
+  set buffered 0
+  dict for {name driver} $drivers {
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set stronger [stronger_cell $master]
+    if {$stronger ne ""} {
+      replace_cell $inst $stronger
+      puts "eco: [get_full_name $inst] $master to $stronger"
+      incr resized
+      continue
+    }
+    set sta_net [get_nets -of_objects $driver]
+    set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    insert_buffer -buffer_cell $::eco_far_buffer -buffer_name eco_macro_$buffered \
+      -net_name eco_macro_$buffered -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts "eco: $::eco_far_buffer beside $name for [llength $loads] loads"
+    incr buffered
+  }
+  puts "eco: strengthened $resized SRAM input drivers in place and buffered $buffered"
 }
 
 # Note each cell's master, place and nets before repair
@@ -356,6 +419,8 @@ if {$mode eq "func" && $::env(ROUND) < $eco_hold_round} {
   } else {
     buffer_slow_loads
   }
+  strengthen_clock_nets $::env(CLOCK_LIST)
+  strengthen_macro_inputs
   buffer_far_loads
   repair_design
   # The clock buffers are not strengthened: with both procedures in one round, the incremental

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/stage_report.tcl
+source flow/trunk_stubs.tcl
 set out $::env(OUT)
 
 # Read both corners
@@ -74,6 +75,10 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# Block the Metal3 stubs of the clock pads' pins, so that each trunk is routed onto the pad's
+# Metal2 pin. The pad's layout does not join the stub to that pin.
+block_trunk_stubs
+
 # Route, and stop on any overflow
 pin_access
 global_route -congestion_report_file $out/reports/7_congestion.rpt -congestion_iterations 50 -verbose
@@ -86,6 +91,7 @@ set line_nets [concat $line_nets [get_nets -of_objects [get_pins {g_pad_line_dat
 set_dont_touch $line_nets
 
 # Repair slew and capacitance on the routed parasitics
+set_max_transition $flow_max_slew [current_design]
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -120,3 +126,4 @@ write_db $out/7_grt.odb
 
 estimate_parasitics -global_routing
 report_stage 7_grt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/7_grt_electrical.txt

@@ -16,6 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # freed for this step, because the repair skips nets held constant and scan_en fans out to every flop.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition $flow_max_slew [current_design]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

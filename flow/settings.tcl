@@ -77,6 +77,15 @@ set sram_strap_offset 4.0
 
 # Placement
 set place_density 0.60
+# Add pointer fences in the west strip by the add pads
+set west_strip_width 150.0
+set west_strip_cells u_core.u_add_pointer.*
+set west_strip_density 0.65
+set place_fanout_limit 200
+# BIST fan-out to the SRAMs: a buffer per macro row, and one per eight pins of a macro
+set sram_row_buffer sg13g2_buf_8
+set sram_macro_buffer sg13g2_buf_4
+set sram_macro_pins 8
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -87,7 +96,10 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 200
+# Each repeater level of the upper tree costs about 0.14 ns at the slow corner. At 200 um apart
+# they gave the add and core trees 3.33 and 3.29 ns of insertion at the tree stage; 600 um gave
+# 3.01 and 3.11 on the same placement.
+set cts_buffer_distance 600
 # Groups of add input registers on leaf buffers of their own short branch. Groups of eight
 # spanned 640 um of the pad row, and the farthest clock pin slewed at 320 ps. Groups of four
 # gave the branch root ten leaf buffers against the fanout limit of 8; five give it eight.
@@ -105,8 +117,15 @@ set clock_split_reach 100.0
 set clock_split_group 100.0
 set trunk_rule clock_trunk
 set trunk_clocks {core_clk add_clk tx_clk}
+# The add trunk ends at a root buffer on the add pad's inner edge. The core pad drives its short
+# trunk well enough, and a root buffer there added 0.23 ns to the core tree.
+set trunk_root_clocks {add_clk}
 
 # Timing repair
+# Design repair holds every net to this slew at the slow corner, well inside the cells' limits.
+# Routed detours around the SRAMs took weak drivers of long nets past 2 ns, and four post-route
+# rounds were needed to mend them.
+set flow_max_slew 1.0
 set setup_margin 0.05
 set hold_margin 0.05
 # Extra setup margin at global route, where the wires are still estimates
@@ -128,17 +147,16 @@ set eco_macro_slew 0.5
 set eco_cell_slew 2.0
 # A driver on a path within the setup margin that slews past this gets a stronger size
 set eco_path_slew 0.4
-# A clock buffer whose sinks slew past this at the slow corner gets a stronger size. The
-# sign-off limit is 150 ps at the typical corner, where slews are about two thirds of the slow
-# corner's.
-set eco_clock_slew 0.2
+# A clock net whose register or SRAM clock pins slew past this at the typical corner gets a
+# stronger driver, with margin below the 150 ps limit
+set clock_pin_slew 0.130
 set eco_group_size 400.0
 # A hold buffer is taken out only where the fast corner keeps this much beyond the hold margin
 set hold_buffer_pattern sg13g2_dlygate*
 set hold_buffer_reserve 0.05
 # A round from this one on repairs only hold, so that no later buffer speeds a path past its
 # hold repair
-set eco_hold_round 4
+set eco_hold_round 2
 
 # Routing
 # Over the SRAMs a global-routing cell keeps only a track or two on Metal4 and Metal5, which

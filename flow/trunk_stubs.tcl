@@ -36,3 +36,22 @@ proc block_trunk_stubs {} {
   }
   return $blockages
 }
+
+# Remove the stub blockages that an earlier session left in the database
+proc unblock_trunk_stubs {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach clock $::trunk_clocks {
+    set pad_box [[$block findInst u_pad_$clock] getBBox]
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq "Metal3" && [$box xMin] >= [$pad_box xMin] - 1000
+          && [$box xMax] <= [$pad_box xMax] + 1000 && [$box yMin] >= [$pad_box yMin] - 1000
+          && [$box yMax] <= [$pad_box yMax] + 1000} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+      }
+    }
+  }
+  return $removed
+}

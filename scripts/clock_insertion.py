@@ -31,7 +31,7 @@ tcl("set_propagated_clock [all_clocks]")
 tcl("source $platform_dir/setRC.tcl")
 print(f"clock_insertion: {database} at the slow corner")
 
-# Extract a routed database, estimate a placed one
+# Extract a routed database, estimate a globally routed or placed one
 block = design.getBlock()
 routed = any(net.getWire() is not None for net in block.getNets() if net.getSigType() == "CLOCK")
 if routed:
@@ -41,6 +41,9 @@ if routed:
     tcl(f"read_spef {spef}")
     os.unlink(spef)
     print("clock_insertion: parasitics extracted from the routed wires")
+elif tcl("grt::have_routes") == "1":
+    tcl("estimate_parasitics -global_routing")
+    print("clock_insertion: parasitics estimated from the global routes")
 else:
     tcl("estimate_parasitics -placement")
     print("clock_insertion: parasitics estimated from placement")
