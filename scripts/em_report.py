@@ -31,11 +31,13 @@ parser = argparse.ArgumentParser()
 parser.add_argument("netdir", nargs="?", default="build/signoff/homux/ir", help="folder with NET.current.csv")
 parser.add_argument("--database", default="build/flow/final.odb", help="routed database the currents came from")
 parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+parser.add_argument("--io-lef", default=os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"),
+                    help="the kit's I/O cells, whose supply pins give the drawn width of the pad ring's rails")
 parser.add_argument("--nets", default="VDD,VSS")
 parser.add_argument("--limit-scale", type=float, default=1.0, help="factor on the derated limits, below 1 to tighten")
 parser.add_argument("--rows", type=int, default=5, help="offending lines listed per rail")
-parser.add_argument("--floor", type=float, default=1e-9, help="current in A under which a resistor off every shape is only counted")
-parser.add_argument("--judge-pins", action="store_true", help="hold cell, pad and SRAM pin shapes to the limits too")
+parser.add_argument("--floor", type=float, default=1e-9,
+                    help="current in A under which a resistor off every shape is judged at the layer's least width")
 arguments = parser.parse_args()
 
 nets = arguments.nets.split(",")
@@ -63,6 +65,7 @@ if not os.path.isfile(arguments.lef):
 order = []
 kinds = {}
 lef_limits = {}
+least_width = {}
 layer = None
 with open(arguments.lef) as handle:
     for number, line in enumerate(handle, 1):
@@ -82,6 +85,8 @@ with open(arguments.lef) as handle:
                 fail(f"{arguments.lef}:{number}: DCCURRENTDENSITY form not read: {line.strip()}")
                 continue
             lef_limits[layer] = float(words[2])
+        elif layer is not None and words[0] == "WIDTH" and len(words) == 3 and words[2] == ";":
+            least_width[layer] = float(words[1])
 routing = [name for name in order if kinds[name] == "ROUTING"]
 cut_between = {}
 for lower, upper in zip(routing, routing[1:]):
@@ -95,9 +100,74 @@ for name in order:
         unit = "mA/um" if kinds[name] == "ROUTING" else "mA/cut"
         print(f"  {name:10s} LEF {lef_limits[name]:6.2f} {unit:6s}  derated {limits[name]:7.4f} {unit}")
 print("em_report: cut limits are taken per cut, as the kit states them per via")
-if not arguments.judge_pins:
-    print("em_report: pin shapes of cells, pads and SRAMs are listed but not judged, because the analysis")
-    print("em_report: joins them into the mesh beside the rails they overlap (--judge-pins to judge them)")
+missing = [name for name in routing if name not in least_width]
+if missing:
+    fail(f"{arguments.lef}: no WIDTH for {', '.join(missing)}")
+
+# Read the supply pins of the kit's I/O cells
+io_cells = {}
+if not os.path.isfile(arguments.io_lef):
+    fail(f"I/O cell LEF {arguments.io_lef} not found")
+    stop()
+macro = None
+pin = None
+layer = None
+with open(arguments.io_lef) as handle:
+    for number, line in enumerate(handle, 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] == "MACRO" and len(words) == 2:
+            macro = words[1]
+            io_cells[macro] = {"size": None, "pins": {}, "use": {}}
+        elif macro is None:
+            continue
+        elif words[:2] == ["END", macro]:
+            macro = None
+            pin = None
+        elif words[0] == "SIZE" and pin is None:
+            io_cells[macro]["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN" and len(words) == 2:
+            pin = words[1]
+            io_cells[macro]["pins"][pin] = []
+        elif words[0] == "OBS":
+            pin = None
+        elif pin is None:
+            continue
+        elif words[:2] == ["END", pin]:
+            pin = None
+        elif words[0] == "USE":
+            io_cells[macro]["use"][pin] = words[1]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            if len(words) != 6 or words[5] != ";":
+                fail(f"{arguments.io_lef}:{number}: RECT form not read: {line.strip()}")
+                continue
+            io_cells[macro]["pins"][pin].append((layer, *(float(value) for value in words[1:5])))
+        elif words[0] in ("POLYGON", "PATH", "VIA"):
+            fail(f"{arguments.io_lef}:{number}: {words[0]} in pin {pin} of {macro} not read")
+
+
+# The kit draws each I/O cell with its bond pad side at y = 0. A supply shape that reaches a side
+# edge abuts the next cell of the row, and one that reaches the core side is a corner's end of
+# the rail, so both are pieces of the pad ring's rail, drawn as wide as they run along that edge.
+def rail_width(size, x_low, y_low, x_high, y_high):
+    widths = []
+    if x_low <= 0 or x_high >= size[0]:
+        widths.append(y_high - y_low)
+    if y_high >= size[1]:
+        widths.append(x_high - x_low)
+    return min(widths) if widths else None
+
+
+rails_read = 0
+for name, cell in io_cells.items():
+    for pin, rects in cell["pins"].items():
+        if cell["use"].get(pin) in ("POWER", "GROUND") and cell["size"] is not None:
+            rails_read += sum(rail_width(cell["size"], *rect[1:]) is not None for rect in rects)
+print(f"em_report: {arguments.io_lef}, {len(io_cells)} cells, {rails_read} supply shapes on the pad ring's rails")
+print("em_report: the pad ring's rails are judged at the width that the kit's I/O cells draw them")
 
 # Judge every net in the folder, not only the listed ones
 if os.path.isdir(arguments.netdir):
@@ -255,20 +325,62 @@ def index_net(net):
                     add_shape(layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), f"port {bterm.getName()}")
                     ports += 1
 
-    # Add the pin shapes of every instance on the net
+    # Add the pin shapes of every instance on the net, and index the pad ring's rails apart
+    rails = collections.defaultdict(list)
     pins = 0
+    rail_pieces = 0
     for iterm in net.getITerms():
         inst = iterm.getInst()
+        master = inst.getMaster()
+        terminal = iterm.getMTerm()
         transform = inst.getTransform()
-        for layer, x_low, y_low, x_high, y_high in master_pins(inst.getMaster(), iterm.getMTerm()):
+        widths = pad_rail_widths(master, terminal) if master.isPad() else {}
+        for shape in master_pins(master, terminal):
+            layer, x_low, y_low, x_high, y_high = shape
             low = odb.Point(x_low, y_low)
             high = odb.Point(x_high, y_high)
             transform.apply(low)
             transform.apply(high)
-            add_shape(layer, min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()),
-                      max(low.y(), high.y()), f"pin {iterm.getMTerm().getName()} of {inst.getName()}")
+            box = (min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()), max(low.y(), high.y()))
+            add_shape(layer, *box, f"pin {terminal.getName()} of {inst.getName()}")
             pins += 1
-    return shapes, via_shapes, via_list, ports, pins
+            if widths.get(shape) is not None:
+                entry = (box[0] - 1, box[1] - 1, box[2] + 1, box[3] + 1, widths[shape],
+                         f"rail {terminal.getName()} of {inst.getName()}")
+                for cell in cells(*box):
+                    rails[(layer, *cell)].append(entry)
+                rail_pieces += 1
+    return shapes, via_shapes, via_list, rails, ports, pins, rail_pieces
+
+
+# Take each pad ring cell's rail widths from the kit's I/O LEF, after checking that the database
+# holds the same supply shapes
+rail_cache = {}
+
+
+def pad_rail_widths(master, terminal):
+    key = (master.getName(), terminal.getName())
+    if key in rail_cache:
+        return rail_cache[key]
+    widths = {}
+    cell = io_cells.get(master.getName())
+    if cell is None or cell["size"] is None:
+        fail(f"pad ring cell {master.getName()} is not in {arguments.io_lef}")
+    elif terminal.getName() not in cell["pins"]:
+        fail(f"pin {terminal.getName()} of {master.getName()} is not in {arguments.io_lef}")
+    else:
+        size = cell["size"]
+        drawn = {}
+        for layer, *rect in cell["pins"][terminal.getName()]:
+            shape = (layer, *(round(value * units) for value in rect))
+            drawn[shape] = rail_width(size, *rect)
+        held = set(master_pins(master, terminal))
+        if held != set(drawn):
+            fail(f"pin {terminal.getName()} of {master.getName()}: the database's shapes differ from {arguments.io_lef}")
+        else:
+            widths = {shape: None if width is None else round(width * units) for shape, width in drawn.items()}
+    rail_cache[key] = widths
+    return widths
 
 
 def covering(shapes, layer, x, y):
@@ -302,6 +414,45 @@ def segment_width(shapes, layer, x0, y0, x1, y1):
     ends = [max(group, key=lambda entry: cross_width(entry, False, False)) for group in (start, end)]
     best = min(ends, key=lambda entry: cross_width(entry, False, False))
     return cross_width(best, False, False), best[4]
+
+
+# Clip a segment to a widened shape, as a range of its parameter from 0 to 1
+def clip(entry, x0, y0, x1, y1):
+    low, high = 0.0, 1.0
+    for start, delta, edge_low, edge_high in ((x0, x1 - x0, entry[0], entry[2]), (y0, y1 - y0, entry[1], entry[3])):
+        if delta == 0:
+            if start < edge_low or start > edge_high:
+                return None
+            continue
+        first, second = sorted(((edge_low - start) / delta, (edge_high - start) / delta))
+        low, high = max(low, first), min(high, second)
+        if low > high:
+            return None
+    return low, high
+
+
+# A segment lies on the pad ring when rail pieces cover all of it. Its width is the narrowest that
+# the rail is drawn along the way, wherever it runs.
+def pad_rail_width(rails, layer, x0, y0, x1, y1):
+    if not covering(rails, layer, x0, y0):
+        return None, None
+    found = {}
+    for cell in cells(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)):
+        for entry in rails.get((layer, *cell), ()):
+            span = clip(entry, x0, y0, x1, y1)
+            if span is not None:
+                found[id(entry)] = (entry, span)
+    points = sorted({0.0, 1.0} | {value for _, span in found.values() for value in span})
+    narrowest = None
+    for low, high in zip(points, points[1:] or points):
+        middle = (low + high) / 2
+        over = [entry for entry, span in found.values() if span[0] <= middle <= span[1]]
+        if not over:
+            return None, None
+        best = max(over, key=lambda entry: entry[4])
+        if narrowest is None or best[4] < narrowest[4]:
+            narrowest = best
+    return narrowest[4], narrowest[5]
 
 
 def via_for(via_shapes, cut, x0, y0, x1, y1):
@@ -344,35 +495,47 @@ def judge(net, wires, vias):
         return
     if db_net.getWire() is not None:
         fail(f"{net}: has regular wiring, which this report does not read")
-    shapes, via_shapes, via_list, ports, pins = index_net(db_net)
-    print(f"em_report: {net}: {len(via_list)} via arrays, {ports} port shapes and {pins} cell pin shapes indexed")
+    shapes, via_shapes, via_list, rails, ports, pins, rail_pieces = index_net(db_net)
+    print(f"em_report: {net}: {len(via_list)} via arrays, {ports} port shapes, {pins} cell pin shapes"
+          f" and {rail_pieces} pad ring rail pieces indexed")
 
-    # Rate every wire segment by current per um of width, grid, pad straps and cell pins apart
     worst = {}
     items = collections.Counter()
     over = collections.Counter()
+    peak = collections.Counter()
     unmatched = []
-    stubs = []
+
+    def rate(key, share, record):
+        items[key] += 1
+        peak[key[1]] = max(peak[key[1]], record[1])
+        if share > 1:
+            over[key] += 1
+        if key not in worst or share > worst[key][0]:
+            worst[key] = (share, *record)
+
+    # Rate every wire segment by current per um of width
     for count, (layer, *points, current) in enumerate(wires, 1):
         if count % PROGRESS == 0:
             print(f"em_report: {net}: {count} of {len(wires)} wire segments rated")
         x0, y0, x1, y1 = (round(value * units) for value in points)
-        width, source = segment_width(shapes, layer, x0, y0, x1, y1)
+        width, source = pad_rail_width(rails, layer, x0, y0, x1, y1)
+        kind = "pad rail"
+        if width is None:
+            width, source = segment_width(shapes, layer, x0, y0, x1, y1)
+            kind = "grid"
+            if source is not None and source.startswith("pin "):
+                kind = "pin"
+            elif source is not None and source.startswith("port "):
+                kind = "strap"
+
+        # Bound a resistor that lies on no shape by the layer's least width, if it carries next to nothing
         if width is None or width <= 0:
-            if current < arguments.floor:
-                stubs.append(current)
-            else:
+            if current >= arguments.floor or layer not in least_width:
                 unmatched.append(f"{layer} {place(x0, y0, x1, y1)} {current * 1e3:.4f} mA")
-            continue
-        kind = "pin" if source.startswith("pin ") else "strap" if source.startswith("port ") else "grid"
-        key = (layer, kind)
+                continue
+            width, source, kind = round(least_width[layer] * units), "on no shape, at the least width", "stray"
         density = current * 1e3 / um(width)
-        share = density / limits[layer]
-        items[key] += 1
-        if share > 1:
-            over[key] += 1
-        if key not in worst or share > worst[key][0]:
-            worst[key] = (share, density, current, width, place(x0, y0, x1, y1), source)
+        rate((layer, kind), density / limits[layer], (density, current, width, place(x0, y0, x1, y1), source))
 
     # Sum each via array's resistors and spread the current evenly over its cuts
     via_current = collections.Counter()
@@ -381,74 +544,90 @@ def judge(net, wires, vias):
         x0, y0, x1, y1 = (round(value * units) for value in points)
         entry = via_for(via_shapes, cut, x0, y0, x1, y1)
         if entry is None:
-            if current < arguments.floor:
-                stubs.append(current)
-            else:
+            if current >= arguments.floor:
                 unmatched.append(f"{cut} {place(x0, y0, x1, y1)} {current * 1e3:.4f} mA")
+                continue
+            per_cut = current * 1e3
+            rate((cut, "stray"), per_cut / limits[cut],
+                 (per_cut, current, 1, place(x0, y0, x1, y1), "on no via, as one cut"))
             continue
         via_current[(cut, entry[6])] += current
         via_count[(cut, entry[6])] += 1
+    layers_of = {cut: pair for pair, cut in cut_between.items()}
     for (cut, number), current in via_current.items():
         entry = via_list[number]
-        key = (cut, "via")
+        center = ((entry[0] + entry[2]) // 2, (entry[1] + entry[3]) // 2)
+        resting = [piece for layer in layers_of[cut] for piece in covering(rails, layer, *center)]
+        resistors = via_count[(cut, number)]
+        source = f"{entry[5]}, {resistors} resistor{'s' if resistors > 1 else ''}"
+        if resting:
+            source += f", on {resting[0][5]}"
         per_cut = current * 1e3 / entry[4]
-        share = per_cut / limits[cut]
-        items[key] += 1
-        if share > 1:
-            over[key] += 1
-        if key not in worst or share > worst[key][0]:
-            center = ((entry[0] + entry[2]) // 2, (entry[1] + entry[3]) // 2)
-            resistors = via_count[(cut, number)]
-            worst[key] = (share, per_cut, current, entry[4], place(*center, *center),
-                          f"{entry[5]}, {resistors} resistor{'s' if resistors > 1 else ''}")
+        rate((cut, "pad via" if resting else "via"), per_cut / limits[cut],
+             (per_cut, current, entry[4], place(*center, *center), source))
     print(f"em_report: {net}: {len(via_current)} via arrays carry current")
-
-    # Count near-zero resistors off every shape, seen as stubs beside signal pads whose straps were removed
-    if stubs:
-        print(f"em_report: {net}: note: {len(stubs)} resistors lie on no supply shape but carry at most"
-              f" {max(stubs):.1e} A, under the {arguments.floor:.0e} A floor, and are not rated")
     if unmatched:
         fail(f"{net}: {len(unmatched)} resistors lie on no supply shape of the database,"
              f" first {', '.join(unmatched[:arguments.rows])}")
 
+    # Say whether the pad ring's rails carry core current
+    rail_items = sum(count for key, count in items.items() if key[1] == "pad rail")
+    rail_vias = sum(count for key, count in items.items() if key[1] == "pad via")
+    if rail_items:
+        print(f"em_report: {net}: {rail_items} resistors lie on the pad ring's rails and carry up to"
+              f" {peak['pad rail'] * 1e3:.4f} mA, and {rail_vias} via arrays join those rails to the ring straps")
+        print(f"em_report: {net}: the rails' layers are joined inside each I/O cell at its terminal node,"
+              " which the current file does not list")
+
     # Print the per-layer table
-    rows = [("layer", "shapes", "items", "limit", "worst", "share", "current mA", "width or cuts", "where", "shape")]
+    rows = [("layer", "kind", "items", "limit", "worst", "share", "current mA", "width or cuts", "where", "shape")]
     for name in order:
-        for kind in ("grid", "strap", "pin", "via"):
+        for kind in ("grid", "strap", "pad rail", "pin", "via", "pad via", "stray"):
             if (name, kind) not in worst:
                 continue
             share, density, current, size, where, source = worst[(name, kind)]
-            unit = "mA/cut" if kind == "via" else "mA/um"
-            size_text = f"{size} cuts" if kind == "via" else f"{um(size):.3f} um"
+            unit = "mA/cut" if kinds[name] == "CUT" else "mA/um"
+            size_text = f"{size} cuts" if kinds[name] == "CUT" else f"{um(size):.3f} um"
             rows.append((name, kind, items[(name, kind)], f"{limits[name]:.3f} {unit}", f"{density:.4f} {unit}",
                          f"{share:.1%}", f"{current * 1e3:.4f}", size_text, where, source))
     print(f"em_report: {net} per layer")
     if len(rows) > 1:
         table(rows)
 
-    # Report the worst grid wire, via, pad strap and pin of the rail
-    for kind, label in (("grid", "wire"), ("via", "via"), ("strap", "pad strap"), ("pin", "pin")):
-        group = [key for key in worst if key[1] == kind]
+    # Report the worst segment and via of the rail, then the worst of each kind
+    groups = (
+        ("segment", ("grid", "strap", "pad rail", "pin", "stray")),
+        ("via", ("via", "pad via", "stray")),
+        ("grid wire", ("grid",)),
+        ("grid via", ("via",)),
+        ("pad strap", ("strap",)),
+        ("pad ring rail", ("pad rail",)),
+        ("pad ring via", ("pad via",)),
+        ("pin", ("pin",)),
+    )
+    for label, group_kinds in groups:
+        cut_label = label in ("via", "grid via", "pad ring via")
+        group = [key for key in worst if key[1] in group_kinds and (kinds[key[0]] == "CUT") == cut_label]
         if not group:
-            if kind in ("grid", "via"):
+            if label in ("segment", "via", "grid wire", "grid via"):
                 fail(f"{net} {label}: nothing rated")
-            elif kind == "strap" and ports:
+            elif label == "pad strap" and ports:
                 print(f"NOTE {net} pad strap: {ports} port shapes but no resistor lies on them alone")
+            elif label.startswith("pad ring") and rail_pieces:
+                print(f"NOTE {net} {label}: no resistor of the current file lies on the pad ring's rails")
             continue
         key = max(group, key=lambda key: worst[key][0])
         share, density, current, size, where, source = worst[key]
-        unit = "mA/cut" if kind == "via" else "mA/um"
+        unit = "mA/cut" if cut_label else "mA/um"
+        size_text = f"{size} cuts" if cut_label else f"{um(size):.3f} um"
         line = (f"{net} worst {label}: {share:.1%} of the derated limit on {key[0]} at {where} um,"
-                f" {density:.4f} of {limits[key[0]]:.4f} {unit} ({source})")
-        if kind == "pin" and not arguments.judge_pins:
-            print(f"NOTE {line}, not judged")
-        elif share <= 1:
+                f" {density:.4f} of {limits[key[0]]:.4f} {unit}, {current * 1e3:.4f} mA over {size_text} ({source})")
+        if share <= 1:
             print(f"PASS {line}")
         else:
             fail(line)
     for key, count in sorted(over.items(), key=lambda item: order.index(item[0][0])):
-        if key[1] != "pin" or arguments.judge_pins:
-            fail(f"{net}: {count} {key[1]} items on {key[0]} over the derated limit")
+        fail(f"{net}: {count} {key[1]} items on {key[0]} over the derated limit")
 
 
 # Judge each rail
