@@ -258,3 +258,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - not measured
      - not measured
      - 54% (first detailed route)
+   * - r20_pad_ring_em
+     - final stage and the sign-off IR check on the third repair round of a rebuild, with the EM report and IR map on its current files
+     - not measured
+     - not measured
+     - not measured
+     - routed
+     - not run; see runs/r20_pad_ring_em.rst
+     - 2.403
+     - 68,468
+     - 55%
