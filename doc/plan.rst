@@ -833,8 +833,13 @@ The core ring and grid use TopMetal1 and TopMetal2. The Metal1 follow-pin
 rails are strapped up to TopMetal1. Over each SRAM, Metal5 straps cross the
 macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join TopMetal1.
 Supply enters only at the ten core supply pads, and sign-off feeds it there.
-Ring width, strap pitch and via counts are sized from the first measured
-power, recorded in runs/.
+The widths are derived from the measured power under Sizes and margins.
+
+The grid script removes the straps that pdngen lands on the other pads, but
+their TopVia2 arrays and TopMetal2 pin shapes stay, so the core ring is also
+joined to the pad ring's rails over nearly every pad. Core current therefore
+runs along those rails, and the EM script judges them at the width that the
+kit's I/O cells draw them, read from the kit's I/O LEF when it runs.
 
 Static IR drop must stay within 2% of 1.2 V (24 mV) per rail at 1.25 times
 peak-workload power. Static drop scales with current, so the limit at the
@@ -958,6 +963,141 @@ the core late, the count can only overstate the fill, and the FIFO cannot
 overflow. The round trip from an issue to the returning read pointer is about
 nine core cycles and three transmit cycles, about 116 ns, in which the line
 takes about 36 bytes, so 58 bytes of credit keep the FIFO from running dry.
+
+Power grid
+----------
+
+The grid is sized for 1.25 times the workload's 98.3 mW (r17), as if all of
+it were drawn from VDD. That is 122.9 mW, or 102.4 mA at 1.2 V, and 20.5 mA
+for each of the five VDD pads. The basis overstates the grid's current about
+twice, because the pads draw their 50.0 mW from the pad ring, and the core
+grid carries only the cells' and SRAMs' 48.3 mW (40.3 mA). Each width is held
+to the electromigration limits under Power and to the 24 mV drop budget.
+
+Three bounds set the widths. The ring must carry one pad's current even if
+all of it runs one way from the pad's strap. A strap serves a band as wide as
+the strap pitch, 75.6 um of the 2,090 um rows, which is 3.70 mA, and the bound
+lets all of it enter at one end. A Metal5 strap over an SRAM must carry the
+whole macro's current, 0.33 mA at 1.25 times the 0.318 mW that each SRAM
+draws on the workload (r20). The measured rows take the worst segment in the
+current files of r20 and scale it to the same basis, by 102.4 / 40.3 for the
+ring and straps and by 1.25 for the SRAM straps, whose current has no pad
+share.
+
+As built, the straps from the north and south pads end short of the ring's
+TopMetal2 sides, so only the west and east sides of the ring are fed, each
+with about half of the current (r20). Under the one-way bound a 10 um side
+then carries 51.2 mA, which passes at 97.5% of the TopMetal1 limit and leaves
+no margin. The measured ring current is far below that bound, because each
+side is fed by a strap over nearly every one of its 25 pads.
+
+.. list-table:: Electromigration at 1.25 times 98.3 mW
+   :header-rows: 1
+   :widths: 28 14 10 12 12 12 12
+
+   * - Element
+     - Width
+     - Current
+     - Density
+     - Share of the limit
+     - Least width
+     - Margin
+   * - Ring, one pad's current one way
+     - 10 um TopMetal1
+     - 20.5 mA
+     - 2.05 mA/um
+     - 39.0%
+     - 3.9 um
+     - 2.6 times
+   * - Ring as built, one edge's current one way
+     - 10 um TopMetal1
+     - 51.2 mA
+     - 5.12 mA/um
+     - 97.5%
+     - 9.8 um
+     - 1.03 times
+   * - Ring, worst segment of r20
+     - 10 um TopMetal1
+     - 8.3 mA
+     - 0.83 mA/um
+     - 15.8%
+     - 1.6 um
+     - 6.3 times
+   * - Strap from a core supply pad, one pad's current
+     - 13.33 um TopMetal2
+     - 20.5 mA
+     - 1.54 mA/um
+     - 27.4%
+     - 3.7 um
+     - 3.6 times
+   * - Strap, one band from one end
+     - 5 um TopMetal1
+     - 3.70 mA
+     - 0.74 mA/um
+     - 14.1%
+     - 0.71 um
+     - 7.1 times
+   * - Strap, worst segment of r20
+     - 5 um TopMetal2
+     - 4.1 mA
+     - 0.83 mA/um
+     - 14.7%
+     - 0.74 um
+     - 6.8 times
+   * - Metal5 SRAM strap, one macro in one strap
+     - 2 um Metal5
+     - 0.33 mA
+     - 0.17 mA/um
+     - 23.6%
+     - 0.47 um
+     - 4.2 times
+   * - Metal5 SRAM strap, worst segment of r20
+     - 2 um Metal5
+     - 0.083 mA
+     - 0.042 mA/um
+     - 5.9%
+     - 0.12 um
+     - 17 times
+
+The worst via array of r20, a TopVia2 array on the pad ring, is at 6.0% of
+its limit, or 15.3% on the same basis.
+
+The drop at 1.25 times the workload's power is the project's scaling of the
+sign-off run's voltages, and r17 and r20 give the same figures. The last
+column scales it again by 98.3 / 48.3, as if the pads' power also flowed
+through the grid.
+
+.. list-table:: Static drop against the 24 mV budget
+   :header-rows: 1
+   :widths: 16 22 16 16 30
+
+   * - Rail
+     - Drop at 1.25 times
+     - Share of 24 mV
+     - Left
+     - With all 98.3 mW in the grid
+   * - VDD
+     - 5.05 mV
+     - 21.0%
+     - 19.0 mV
+     - 10.3 mV (42.8%)
+   * - VSS
+     - 3.85 mV
+     - 16.0%
+     - 20.2 mV
+     - 7.8 mV (32.6%)
+
+A TopMetal1 strap, 2,090 um long and 5 um wide, has 8.8 ohm at the technology
+LEF's 0.021 ohm per square. Fed at both ends and loaded evenly with its band's
+3.70 mA, it drops I x R / 8 = 4.1 mV at its middle, which is 17% of the budget
+before the crossing TopMetal2 straps share the load. A Metal5 strap over an
+SRAM drops at most 0.64 mV between two TopMetal1 straps (37.8 um of 2 um
+Metal5 at 0.103 ohm per square), even with the whole macro's current in it.
+The two Metal5 straps in each 12 um pitch take a third of Metal5 over the
+SRAMs and leave the rest to the read and write routes.
+
+Every width passes its bounds, so the grid keeps a 10 um ring, 5 um straps at
+a 75.6 um pitch and 2 um Metal5 straps at a 12 um pitch.
 
 RTL freeze
 ==========
