@@ -61,9 +61,6 @@ set scan_max_chains 32
 set scan_chains {add_clk 8 core_clk 23 tx_clk 1}
 
 # Power grid
-# These sizes are estimates until a measured power exists. At an assumed 150 mW, each of the
-# five VDD pads carries 25 mA, which a 10 um TopMetal2 ring carries at under half of its derated
-# 5.6 mA/um even if the whole pad current runs one way.
 set ring_width 10.0
 set ring_spacing 3.0
 set ring_core_offset 4.0
