@@ -833,13 +833,13 @@ The core ring and grid use TopMetal1 and TopMetal2. The Metal1 follow-pin
 rails are strapped up to TopMetal1. Over each SRAM, Metal5 straps cross the
 macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join TopMetal1.
 Supply enters only at the ten core supply pads, and sign-off feeds it there.
-The widths are derived from the measured power under Sizes and margins.
-
-The grid script removes the straps that pdngen lands on the other pads, but
-their TopVia2 arrays and TopMetal2 pin shapes stay, so the core ring is also
-joined to the pad ring's rails over nearly every pad. Core current therefore
-runs along those rails, and the EM script judges them at the width that the
-kit's I/O cells draw them, read from the kit's I/O LEF when it runs.
+Each of those pads is joined to the ring side of its own net by one 20 um
+strap from its own pin. The straps run on TopMetal2, except that a VSS strap
+on the north or south edge runs on TopMetal1, because it must pass below the
+VDD ring's TopMetal2 side. The widths are derived from the measured power
+under Sizes and margins. Core current can also run along the pad ring's rails
+between supply pads, and the EM script judges those rails at the width that
+the kit's I/O cells draw them, read from the kit's I/O LEF when it runs.
 
 Static IR drop must stay within 2% of 1.2 V (24 mV) per rail at 1.25 times
 peak-workload power. Static drop scales with current, so the limit at the
@@ -984,12 +984,15 @@ current files of r20 and scale it to the same basis, by 102.4 / 40.3 for the
 ring and straps and by 1.25 for the SRAM straps, whose current has no pad
 share.
 
-As built, the straps from the north and south pads end short of the ring's
-TopMetal2 sides, so only the west and east sides of the ring are fed, each
-with about half of the current (r20). Under the one-way bound a 10 um side
-then carries 51.2 mA, which passes at 97.5% of the TopMetal1 limit and leaves
-no margin. The measured ring current is far below that bound, because each
-side is fed by a strap over nearly every one of its 25 pads.
+The current files of r20 come from the earlier grid, whose straps from the
+north and south pads ended short of the ring's TopMetal2 sides, so only the
+west and east sides of the ring were fed, each with about half of the
+current. Under the one-way bound a 10 um side then carries 51.2 mA, which
+passes at 97.5% of the TopMetal1 limit and leaves no margin. The measured
+ring current was far below that bound, because each side was then fed by a
+strap over nearly every one of its 25 pads. The grid now joins each of the
+ten pads to its own ring side (r21), so all four sides are fed. No sign-off
+run has measured its currents yet.
 
 .. list-table:: Electromigration at 1.25 times 98.3 mW
    :header-rows: 1

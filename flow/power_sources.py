@@ -12,14 +12,14 @@ design.readDb(database)
 block = design.getBlock()
 microns = block.getDbUnitsPerMicron()
 
-# Find the ring-to-pad straps on TopMetal2. The pads carry both core rails by abutment, so a
-# strap of either net may land on either pad of a VDD and VSS pair.
+# Find the ring-to-pad straps. Each core supply pad has one strap of its own net, on TopMetal1
+# where it passes below the other net's ring side and on TopMetal2 elsewhere.
 pads = [inst for inst in block.getInsts() if inst.getMaster().getName() in ("sg13g2_IOPadVdd", "sg13g2_IOPadVss")]
 sources = {"VDD": [], "VSS": []}
 for net in sources:
     for swire in block.findNet(net).getSWires():
         for box in swire.getWires():
-            if box.isVia() or box.getTechLayer().getName() != "TopMetal2":
+            if box.isVia() or box.getTechLayer().getName() not in ("TopMetal1", "TopMetal2"):
                 continue
             for inst in pads:
                 pad = inst.getBBox()
@@ -29,14 +29,14 @@ for net in sources:
                 # Take the middle of the strap where it overlaps the pad
                 x = (max(box.xMin(), pad.xMin()) + min(box.xMax(), pad.xMax())) / 2 / microns
                 y = (max(box.yMin(), pad.yMin()) + min(box.yMax(), pad.yMax())) / 2 / microns
-                sources[net].append((inst.getName(), x, y))
+                sources[net].append((inst.getName(), box.getTechLayer().getName(), x, y))
 
 # Print the entries for the sign-off configuration
 for net, points in sources.items():
-    if len({name for name, _, _ in points}) < 5:
-        print(f"{net}: fed at {len(points)} points, fewer than the five pad pairs")
+    if len({name for name, _, _, _ in points}) < 5:
+        print(f"{net}: fed at {len(points)} points, fewer than its five pads")
         sys.exit(1)
-    for name, x, y in points:
+    for name, _, _, _ in points:
         print(f"# {net} at {name}")
-    entries = ", ".join(f'["TopMetal2", {x:.3f}, {y:.3f}]' for _, x, y in points)
+    entries = ", ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for _, layer, x, y in points)
     print(f"sources.{net} = [{entries}]")

@@ -67,6 +67,9 @@ set ring_core_offset 4.0
 set strap_width 5.0
 set strap_pitch 75.6
 set strap_offset 13.6
+# One strap joins each core supply pad to its own ring side. At 20 um it carries 105 mA within
+# the derated TopMetal1 limit, four times a pad's 25 mA.
+set pad_strap_width 20.0
 set rail_width 0.44
 set sram_strap_width 2.0
 set sram_strap_pitch 12.0

@@ -268,3 +268,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.403
      - 68,468
      - 55%
+   * - r21_pad_straps
+     - power grid with one strap from each core supply pad to its own ring side, through placement
+     - -0.348 (line_clk), core 0.000
+     - -7.39
+     - not reported
+     - not routed
+     - not run; see runs/r21_pad_straps.rst
+     - 2.164
+     - not counted
+     - 49.6%

@@ -122,9 +122,9 @@ reason = "Gray-coded gearbox read pointer and the transmit domain's reset state"
 
 # Power from the peak-workload run, with the core supply fed only at the ten core supply pads.
 # The feed points are printed by flow/power_sources.py from the power-grid database. Each point
-# is where a ring strap lands on the pad ring's rail over a core supply pad.
+# is where a core supply pad's own ring strap lies over that pad.
 [power]
 mode = "func"
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 300.000, 1465.995], ["TopMetal2", 1465.995, 2500.000], ["TopMetal2", 2500.000, 1465.995], ["TopMetal2", 1121.995, 300.000], ["TopMetal2", 1809.995, 300.000]]
-sources.VSS = [["TopMetal2", 310.000, 1390.000], ["TopMetal2", 310.000, 1492.655], ["TopMetal2", 1390.000, 2490.000], ["TopMetal2", 1492.655, 2490.000], ["TopMetal2", 2490.000, 1390.000], ["TopMetal2", 2490.000, 1492.655], ["TopMetal2", 1046.000, 310.000], ["TopMetal2", 1148.655, 310.000], ["TopMetal2", 1734.000, 310.000], ["TopMetal2", 1836.655, 310.000]]
+sources.VDD = [["TopMetal2", 1744.000, 300.750], ["TopMetal2", 1056.000, 300.750], ["TopMetal2", 2499.250, 1408.420], ["TopMetal2", 1400.000, 2499.250], ["TopMetal2", 300.750, 1408.420]]
+sources.VSS = [["TopMetal1", 1824.100, 310.000], ["TopMetal1", 1143.700, 310.000], ["TopMetal2", 2490.000, 1484.020], ["TopMetal1", 1483.900, 2490.000], ["TopMetal2", 310.000, 1484.020]]

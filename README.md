@@ -86,8 +86,10 @@ but not yet on the fourth round's database (r19); and the trunk check now prints
 narrow run lies, which placed the 2.1 um of `core_clk_in` beside its pad's pin. The power grid
 now joins the ring to the ten core supply pads alone, so no strap, TopVia2 array or port shape
 is left over the other pads, and 21 TopMetal2 straps (13 VDD, 8 VSS) that were cut short beside
-those pads now reach their ring at both ends. That grid has been built through the power-grid
-stage only, not yet routed or checked for DRC and LVS.
+those pads now reach their ring at both ends. Each core supply pad now has one strap of its own
+net to its own ring side, because pdngen's pad straps stopped short of the ring's TopMetal2
+sides and the north and south pads fed nothing (runs/r21_pad_straps.rst). That grid has been
+built through placement only, not yet routed or checked for DRC and LVS.
 
 Open (each miss of the sign-off runs and of the own scripts has its row in `signoff/pending`):
 
