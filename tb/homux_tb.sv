@@ -123,41 +123,55 @@ module homux_tb;
     end
   end
 
-  // Slow add_clk down to ADD_SLOW_PERIOD_NS while add_slow is set, then restart the edge count
+  // Hold add_clk and tx_clk high for the last third of each cycle
+  // At the nominal clock ratio every edge then lands on a core_clk edge, and the simulator, which
+  // evaluates all 714 clock gates at each time step, takes three steps in every 12.86 ns instead of
+  // four. Without delays the duty cycle changes nothing else.
   initial begin
-    longint edges;
+    longint  cycle;
     realtime start;
-    real half;
+    real     period;
     #1;
+    start = $realtime;
+    period = ADD_PERIOD_NS * (1.0 + add_ppm * 1.0e-6);
+    cycle = 0;
     forever begin
-      edges = 0;
-      start = $realtime;
-      half = ADD_PERIOD_NS * (1.0 + add_ppm * 1.0e-6) / 2.0;
-      while (!add_slow) begin
-        edges++;
-        #(start + edges * half - $realtime);
-        add_clk = ~add_clk;
-      end
-      while (add_slow) begin
-        #(ADD_SLOW_PERIOD_NS / 2.0);
-        add_clk = ~add_clk;
+      #(start + cycle * period + 2.0 * period / 3.0 - $realtime);
+      add_clk = 1'b1;
+      cycle++;
+      #(start + cycle * period - $realtime);
+      add_clk = 1'b0;
+
+      // Slow add_clk down to ADD_SLOW_PERIOD_NS while add_slow is set, then return to the cycle grid
+      if (add_slow) begin
+        while (add_slow) begin
+          #(ADD_SLOW_PERIOD_NS / 2.0);
+          add_clk = ~add_clk;
+        end
+        cycle = longint'($floor(($realtime - start) / period)) + 1;
+        if (add_clk) begin
+          #(start + cycle * period - $realtime);
+          add_clk = 1'b0;
+        end
       end
     end
   end
 
   initial begin
-    longint edges;
+    longint  cycle;
     realtime start;
-    real half;
-    edges = 0;
+    real     period;
     #1;
     wait (tx_running);
     start = $realtime;
-    half = TX_PERIOD_NS * (1.0 + tx_ppm * 1.0e-6) / 2.0;
+    period = TX_PERIOD_NS * (1.0 + tx_ppm * 1.0e-6);
+    cycle = 0;
     forever begin
-      edges++;
-      #(start + edges * half - $realtime);
-      tx_clk = ~tx_clk;
+      #(start + cycle * period + 2.0 * period / 3.0 - $realtime);
+      tx_clk = 1'b1;
+      cycle++;
+      #(start + cycle * period - $realtime);
+      tx_clk = 1'b0;
     end
   end
 
