@@ -470,7 +470,8 @@ module homux_tb;
   endtask
 
   // Move a fill threshold for one measurement
-  // Every head is measured at row 2 column 45, so all 48 adjust in the frame that starts here.
+  // Every head is measured at row 2 column 45, so all 48 adjust in the frame that starts here. The
+  // threshold is restored after row 3, where the line carries the adjustment.
   task automatic adjust_all(input logic [14:0] address, input logic [7:0] forced, input logic [7:0] normal,
                             output int frame);
     wait_frames(1);
@@ -479,7 +480,6 @@ module homux_tb;
     spi_write(address, forced);
     wait_us(55.0);
     spi_write(address, normal);
-    wait_frames(1);
   endtask
 
   // Compare counters with the line and the add bus
@@ -549,7 +549,7 @@ module homux_tb;
     end
 
     // Read the increment counters while the hold-off runs out
-    hold_frame = u_checker.frame_number + 2;
+    hold_frame = inc_frame + 3;
     check_counters(0, SLOTS - 1, 1, COUNT_INC, COUNT_INC);
     wait (u_checker.frame_number >= hold_frame);
 
@@ -583,7 +583,6 @@ module homux_tb;
     power_up();
     wait_ready(8);
     check_all();
-    wait_frames(1);
 
     $display("%t: provision an STS-3c and an STS-12c in service", $time);
     relax_group(4, 3);
@@ -656,7 +655,6 @@ module homux_tb;
     power_up();
     wait_ready(8);
     check_all();
-    wait_frames(1);
 
     relax_all(1'b1);
     u_source.justify_enable = 1'b0;
@@ -672,7 +670,6 @@ module homux_tb;
     power_up();
     wait_ready(8);
     check_all();
-    wait_frames(1);
 
     relax_all(1'b0);
     domain_reset(CONTROL_CORE_RESET, 15.0, "core");
@@ -767,11 +764,10 @@ module homux_tb;
     u_source.parity_error_budget = 37;
     u_source.false_j1_parity_good = 1'b1;
     u_source.false_j1_slot = 7;
+    u_source.lost_j1_slot = 20;
     wait_frames(1);
     u_source.false_j1_parity_good = 1'b0;
     u_source.false_j1_slot = 12;
-    wait_frames(1);
-    u_source.lost_j1_slot = 20;
     wait_frames(2);
     wait (u_source.parity_error_budget == 0);
 
@@ -1036,7 +1032,6 @@ module homux_tb;
     provision(0, 3, 1'b1);
     wait_ready(8);
     check_all();
-    wait_frames(1);
 
     $display("%t: memory BIST in traffic", $time);
     relax_all(1'b0);
@@ -1087,7 +1082,6 @@ module homux_tb;
     provision(0, 3, 1'b1);
     wait_ready(8);
     check_all();
-    wait_frames(1);
 
     $display("%t: add reset with an STS-3c, a second STS-3c provisioned during it", $time);
     relax_all(1'b1);
