@@ -1,0 +1,226 @@
+Bench time
+==========
+
+The twelve bench runs took 154 to 209 s in all in r17 and r18, against the 40 s that the
+sign-off asks for, since gate simulation and the mutant check repeat them many times. The
+changes below are in the testbench alone. The RTL and the simulator options, which the sign-off
+sets, are unchanged.
+
+Where the time goes
+-------------------
+
+The sign-off builds the bench with Verilator 5.046 (``--binary --timing``, C++ at -O1, one
+thread, no tracing). The sign-off's own core_reset binary was profiled with perf, and a gprof
+build of the same sources with the same options counted the calls:
+
+.. code-block:: text
+
+   core_reset, 894 us simulated, 7.4 s
+   280277  time steps (eval_nba calls), 313 per simulated us, about 26 us each
+   1050731 active-region trigger evaluations, 770 triggers each
+   490179  active-region passes, 1,730 trigger-guarded blocks each
+   perf: active region 61% (trigger-guarded blocks 28%, triggers 16%, gate latches and
+         their enables 17%), NBA region 25%, testbench code under 10%
+
+Every gated clock is a trigger of its own, and the 714 latches of ``sg13g2_slgcp_1`` feed
+clocks, so Verilator evaluates them, their enables and the delayed copies of every gated flop in
+the active region at every time step, whichever clock moved. Profile builds outside the
+repository, with the same options, compared the clock gate's modelling:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock gate
+     - Result
+   * - kit cell model, as signed off
+     - core_reset 7.4 s
+   * - ``gclk`` tied to ``clk``, no gating
+     - late_tx at 583 simulated us per second against about 60; the run fails, so this only
+       gives the gates' share
+   * - latch written with a nonblocking assignment, or a falling-edge flop
+     - core_reset 5.3 and 5.2 s; the kit cell's model comes from the sign-off, so neither is used
+   * - progress print woken once a frame instead of on every line word, and failure messages
+       formatted only on a mismatch
+     - no change beyond the machine's noise; not kept
+
+The cost of a time step is therefore set by the design's clock gates and the kit's model. The
+testbench sets the number of time steps: the distinct edge times of its three clocks, and the
+simulated length of each run.
+
+Clock edges
+-----------
+
+core_clk runs at exactly 1.5 times add_clk and tx_clk. With all three at a 50% duty cycle, the
+falling edges of add_clk and tx_clk fell on core_clk edges but their rising edges fell between
+them, which gave four time steps in every 12.86 ns. add_clk and tx_clk are now high for the
+last third of each cycle, so every edge lands on a core_clk edge and there are three. Without
+delays the duty cycle changes nothing else, and the periods are the same. core_reset now takes
+210,280 time steps (235 per us). The add clock also returns to its cycle grid after the slow
+phase of the concat run. The workload run (add_clk 4 ppm slow) and late_tx (tx_clk 3 ppm fast,
+started late) keep one clock off the grid, since that is their stimulus.
+
+Run lengths
+-----------
+
+Seven runs waited for frames that no check read. Each disturbance now starts as soon as every
+slot is locked and checked, the workload checks its adjustment frame once the threshold is
+restored, and the parity run puts two marker cases into one frame. The rest of each run is set
+by the design: a lock from power-up takes 2.3 frames, a re-lock after re-centring 3 to 6, an
+adjustment may follow the last by four frames at the soonest, and an SPI counter read takes
+5 us at 10 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated (us)
+     - What its checks need
+   * - workload
+     - 1490 to 1431
+     - the lock, the first adjustment three clean frames after the lock NDF and the second
+       four frames later, each checked in its own frame, 48 counters after each (240 us), and
+       eight frames back to back for the rate
+   * - concat
+     - 1897 to 1772
+     - the lock, the map change at the next frame and the members' re-lock, one checked frame,
+       the drain, the handshake under resets, the re-lock, one checked frame and the counters
+       of 12 slots
+   * - add_reset
+     - 875 to 750
+     - the lock, the reset held for 15 us, the re-lock and the end of that frame
+   * - core_reset
+     - 894 to 678
+     - as add_reset
+   * - tx_reset
+     - 1321, unchanged
+     - four trials timed from a frame boundary, each followed by two line frames because the
+       check is on the second, then the re-lock and the end of that frame
+   * - late_tx
+     - 438, unchanged
+     - the lock after tx_clk starts
+   * - parity
+     - 2217 to 2092
+     - the lock, two frames after each marker case, 4,000 bad words per slot at 783 a frame to
+       come 96 short of the 12-bit wrap, and 48 counters before and after the wrap
+   * - spi
+     - 1661, unchanged
+     - register accesses, the re-lock after all three resets, the word counter's wrap, and two
+       short resets in test mode that each wait for three slots to read their stores
+   * - bist
+     - 1297 to 1204
+     - the lock, March C- (at least 5,120 core cycles) and the re-lock
+   * - add_reset_concat
+     - 1250 to 1125
+     - the lock, the reset with a second STS-3c provisioned, the re-lock and three frames
+       through the heads' justifications
+   * - upstream_ndf
+     - 888, unchanged
+     - the jumps take effect at the next add frame however long the run waits before them,
+       then one NDF each and two checked frames
+   * - upstream_ais
+     - 1500, unchanged
+     - as upstream_ndf, with path AIS within six frames, one frame of it and the re-lock
+   * - all
+     - 15730 to 14861
+     - 126 to 119 frames
+
+In the re-locks of bist, spi and concat, 8 to 12 slots first take a pointer one byte off and
+send mismatching SPEs, then take the right one with a second NDF two or three frames later. In
+bist, slot 3 took 164 in frame 6 and 163 in frame 8, and slot 7 took 151 and then 152. The
+single resets of add_reset and core_reset show none. The checks are relaxed during a re-lock,
+so the bench passes. This sets the 6-frame re-locks of those runs and was not looked at
+further.
+
+Results
+-------
+
+Sign-off's bench check ran on the old and the new testbench back to back, three runs at a time,
+on a machine shared with other work:
+
+.. code-block:: text
+
+   before: PASS  bench  17 of 17 items passed, 148 s
+           note: the runs took 219 s in all; over 40 s makes gatesim and mutants slow
+   after:  PASS  bench  17 of 17 items passed, 102 s
+           note: the runs took 147 s in all; over 40 s makes gatesim and mutants slow
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (s)
+     - After (s)
+   * - workload
+     - 28.9
+     - 21.9
+   * - concat
+     - 30.7
+     - 20.8
+   * - add_reset
+     - 11.6
+     - 5.2
+   * - core_reset
+     - 11.8
+     - 5.0
+   * - tx_reset
+     - 18.1
+     - 12.9
+   * - late_tx
+     - 7.8
+     - 5.5
+   * - parity
+     - 29.6
+     - 18.0
+   * - spi
+     - 20.3
+     - 14.2
+   * - bist
+     - 15.8
+     - 9.9
+   * - add_reset_concat
+     - 16.0
+     - 11.5
+   * - upstream_ndf
+     - 9.6
+     - 8.3
+   * - upstream_ais
+     - 20.4
+     - 13.7
+   * - all runs
+     - 220.5
+     - 146.8
+
+The load of the machine moves these times by up to a quarter from one check to the next (the
+same old binaries took 183 to 236 s in other repeats), and the new bench took between 0.67 and
+0.77 of the old one's time in every back-to-back pair.
+
+Coverage and mutants were run once before and once after, at three jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - coverage, lines
+     - 99.372% (950 of 956)
+     - 99.372% (950 of 956), the same six lines uncovered
+   * - coverage, branches
+     - 98.025% (397 of 405)
+     - 98.025% (397 of 405), the same eight branches uncovered
+   * - mutants, all
+     - 30 of 30
+     - 30 of 30
+   * - mutants, control
+     - 20 of 20
+     - 20 of 20
+   * - mutant check time
+     - 1886 s
+     - 1653 s
+
+The draw and every verdict are the same, except that mutant 7 (``u_gearbox.wr_ptr_sync[1]``
+stuck at 1) now hangs core_reset instead of tripping the watchdog of bist; both count as caught.
+
+The bench stays above 40 s, and the item is not met. At three time steps in every 12.86 ns a
+frame is 29,160 steps, about 0.8 s, and the runs need 119 frames, 28 of them to lock after
+power-up. Gate simulation was not run, because it needs the flow's netlists.

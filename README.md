@@ -123,8 +123,11 @@ Open (each miss of the sign-off runs and of the own scripts has its row in `sign
 - The cell count is 47,154 logic cells at `COUNTER_WIDTH` 12 against the planned 31,000
   (runs/cell_count.rst), and utilization grows from 49.6% at placement to 55% after the tree
   and repair, above the 52% that fixed the die.
-- The bench takes 154 to 209 s in all (r17, r18) against sign-off's 40 s aim, because
-  Verilator slows on the 714 clock gates, so gate simulation and mutants are slow.
+- The bench's runs take about 150 s in all against sign-off's 40 s aim (147 s against 219 s
+  before, back to back on a shared machine). Verilator evaluates all 714 clock gates at every
+  time step, so the time follows the number of clock edges and frames. The runs now put every
+  edge on a core_clk edge and stop when their checks are done, and most of what is left is the
+  design's lock and re-lock time (runs/bench_time.rst). Gate simulation and mutants stay slow.
 - The EM report does not judge pin shapes. The worst is a pad filler's Metal3 supply pin at 116%
   of the derated limit (r17), taken at the filler's 1 um width where the pad ring's bus is
   18 um wide.
