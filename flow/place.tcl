@@ -70,6 +70,47 @@ for {set next 0} {$next < [llength $queue]} {incr next} {
   }
 }
 
+# Add the gates that feed the unit alone, each to the box of most of its loads. Left out, about
+# 2,000 of them were placed at the mouths of the channels beside the strip.
+for {set next 0} {$next < [llength $queue]} {incr next} {
+  foreach iterm [[lindex $queue $next] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach source [$net getITerms] {
+      set candidate [$source getInst]
+      if {![$source isOutputSignal] || [info exists group([$candidate getName])]
+          || [string match u_core.* [$candidate getName]] || [[$candidate getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set counts [dict create]
+      set inside 1
+      foreach output [$candidate getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          set load_name [[$load getInst] getName]
+          if {$load eq $output} {
+            continue
+          } elseif {[info exists group($load_name)]} {
+            dict incr counts $group($load_name)
+          } else {
+            set inside 0
+          }
+        }
+      }
+      if {!$inside || [dict size $counts] == 0} {
+        continue
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+      set group([$candidate getName]) $best
+      lappend queue $candidate
+    }
+  }
+}
+
 # Stack the boxes down the strip from its top, each sized for the fence density
 array set area {}
 foreach inst $queue {
