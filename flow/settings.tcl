@@ -77,11 +77,6 @@ set sram_strap_offset 4.0
 
 # Placement
 set place_density 0.60
-# Add pointer fences in the west strip by the add pads
-set west_strip_width 150.0
-set west_strip_cells u_core.u_add_pointer.*
-set west_strip_density 0.65
-set place_fanout_limit 200
 # BIST fan-out to the SRAMs: a buffer per macro row, and one per eight pins of a macro
 set sram_row_buffer sg13g2_buf_8
 set sram_macro_buffer sg13g2_buf_4
