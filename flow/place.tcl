@@ -92,6 +92,29 @@ foreach net [$block getNets] {
 }
 puts "place: $buffers buffers on $nets nets that reach SRAMs in more than one macro row"
 
+# Keep the mouths of the channels between the macro rows clear of logic. Global routing
+# overflowed there, at both ends of a channel, once the SRAM fan-out buffers joined the channels.
+set macro_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    dict lappend macro_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set bottoms [lsort -integer [dict keys $macro_rows]]
+set mouth [expr {int($channel_mouth * 1000)}]
+for {set row 1} {$row < [llength $bottoms]} {incr row} {
+  set lower [dict get $macro_rows [lindex $bottoms [expr {$row - 1}]]]
+  set top [lindex $bottoms $row]
+  set bottom [tcl::mathfunc::max {*}[lmap macro $lower {lindex $macro 2}]]
+  set west [tcl::mathfunc::min {*}[lmap macro $lower {lindex $macro 0}]]
+  set east [tcl::mathfunc::max {*}[lmap macro $lower {lindex $macro 1}]]
+  foreach {x1 x2} [list [expr {$west - $mouth}] [expr {$west + $mouth}] [expr {$east - $mouth}] [expr {$east + $mouth}]] {
+    [odb::dbBlockage_create $block $x1 $bottom $x2 $top] setSoft
+  }
+}
+puts "place: soft blockages over the mouths of [expr {[llength $bottoms] - 1}] channels"
+
 # Place for timing against the slow corner
 global_placement -timing_driven -density $place_density
 

@@ -77,6 +77,8 @@ set sram_strap_offset 4.0
 
 # Placement
 set place_density 0.60
+# Reach of the soft blockages at each end of a channel between macro rows
+set channel_mouth 120.0
 # BIST fan-out to the SRAMs: a buffer per macro row, and one per eight pins of a macro
 set sram_row_buffer sg13g2_buf_8
 set sram_macro_buffer sg13g2_buf_4
