@@ -115,6 +115,18 @@ global_route -end_incremental -congestion_report_file $out/reports/7_congestion_
 unset_dont_touch $line_nets
 check_placement -verbose
 
+# Free the SRAM fan-out trees for the post-route repairs
+foreach inst [$block getInsts] {
+  if {[string match sram_fanout_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+  }
+}
+
 # Repair antennas on the global routes
 repair_antennas $antenna_diode -iterations 3
 check_placement -verbose

@@ -19,7 +19,9 @@ set block [ord::get_db_block]
 
 # Give each net that reaches SRAMs in more than one macro row a buffer per row and a buffer per
 # eight pins of a macro. The BIST controls fan out to all twelve macros, over about 1.7 by 0.8 mm,
-# and a single driver's slew then broke the SRAM inputs' limit once routed.
+# and a single driver's slew then broke the SRAM inputs' limit once routed. The tree is kept from
+# the resizer until global route, whose repairs otherwise took it apart and drove pins of one
+# macro row from a buf_1 in the channel of the next (1.62 ns against 0.60).
 set row_buffer [[ord::get_db] findMaster $sram_row_buffer]
 set macro_buffer [[ord::get_db] findMaster $sram_macro_buffer]
 set buffers 0
@@ -46,7 +48,12 @@ foreach net [$block getNets] {
   set rows [dict create]
   foreach iterm $pins {
     set macro [$iterm getInst]
-    dict lappend rows [[$macro getBBox] yMin] [$macro getName] $iterm
+    set row [[$macro getBBox] yMin]
+    set macro_pins {}
+    if {[dict exists $rows $row [$macro getName]]} {
+      set macro_pins [dict get $rows $row [$macro getName]]
+    }
+    dict set rows $row [$macro getName] [concat $macro_pins [list $iterm]]
   }
   if {[dict size $rows] < 2} {
     continue
@@ -62,7 +69,7 @@ foreach net [$block getNets] {
     [$row_inst findITerm X] connect $row_net
     set sum_x 0
     set count 0
-    foreach macro_name [lsort -unique [dict keys $macros]] {
+    foreach macro_name [lsort [dict keys $macros]] {
       set macro_pins [dict get $macros $macro_name]
       for {set first 0} {$first < [llength $macro_pins]} {incr first $sram_macro_pins} {
         set chunk [lrange $macro_pins $first [expr {$first + $sram_macro_pins - 1}]]
@@ -88,6 +95,11 @@ foreach net [$block getNets] {
     }
     $row_inst setLocation [expr {$sum_x / $count}] [expr {$row - int(2 * $macro_halo * 1000)}]
     $row_inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match sram_fanout_* [$inst getName]]} {
+    [[$inst findITerm X] getNet] setDoNotTouch 1
   }
 }
 puts "place: $buffers buffers on $nets nets that reach SRAMs in more than one macro row"
