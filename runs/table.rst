@@ -278,3 +278,33 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.164
      - not counted
      - 49.6%
+   * - r22_preroute_trials
+     - add pointer fences, SRAM fan-out buffers and tree repeater trials, through global route; see runs/r22_preroute_trials.rst
+     - -1.472 (line_clk), core -0.151, add -0.203
+     - -29.70
+     - -0.44
+     - 31,130 (stopped)
+     - not run
+     - 2.201
+     - not counted
+     - 50%
+   * - r23_rebuild (first build)
+     - global route, stopped on overflow; see runs/r23_rebuild.rst
+     - -0.240 (line_clk), core 0.000
+     - -6.93
+     - not reported
+     - 19 (stopped)
+     - not run
+     - not reported
+     - not counted
+     - not reported
+   * - r23_rebuild (second build)
+     - global route, then detailed route; see runs/r23_rebuild.rst
+     - -0.242 (line_clk), core 0.000
+     - -6.94
+     - -0.42
+     - 0
+     - not run
+     - 2.170
+     - not counted
+     - 50%

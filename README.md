@@ -10,26 +10,34 @@ thresholds, the pointer and parity counters, and the memory BIST.
 
 ![Routed HOMUX layout with seal ring and fill](doc/images/homux_routed.png)
 
-The design is **not signed off**. The whole sign-off run on the fourth layout pass (r17 in
-runs/, on the final database of r16) ended SIGNOFF OPEN: 27 checks pass, and electrical and
-clocks are open, each with one failing pin under its row of `signoff/pending`. One SRAM BIST
-address pin slews at 0.791 ns against 0.595, and one clock pin at 179 ps against 150 ps at the
-typical corner. Setup and hold are met in both modes at every corner, and LVS, DRC, gate
-simulation, power and IR pass. Two of the project's own checks fail, with rows of their own:
-the add clock's insertion (3.751 ns against 3.5) and 2.1 um of the core clock's trunk at the
-default width. `make signoff` from a fresh clone with an empty build folder (r18) rebuilt the
-same final DEF and netlist byte for byte and ended its sign-off run the same way. A fifth,
-electrical repair round aimed at the two open pins is written and built on request (`make
-eco5`, runs/r19_electrical_round.rst), but it has not yet run on the fourth round's database,
-and the final stage does not read it, so `make signoff` still builds the design that r17
-judged. The picture is the r18 GDS, drawn by flow/image.py (`make images`), which also drew
+The design is **not signed off**. The last whole sign-off run, r17, judged the final database of
+the fourth-pass flow (rebuilt byte for byte from a fresh clone of commit 232544e by `make
+signoff` in r18) and ended SIGNOFF OPEN: 27 checks pass, and electrical and clocks are open,
+each with one failing pin under its row of `signoff/pending`. One SRAM BIST address pin slews at
+0.791 ns against 0.595, and one clock pin at 179 ps against 150 ps at the typical corner. Setup
+and hold are met in both modes at every corner, and LVS, DRC, gate simulation, power and IR
+pass. Two of the project's own checks fail, with rows of their own: the add clock's insertion
+(3.751 ns against 3.5) and 2.1 um of the core clock's trunk at the default width.
+
+The flow has since been changed before routing to meet those items at their cause, and no
+sign-off run has judged the design that it now builds. The SRAM BIST fan-out gets a buffer per
+macro row and per macro, design repair holds every net to 1.0 ns of slew at placement and at
+global route, the tree's repeaters stand 600 um apart, the add trunk ends at a root buffer on
+its pad, the clock trunks are routed onto the pads' Metal2 pins from the first detailed route,
+and two post-route rounds replace the five. The power grid joins each core supply pad to its own
+ring side (runs/r21_pad_straps.rst). Fences for the add pointer in the west strip overflowed
+global routing and were lifted (runs/r22_preroute_trials.rst). A rebuild with these changes
+(runs/r23_rebuild.rst, runs/r24_bist_tree.rst) reached global route with no overflow, the core
+tree at 2.668 ns and the add tree at 3.618 ns of insertion on its parasitics. The picture is the
+r18 GDS of the fourth-pass design, drawn by flow/image.py (`make images`), which also drew
 doc/images/homux_placed.png of the placed design; doc/images/homux_ir_map.png is the r18 IR map
 at 1.25 times the workload's power, drawn by scripts/ir_map.py.
 
 ## Targets and results
 
 Figures are from the whole sign-off run r17 (on the final database of r16) unless the run
-column names another. The flow's own routed timing scales the extracted capacitance by 1.12 and
+column names another. They describe the fourth-pass design, not the one that the flow now
+builds. The flow's own routed timing scales the extracted capacitance by 1.12 and
 0.88 at the slow and fast corners, as the sign-off does, and gives the same setup and hold
 figures.
 
@@ -81,45 +89,38 @@ database; the strict antenna check, the EM report, the IR map and the layout pic
 `make signoff` end to end from a fresh clone (r18), which rebuilt r16's design byte for byte, so
 the round-1 database that r14 kept made no difference.
 
-Added since: the fifth repair round (`make eco5`), tried by hand on the first detailed route
-but not yet on the fourth round's database (r19); and the trunk check now prints where each
-narrow run lies, which placed the 2.1 um of `core_clk_in` beside its pad's pin. The power grid
-now joins the ring to the ten core supply pads alone, so no strap, TopVia2 array or port shape
-is left over the other pads, and 21 TopMetal2 straps (13 VDD, 8 VSS) that were cut short beside
-those pads now reach their ring at both ends. Each core supply pad now has one strap of its own
-net to its own ring side, because pdngen's pad straps stopped short of the ring's TopMetal2
-sides and the north and south pads fed nothing (runs/r21_pad_straps.rst). That grid has been
-built through placement only, not yet routed or checked for DRC and LVS.
+Added since:
+
+- The power grid joins the ring to the ten core supply pads alone, each by one strap of its own
+  net to its own ring side, so no strap, TopVia2 array or port shape is left over the other
+  pads (runs/r21_pad_straps.rst). pdngen's straps had stopped short of the ring's TopMetal2
+  sides, and the north and south pads fed nothing. The new grid has been built through global
+  route only, not yet routed to a GDS or checked for DRC and LVS.
+- The EM report judges the pad ring's rails at the width that the kit's I/O cells draw them,
+  and every pin, so no line is left unjudged (runs/r20_pad_ring_em.rst, on the earlier grid).
+  The plan derives the grid's widths from the measured power (HOMUX Specification, Sizes and
+  margins, Power grid).
+- The pre-route changes above (r22 to r24) and the RTL freeze at commit 4a0e072 (HOMUX
+  Specification, RTL freeze).
 
 Open (each miss of the sign-off runs and of the own scripts has its row in `signoff/pending`):
 
-- One SRAM BIST address pin slews at 0.791 ns against 0.595 at the slow corner. Its driver, a
-  buf_4 beside the pin, also drives 0.38 pF toward a buffer that the first repair round put
-  300 um away for the net's far loads. The later rounds' driver strengthening skips nets that
-  reach an SRAM, and the slow-load buffering runs in the first round alone. The fifth round
-  gives the driver of each SRAM input over 0.5 ns the next stronger size; on the first detailed
-  route it strengthened 77 such drivers and buffered 25 (r19). Its effect on the fourth round's
-  database has not been measured.
-- One clock pin slews at 179 ps against 150 ps at the typical corner, in an `add_pointer` slot
-  subtree whose registers spread over 800 um. Strengthening the clock buffers in the repair
-  rounds was tried and taken out: with it and the driver strengthening in one round, the
-  incremental global route did not finish (runs/r14_fourth_pass.rst). The fifth round instead
-  lists the clock nets over 130 ps at the typical corner in a session of their own and
-  strengthens only their drivers (12 pins on 8 nets on the first detailed route, the slot-31 pin
-  among them at 191 ps); its incremental global route finished within the four-minute func
-  session there (r19).
-- The add clock's insertion is 3.751 ns against 3.5 ns, at `add_pointer`. On the worst path the
-  wire from the pad to the tree's root near the die centre takes 0.6 ns, an upper tree net
-  0.93 ns and a slot subtree's leaf net 0.4 ns. That upper net, with five pins and a 940 um
-  half-perimeter, has 2,294 um of route in r18's database, where its path crosses the SRAM rows.
-  A repeater on each clock net with more than 0.15 ns of wire, added after routing, was tried on
-  the first detailed route: 36 repeaters, most inside the SRAM rows, and a reroute that began
-  with 10,040 router markers against 3,967 without them. It was stopped unfinished for time and
-  is not in the flow (r19).
-- The trunk reroute leaves 2.1 um of `core_clk_in` at the default width, in r12 and the fourth
-  pass alike. It is one Metal3 run beside the core_clk pad's pin, where the reroute blocks the
-  pin's Metal3 stub, 0.1 um longer than the 2 um that the check allows a taper into a pin, and it
-  is there from the trunk stage on (r19).
+- Both open sign-off pins and both failing own checks stand as r17 and r18 measured them, on the
+  fourth-pass design. The design that the flow now builds has been taken through detailed
+  routing at most, and not through the post-route rounds, the GDS or any sign-off run.
+- The add clock's insertion is 3.618 ns on global-route parasitics in r23, against 3.5 at
+  sign-off and the 3.2 ns aimed at for global route. Its latest sinks are add pointer slots,
+  whose registers spread over a median of 1,025 um. Fencing the add pointer into the west
+  strip made the slots compact (115 um) but overflowed global routing, because the write side
+  stayed in the logic field (r22). Moving the write side into the channels with it was not
+  tried. The upper levels of the add tree are not held to the channels.
+- One add input register's clock pin slews at 370.6 ps at the typical corner on global-route
+  parasitics (r23), on a leaf of the add input branch, which the clock split step leaves alone
+  to keep those registers' early clock. The post-route rounds list such nets and strengthen
+  their drivers, but they have not run on this design.
+- The core_clk trunk: the trunk stage that left 2.1 um at the default width is gone, and the
+  trunks are held to the pads' Metal2 pins from global route on. Whether that leaves the trunk
+  at the rule's width has not been checked on a routed database of the new flow.
 - The cell count is 47,154 logic cells at `COUNTER_WIDTH` 12 against the planned 31,000
   (runs/cell_count.rst), and utilization grows from 49.6% at placement to 55% after the tree
   and repair, above the 52% that fixed the die.
@@ -127,10 +128,15 @@ Open (each miss of the sign-off runs and of the own scripts has its row in `sign
   before, back to back on a shared machine). Verilator evaluates all 714 clock gates at every
   time step, so the time follows the number of clock edges and frames. The runs now put every
   edge on a core_clk edge and stop when their checks are done, and most of what is left is the
-  design's lock and re-lock time (runs/bench_time.rst). Gate simulation and mutants stay slow.
-- The EM report does not judge pin shapes. The worst is a pad filler's Metal3 supply pin at 116%
-  of the derated limit (r17), taken at the filler's 1 um width where the pad ring's bus is
-  18 um wide.
+  design's lock and re-lock time (runs/bench_time.rst). Gate simulation and mutants stay slow,
+  and the new clock duty cycle has not yet run on a netlist. CI took 24.6 minutes in a
+  rehearsal from a fresh clone with an empty HOME, against the 20 aimed at; its flow through
+  placement is now its longest part.
+- When a re-lock follows resets of several domains at once (the bist, spi and concat runs), 8 to
+  12 slots first send an NDF with a pointer one byte off, then wrong SPEs, and correct the
+  pointer with a second NDF two or three frames later. The single-domain reset runs show none.
+  The bench relaxes its checks during a re-lock, so it passes. This was seen while shortening
+  the runs and has not been examined further.
 
 ## Using the repository
 
@@ -138,10 +144,9 @@ Open (each miss of the sign-off runs and of the own scripts has its row in `sign
 |---|---|
 | `make ci` | The test command: the bench, coverage and mutants beside the flow through placement, then the constraint, floorplan and early sign-off checks, the scan shift and memory BIST simulations of the placed netlist, the read pipeline depth check, the four-state reset check (each with its fault case) and the model tests. CI runs it through `.ci/run`. |
 | `make` | Synthesis, floorplan with pads and macros, scan flops, power grid, placement and scan stitching into `build/flow/`. |
-| `make cts grt route trunk eco final gds` | Clock trees, global and detailed routing, the clock trunks' reroute onto their pads' Metal2 pins, three rounds of post-route repair and a fourth for hold alone, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
-| `make eco5` | The fifth, electrical repair round on the fourth round's database: drivers of clock pins over 130 ps at the typical corner and of SRAM inputs over 0.5 ns at the slow corner take a stronger size, then setup and hold repair and a reroute. The final stage does not read it yet. |
+| `make cts grt route eco final gds` | Clock trees, global routing (which also reports slew, capacitance and fanout violators, the clock-pin slew at the typical corner and the insertion on its parasitics), detailed routing with the clock trunks held to their pads' Metal2 pins, a round of post-route repair and a round for hold alone, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
 | `make views` | Hand-off views in `build/flow/views/`: abstract LEF, a Liberty timing model per corner, netlist, SPEF and SDC. |
-| `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) and then the project's own checks, and fails if any of them failed. It took 335 minutes from a fresh clone (r18). |
+| `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) with the project's layout checks beside it and its supply checks after it, and fails if any of them failed. With the fourth-pass flow it took 335 minutes from a fresh clone (r18). |
 | `make check-clocks`, `check-trunks`, `check-scan-final`, `check-bist-final`, `check-em`, `ir-map`, `check-antenna-strict` | The own checks on the routed design, the sign-off run's current and voltage files, and the GDS (the kit's antenna deck without credit for a diode off the gate's own connection); each has a `-fault` target or case that must fail. |
 | `signoff run signoff/homux.toml` | The sign-off. Only SIGNOFF PASS is signed off. `-D flow=NAME` judges a copy kept under `build/NAME`. |
 | `python3 -m pytest -q tests` | The reference model's tests. |
