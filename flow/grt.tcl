@@ -63,7 +63,10 @@ foreach inst [$block getInsts] {
     foreach target $targets {
       lassign $target target_net x y
       set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+      set held [$target_net isDoNotTouch]
+      $target_net setDoNotTouch 0
       [$diode findITerm A] connect $target_net
+      $target_net setDoNotTouch $held
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
       incr diodes
