@@ -18,7 +18,7 @@ foreach {layer adjustment} $layer_adjustments {
 set block [ord::get_db_block]
 
 # Give each net that reaches SRAMs in more than one macro row a buffer per row and a buffer per
-# eight pins of a macro. The BIST controls fan out to all twelve macros, over about 1.7 by 0.8 mm,
+# few pins of a macro. The BIST controls fan out to all twelve macros, over about 1.7 by 0.8 mm,
 # and a single driver's slew then broke the SRAM inputs' limit once routed. The tree is kept from
 # the resizer until global route, whose repairs otherwise took it apart and drove pins of one
 # macro row from a buf_1 in the channel of the next (1.62 ns against 0.60).

@@ -79,10 +79,12 @@ set sram_strap_offset 4.0
 set place_density 0.60
 # Reach of the soft blockages at each end of a channel between macro rows
 set channel_mouth 120.0
-# BIST fan-out to the SRAMs: a buffer per macro row, and one per eight pins of a macro
+# BIST fan-out to the SRAMs: a buffer per macro row, and one per four pins of a macro. Global
+# route puts an antenna diode on each SRAM input, so four pins make eight loads, the kit's
+# fanout limit.
 set sram_row_buffer sg13g2_buf_8
 set sram_macro_buffer sg13g2_buf_4
-set sram_macro_pins 8
+set sram_macro_pins 4
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

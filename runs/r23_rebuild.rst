@@ -75,3 +75,79 @@ configuration covers. The SRAM fan-out trees were gone:
 The timing-driven placer and the design repair had removed the planned buffers and buffered the
 nets again, so that a buf_1 in the channel below macro row 2 drove pins of row 1 across the
 row. The trees are now kept from the resizer until the end of global route (r24).
+
+Detailed route and the first repair round
+------------------------------------------
+
+The second build went on from global route with the flow of commit 1255aaa, so its SRAM fan-out
+trees are the dismantled ones above. Detailed routing at twelve threads ended with no
+violations and 18 antenna nets, and the trunks were held to the pads' Metal2 pins:
+
+.. code-block:: text
+
+   PASS core_clk_in: 1002.3 um routed, 0.0 um narrower than the rule beyond 5 pin tapers of up to 1.89 um
+   FAIL add_clk_in: 70.0 um routed, 2.1 um narrower than the rule beyond 2 pin tapers of up to 1.68 um
+     narrow Metal2 from (378.72, 2420.88) to (378.72, 2422.98) um
+   PASS tx_clk_in: 1017.5 um routed, 0.0 um narrower than the rule beyond 3 pin tapers of up to 1.74 um
+
+The core trunk now meets the rule, where the trunk stage of r12 to r19 left 2.1 um. The add
+trunk is now the 70 um from the pad to its root buffers, and 2.1 um of it at the default width
+is a Metal2 run into those buffers' pins, 0.1 um past the check's taper allowance.
+
+On the routed wires (nominal extraction, slow corner) the core tree reads 2.627 ns, against
+3.36 in r18, and the add tree 4.065 ns, against 3.751, at ``add_pointer`` ``g_slot[18]``:
+
+.. code-block:: text
+
+   u_pad_add_clk/p2c                                   0.14
+   add_clk_trunk_root/X (sg13g2_buf_16)                0.16
+   wire28278/X (sg13g2_buf_16)                         0.21
+   clkbuf_0_add_clk_in/X (sg13g2_buf_16)      0.29 pF  0.50
+   clkbuf_3_5_0_add_clk_in/X (sg13g2_buf_8)   0.41 pF  0.42
+   clkbuf_leaf_11_add_clk_in/X (sg13g2_buf_8) 0.28 pF  0.58
+   clock_split_buffer_81/X                             0.36
+   g_slot[18].u_gate.u_icg/GCLK                        0.27
+   clkbuf_0_..._g_slot[18].slot_clk/X         0.54 pF  0.21
+   clkbuf_2_1__f_..._g_slot[18].slot_clk/X    0.35 pF  0.54
+   clock_split_buffer_576/X                            0.31
+   slot_dec_reg/CLK arrival                            3.68
+
+The slot's own subtree below its clock gate takes 1.06 ns, because the slot's registers spread
+over about a millimetre, and each upper level with repeaters 600 um apart takes 0.42 to
+0.58 ns. The add tree needs the slots' registers together, which the fences of r22 gave, with
+the write side placed beside them.
+
+The first repair round started from these figures (func mode, slow corner, before and after
+its repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r19 rebuild, first round
+     - Before
+     - After
+   * - core_clk setup (ns)
+     - -1.981 on 88 endpoints
+     - -2.138 on 32
+     - met
+   * - add_clk setup (ns)
+     - -1.132 on 137 endpoints
+     - met
+     - -0.294 on 6
+   * - Hold, slow corner (ns)
+     - -0.059 on 6
+     - -0.330 on 12
+     - met
+   * - Clock pins over 130 ps, typical
+     - not measured
+     - 8, worst 175.8 ps
+     - not measured
+
+The round buffered 169 groups of slow loads and 24 weak drivers, strengthened 3 clock drivers
+and buffered 4, and found no SRAM input over 0.5 ns once the slow loads were buffered. It made
+542 new or resized cells. The six add paths that it left failing run from the add capture
+registers, clocked at 2.24 ns, to add pointer slots clocked at about 2.9 ns (``g_slot[38]`` at
+15.75 - 12.86 ns). On the worst one the broadcast passes seven buf_1 and buf_2 placement
+buffers of 0.4 to 1.0 ns each and four hold buffers of 0.62 to 0.72 ns each. The second round
+repairs hold alone, so these paths stay unless its routing moves them.

@@ -308,3 +308,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.170
      - not counted
      - 50%
+   * - r24_bist_tree
+     - SRAM fan-out trees kept from the resizer, from the power grid of r23 through global route; see runs/r24_bist_tree.rst
+     - -0.243 (line_clk), core 0.000
+     - -6.97
+     - not reported
+     - 0
+     - not run
+     - not reported
+     - not counted
+     - not reported
