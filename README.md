@@ -27,8 +27,10 @@ its pad, the clock trunks are routed onto the pads' Metal2 pins from the first d
 and two post-route rounds replace the five. The power grid joins each core supply pad to its own
 ring side (runs/r21_pad_straps.rst). Fences for the add pointer in the west strip overflowed
 global routing and were lifted (runs/r22_preroute_trials.rst). A rebuild with these changes
-(runs/r23_rebuild.rst, runs/r24_bist_tree.rst) reached global route with no overflow, the core
-tree at 2.668 ns and the add tree at 3.618 ns of insertion on its parasitics. The picture is the
+(runs/r23_rebuild.rst) reached detailed routing with no violations, the core trunk at the rule's
+width and the core tree at 2.627 ns of insertion, but the add tree at 4.065 ns, and went on into
+its repair rounds. With the SRAM fan-out trees kept from the resizer (runs/r24_bist_tree.rst),
+global route left 2 SRAM pins over their slew limit, against 47. The picture is the
 r18 GDS of the fourth-pass design, drawn by flow/image.py (`make images`), which also drew
 doc/images/homux_placed.png of the placed design; doc/images/homux_ir_map.png is the r18 IR map
 at 1.25 times the workload's power, drawn by scripts/ir_map.py.
@@ -106,21 +108,29 @@ Added since:
 Open (each miss of the sign-off runs and of the own scripts has its row in `signoff/pending`):
 
 - Both open sign-off pins and both failing own checks stand as r17 and r18 measured them, on the
-  fourth-pass design. The design that the flow now builds has been taken through detailed
-  routing at most, and not through the post-route rounds, the GDS or any sign-off run.
-- The add clock's insertion is 3.618 ns on global-route parasitics in r23, against 3.5 at
-  sign-off and the 3.2 ns aimed at for global route. Its latest sinks are add pointer slots,
-  whose registers spread over a median of 1,025 um. Fencing the add pointer into the west
-  strip made the slots compact (115 um) but overflowed global routing, because the write side
-  stayed in the logic field (r22). Moving the write side into the channels with it was not
-  tried. The upper levels of the add tree are not held to the channels.
-- One add input register's clock pin slews at 370.6 ps at the typical corner on global-route
-  parasitics (r23), on a leaf of the add input branch, which the clock split step leaves alone
-  to keep those registers' early clock. The post-route rounds list such nets and strengthen
-  their drivers, but they have not run on this design.
-- The core_clk trunk: the trunk stage that left 2.1 um at the default width is gone, and the
-  trunks are held to the pads' Metal2 pins from global route on. Whether that leaves the trunk
-  at the rule's width has not been checked on a routed database of the new flow.
+  fourth-pass design. The design that the flow now builds has been taken into its repair rounds
+  at most, and not to the GDS or through any sign-off run.
+- The add clock's insertion is 4.065 ns on the routed wires of r23 (3.618 ns at its global route,
+  3.363 ns at r24's), against 3.5 at sign-off and the 3.2 ns aimed at for global route. Its
+  latest sinks are add pointer slots, whose registers spread over a median of 1,025 um, so a
+  slot's subtree below its clock gate takes about 1.06 ns, and each upper level with repeaters
+  600 um apart takes 0.42 to 0.58 ns. Fencing the add pointer into the west strip made the slots
+  compact (115 um) but overflowed global routing, because the write side stayed in the logic
+  field (r22). Moving the write side into the channels with it was not tried. The upper levels
+  of the add tree are not held to the channels.
+- Clock pins over 130 ps at the typical corner: 8 on r23's detailed route (worst 175.8 ps),
+  which its first repair round strengthened, and 10 at r24's global route (worst 207.9 ps), on
+  add pointer slot leaves and the add input branch. No sign-off run has judged them.
+- The first repair round of r23 left six add setup paths failing by up to 0.294 ns, through
+  chains of buf_1 placement buffers and hold buffers, and the second round repairs hold alone.
+  With two rounds, the driver strengthening that the old second and third rounds ran no longer
+  runs at all.
+- The core trunk meets its rule on r23's detailed route. The add trunk, now the 70 um from the
+  pad to its root buffers, has 2.1 um at the default width into those buffers' pins, so the
+  trunk check still fails, on `add_clk_in`.
+- 24 SRAM macro buffers drove 16 loads at r24's global route, their pins and the antenna diodes
+  beside them. The flow now gives a macro buffer four pins, which has not yet been taken to
+  global route.
 - The cell count is 47,154 logic cells at `COUNTER_WIDTH` 12 against the planned 31,000
   (runs/cell_count.rst), and utilization grows from 49.6% at placement to 55% after the tree
   and repair, above the 52% that fixed the die.
