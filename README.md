@@ -31,9 +31,10 @@ global routing and were lifted (runs/r22_preroute_trials.rst). A rebuild with th
 width and the core tree at 2.627 ns of insertion, but the add tree at 4.065 ns, and went on into
 its repair rounds. With the SRAM fan-out trees kept from the resizer (runs/r24_bist_tree.rst),
 global route left 2 SRAM pins over their slew limit, against 47. The picture is the
-r18 GDS of the fourth-pass design, drawn by flow/image.py (`make images`), which also drew
-doc/images/homux_placed.png of the placed design; doc/images/homux_ir_map.png is the r18 IR map
-at 1.25 times the workload's power, drawn by scripts/ir_map.py.
+r18 GDS of the fourth-pass design, drawn by flow/image.py (`make images`).
+doc/images/homux_placed.png is the placed design of r24, drawn the same way, with the channel
+mouths kept clear; doc/images/homux_ir_map.png is the r18 IR map at 1.25 times the workload's
+power, drawn by scripts/ir_map.py.
 
 ## Targets and results
 
