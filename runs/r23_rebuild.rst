@@ -151,3 +151,29 @@ registers, clocked at 2.24 ns, to add pointer slots clocked at about 2.9 ns (``g
 15.75 - 12.86 ns). On the worst one the broadcast passes seven buf_1 and buf_2 placement
 buffers of 0.4 to 1.0 ns each and four hold buffers of 0.62 to 0.72 ns each. The second round
 repairs hold alone, so these paths stay unless its routing moves them.
+
+After the first round's reroute (antennas clean, no router violations), its extraction read:
+
+.. code-block:: text
+
+   core_clk  WNS   -0.825 ns  TNS     -1.550 ns  failing 3
+   add_clk   WNS   -1.463 ns  TNS   -101.257 ns  failing 137
+   tx_clk    WNS    0.000 ns  TNS      0.000 ns  failing 0
+   hold slow WNS   -0.457 ns  failing 8
+   clock_slew_typ: 10694 clock pins, worst 191.9 ps, 1 over 130 ps
+
+The worst add path is again the broadcast from ``u_add_capture`` ``a_m[2]`` to a slot
+(``g_slot[31]``), now through a buf_1 of design repair at 1.46 ns and six placement buffers of
+0.53 to 1.32 ns each, and four hold buffers of the first round at 0.65 to 0.81 ns each. The
+reroute lengthened those nets past what the round's estimate saw. The second round repairs hold
+alone, so the flow as committed cannot recover these paths. It was still in its second round
+when this record was written, and its result, the final stage and the GDS are not recorded.
+
+What the rebuild shows
+----------------------
+
+- The core tree and the trunks are met at the cause: 2.627 ns of core insertion and a core trunk
+  at the rule's width on the routed design.
+- The add domain is not: its tree reaches 4.065 ns, and its slots' spread also makes the
+  broadcast from the capture registers long, weakly buffered and hold-padded. Both need the
+  slots together, with the write side beside them, and a second setup round until then.

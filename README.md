@@ -122,10 +122,12 @@ Open (each miss of the sign-off runs and of the own scripts has its row in `sign
 - Clock pins over 130 ps at the typical corner: 8 on r23's detailed route (worst 175.8 ps),
   which its first repair round strengthened, and 10 at r24's global route (worst 207.9 ps), on
   add pointer slot leaves and the add input branch. No sign-off run has judged them.
-- The first repair round of r23 left six add setup paths failing by up to 0.294 ns, through
-  chains of buf_1 placement buffers and hold buffers, and the second round repairs hold alone.
-  With two rounds, the driver strengthening that the old second and third rounds ran no longer
-  runs at all.
+- After the first repair round of r23 and its reroute, add setup fails by 1.463 ns on 137
+  endpoints (core by 0.825 ns on 3). The broadcast from the add capture registers to the spread
+  slots runs through chains of buf_1 placement buffers and the round's hold buffers, and the
+  reroute lengthened it. The second round repairs hold alone, so the flow as committed cannot
+  recover these paths, and with two rounds the driver strengthening that the old second and
+  third rounds ran no longer runs at all.
 - The core trunk meets its rule on r23's detailed route. The add trunk, now the 70 um from the
   pad to its root buffers, has 2.1 um at the default width into those buffers' pins, so the
   trunk check still fails, on `add_clk_in`.
