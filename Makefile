@@ -133,10 +133,11 @@ $(OUT)/8_route.odb: $(OUT)/7_grt.odb $(STAMPS)/route.md5
 	$(OPENROAD_ROUTE) -log $(LOGS)/8_route.log flow/route.tcl > /dev/null
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/8_route.log | tail -3
 
-# Post-route repair on the extracted wires in each mode, then routing and antenna repair. Each
-# round lists the clock nets whose pins slew past the target at the typical corner, strengthens
-# them, and repairs slew, setup and hold; the last round repairs hold alone, so that no buffer of
-# a setup repair speeds a path after it.
+# Post-route repair on the extracted wires in each mode, then routing and antenna repair, in three
+# rounds and a fourth for hold alone, so that no buffer of a setup repair speeds a path after it.
+# Each round lists the clock nets whose pins slew past the target at the typical corner and
+# strengthens them. With one repair round and a hold round, the first round's reroute left add
+# setup failing by 1.46 ns (r23).
 define eco_round
 	@echo "eco $(2): extraction"
 	SOURCE_DB=$(1).odb SPEF=$(1).spef $(OPENROAD) -log $(LOGS)/$(2)_extract.log flow/extract.tcl > /dev/null
@@ -155,15 +156,19 @@ define eco_round
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/$(2)_route.log | tail -3
 endef
 
-eco: $(OUT)/8_eco2.odb
+eco: $(OUT)/8_eco4.odb
 $(OUT)/8_eco.odb: $(OUT)/8_route.odb $(STAMPS)/eco.md5
 	$(call eco_round,8_route,8_eco,1)
 $(OUT)/8_eco2.odb: $(OUT)/8_eco.odb $(STAMPS)/eco.md5
 	$(call eco_round,8_eco,8_eco2,2)
+$(OUT)/8_eco3.odb: $(OUT)/8_eco2.odb $(STAMPS)/eco.md5
+	$(call eco_round,8_eco2,8_eco3,3)
+$(OUT)/8_eco4.odb: $(OUT)/8_eco3.odb $(STAMPS)/eco.md5
+	$(call eco_round,8_eco3,8_eco4,4)
 
 # Final database, netlist, DEF and parasitics, then routed timing in each mode and corner
 final: $(OUT)/final.odb
-$(OUT)/final.odb: $(OUT)/8_eco2.odb $(STAMPS)/final.md5
+$(OUT)/final.odb: $(OUT)/8_eco4.odb $(STAMPS)/final.md5
 	@echo "final: views and extraction"
 	$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl > /dev/null
 	@for mode in func shift; do for corner in slow fast; do \

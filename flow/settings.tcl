@@ -155,7 +155,7 @@ set hold_buffer_pattern sg13g2_dlygate*
 set hold_buffer_reserve 0.05
 # A round from this one on repairs only hold, so that no later buffer speeds a path past its
 # hold repair
-set eco_hold_round 2
+set eco_hold_round 4
 
 # Routing
 # Over the SRAMs a global-routing cell keeps only a track or two on Metal4 and Metal5, which

@@ -177,3 +177,7 @@ What the rebuild shows
 - The add domain is not: its tree reaches 4.065 ns, and its slots' spread also makes the
   broadcast from the capture registers long, weakly buffered and hold-padded. Both need the
   slots together, with the write side beside them, and a second setup round until then.
+
+The flow then went back to three repair rounds and a fourth for hold alone, as in the
+fourth-pass flow, each with the clock-net and SRAM-input strengthening of the fifth round.
+That scheme has not been run on the new design.

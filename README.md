@@ -24,7 +24,8 @@ sign-off run has judged the design that it now builds. The SRAM BIST fan-out get
 macro row and per macro, design repair holds every net to 1.0 ns of slew at placement and at
 global route, the tree's repeaters stand 600 um apart, the add trunk ends at a root buffer on
 its pad, the clock trunks are routed onto the pads' Metal2 pins from the first detailed route,
-and two post-route rounds replace the five. The power grid joins each core supply pad to its own
+and each post-route round also strengthens the clock nets over 130 ps at the typical corner and
+the SRAM inputs over 0.5 ns, in place of a separate fifth round. The power grid joins each core supply pad to its own
 ring side (runs/r21_pad_straps.rst). Fences for the add pointer in the west strip overflowed
 global routing and were lifted (runs/r22_preroute_trials.rst). A rebuild with these changes
 (runs/r23_rebuild.rst) reached detailed routing with no violations, the core trunk at the rule's
@@ -125,9 +126,9 @@ Open (each miss of the sign-off runs and of the own scripts has its row in `sign
 - After the first repair round of r23 and its reroute, add setup fails by 1.463 ns on 137
   endpoints (core by 0.825 ns on 3). The broadcast from the add capture registers to the spread
   slots runs through chains of buf_1 placement buffers and the round's hold buffers, and the
-  reroute lengthened it. The second round repairs hold alone, so the flow as committed cannot
-  recover these paths, and with two rounds the driver strengthening that the old second and
-  third rounds ran no longer runs at all.
+  reroute lengthened it. The second round of that build repaired hold alone. The flow now runs
+  three repair rounds and a hold round again, as the fourth-pass flow did, which has not been
+  run on the new design.
 - The core trunk meets its rule on r23's detailed route. The add trunk, now the 70 um from the
   pad to its root buffers, has 2.1 um at the default width into those buffers' pins, so the
   trunk check still fails, on `add_clk_in`.
@@ -157,7 +158,7 @@ Open (each miss of the sign-off runs and of the own scripts has its row in `sign
 |---|---|
 | `make ci` | The test command: the bench, coverage and mutants beside the flow through placement, then the constraint, floorplan and early sign-off checks, the scan shift and memory BIST simulations of the placed netlist, the read pipeline depth check, the four-state reset check (each with its fault case) and the model tests. CI runs it through `.ci/run`. |
 | `make` | Synthesis, floorplan with pads and macros, scan flops, power grid, placement and scan stitching into `build/flow/`. |
-| `make cts grt route eco final gds` | Clock trees, global routing (which also reports slew, capacitance and fanout violators, the clock-pin slew at the typical corner and the insertion on its parasitics), detailed routing with the clock trunks held to their pads' Metal2 pins, a round of post-route repair and a round for hold alone, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
+| `make cts grt route eco final gds` | Clock trees, global routing (which also reports slew, capacitance and fanout violators, the clock-pin slew at the typical corner and the insertion on its parasitics), detailed routing with the clock trunks held to their pads' Metal2 pins, three rounds of post-route repair and a fourth for hold alone, each strengthening the clock nets over 130 ps at the typical corner, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
 | `make views` | Hand-off views in `build/flow/views/`: abstract LEF, a Liberty timing model per corner, netlist, SPEF and SDC. |
 | `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) with the project's layout checks beside it and its supply checks after it, and fails if any of them failed. With the fourth-pass flow it took 335 minutes from a fresh clone (r18). |
 | `make check-clocks`, `check-trunks`, `check-scan-final`, `check-bist-final`, `check-em`, `ir-map`, `check-antenna-strict` | The own checks on the routed design, the sign-off run's current and voltage files, and the GDS (the kit's antenna deck without credit for a diode off the gate's own connection); each has a `-fault` target or case that must fail. |
