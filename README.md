@@ -25,17 +25,17 @@ macro row and per macro, design repair holds every net to 1.0 ns of slew at plac
 global route, the tree's repeaters stand 600 um apart, the add trunk ends at a root buffer on
 its pad, the clock trunks are routed onto the pads' Metal2 pins from the first detailed route,
 and each post-route round also strengthens the clock nets over 130 ps at the typical corner and
-the SRAM inputs over 0.5 ns, in place of a separate fifth round. The power grid joins each core supply pad to its own
-ring side (runs/r21_pad_straps.rst). Fences for the add pointer in the west strip overflowed
-global routing and were lifted (runs/r22_preroute_trials.rst). A rebuild with these changes
-(runs/r23_rebuild.rst) reached detailed routing with no violations, the core trunk at the rule's
-width and the core tree at 2.627 ns of insertion, but the add tree at 4.065 ns, and went on into
-its repair rounds. With the SRAM fan-out trees kept from the resizer (runs/r24_bist_tree.rst),
-global route left 2 SRAM pins over their slew limit, against 47. The picture is the
-r18 GDS of the fourth-pass design, drawn by flow/image.py (`make images`).
-doc/images/homux_placed.png is the placed design of r24, drawn the same way, with the channel
-mouths kept clear; doc/images/homux_ir_map.png is the r18 IR map at 1.25 times the workload's
-power, drawn by scripts/ir_map.py.
+the SRAM inputs over 0.5 ns, in place of a separate fifth round. The power grid joins each core
+supply pad to its own ring side (runs/r21_pad_straps.rst). Fences for the add pointer in the
+west strip overflowed global routing and were lifted (runs/r22_preroute_trials.rst). A rebuild
+with these changes (runs/r23_rebuild.rst) reached detailed routing with no violations, the core
+trunk at the rule's width and the core tree at 2.627 ns of insertion, but the add tree at 4.065
+ns, and after its first repair round add setup failed by 1.463 ns. With the SRAM fan-out trees
+kept from the resizer (runs/r24_bist_tree.rst), global route left 2 SRAM pins over their slew
+limit, against 47. The picture is the r18 GDS of the fourth-pass design, drawn by flow/image.py
+(`make images`). doc/images/homux_placed.png is the placed design of r24, drawn the same way,
+with the channel mouths kept clear; doc/images/homux_ir_map.png is the r18 IR map at 1.25 times
+the workload's power, drawn by scripts/ir_map.py.
 
 ## Targets and results
 
