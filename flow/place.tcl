@@ -26,6 +26,17 @@ set row_buffer [[ord::get_db] findMaster $sram_row_buffer]
 set macro_buffer [[ord::get_db] findMaster $sram_macro_buffer]
 set buffers 0
 set nets 0
+
+# Add a fan-out buffer on a net, and return it with its output net
+proc fanout_buffer {master net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master sram_fanout_$::buffers]
+  set output [odb::dbNet_create $block sram_fanout_net_$::buffers]
+  incr ::buffers
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  return [list $inst $output]
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -62,22 +73,14 @@ foreach net [$block getNets] {
 
   # Give each row a buffer, and each run of pins on a macro a buffer below it
   dict for {row macros} $rows {
-    set row_inst [odb::dbInst_create $block $row_buffer sram_fanout_$buffers]
-    set row_net [odb::dbNet_create $block sram_fanout_net_$buffers]
-    incr buffers
-    [$row_inst findITerm A] connect $net
-    [$row_inst findITerm X] connect $row_net
+    lassign [fanout_buffer $row_buffer $net] row_inst row_net
     set sum_x 0
     set count 0
     foreach macro_name [lsort [dict keys $macros]] {
       set macro_pins [dict get $macros $macro_name]
       for {set first 0} {$first < [llength $macro_pins]} {incr first $sram_macro_pins} {
         set chunk [lrange $macro_pins $first [expr {$first + $sram_macro_pins - 1}]]
-        set macro_inst [odb::dbInst_create $block $macro_buffer sram_fanout_$buffers]
-        set macro_net [odb::dbNet_create $block sram_fanout_net_$buffers]
-        incr buffers
-        [$macro_inst findITerm A] connect $row_net
-        [$macro_inst findITerm X] connect $macro_net
+        lassign [fanout_buffer $macro_buffer $row_net] macro_inst macro_net
         set chunk_x 0
         foreach iterm $chunk {
           lassign [$iterm getAvgXY] found x y
