@@ -166,8 +166,18 @@ The worst add path is again the broadcast from ``u_add_capture`` ``a_m[2]`` to a
 (``g_slot[31]``), now through a buf_1 of design repair at 1.46 ns and six placement buffers of
 0.53 to 1.32 ns each, and four hold buffers of the first round at 0.65 to 0.81 ns each. The
 reroute lengthened those nets past what the round's estimate saw. The second round repairs hold
-alone, so the flow as committed cannot recover these paths. It was still in its second round
-when this record was written, and its result, the final stage and the GDS are not recorded.
+alone, so the flow as committed cannot recover these paths. The second round routed with no violations and no antenna
+net, and the final stage's routed timing, one mode and corner per session, reads:
+
+.. code-block:: text
+
+   func  slow   setup core_clk  WNS   -0.825 ns  TNS     -1.551 ns  failing 3
+   func  slow   setup add_clk   WNS   -1.483 ns  TNS   -103.732 ns  failing 139
+   func  slow   setup tx_clk    WNS    0.000 ns  TNS      0.000 ns  failing 0
+   func  slow   setup line_clk  WNS    0.000 ns  TNS      0.000 ns  failing 0
+
+Hold is met in both modes at both corners, and shift-mode setup is met. The GDS was being
+written when this record was closed, and no sign-off run has judged this database.
 
 What the rebuild shows
 ----------------------

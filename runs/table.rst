@@ -318,3 +318,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - not reported
      - not counted
      - not reported
+   * - r23_rebuild (second build, final stage)
+     - one repair round and a hold round, final database and routed timing; see runs/r23_rebuild.rst
+     - -1.483 (add_clk, routed), core -0.825
+     - -103.73 (add_clk)
+     - met after repair
+     - 0
+     - 0 router violations, sign-off DRC not run
+     - not reported
+     - not counted
+     - not reported

@@ -30,12 +30,13 @@ supply pad to its own ring side (runs/r21_pad_straps.rst). Fences for the add po
 west strip overflowed global routing and were lifted (runs/r22_preroute_trials.rst). A rebuild
 with these changes (runs/r23_rebuild.rst) reached detailed routing with no violations, the core
 trunk at the rule's width and the core tree at 2.627 ns of insertion, but the add tree at 4.065
-ns, and after its first repair round add setup failed by 1.463 ns. With the SRAM fan-out trees
-kept from the resizer (runs/r24_bist_tree.rst), global route left 2 SRAM pins over their slew
-limit, against 47. The picture is the r18 GDS of the fourth-pass design, drawn by flow/image.py
-(`make images`). doc/images/homux_placed.png is the placed design of r24, drawn the same way,
-with the channel mouths kept clear; doc/images/homux_ir_map.png is the r18 IR map at 1.25 times
-the workload's power, drawn by scripts/ir_map.py.
+ns, and with one repair round and a hold round its final routed timing failed setup by 1.483 ns
+on 139 add endpoints and 0.825 ns on 3 core endpoints, with hold met. With the SRAM fan-out
+trees kept from the resizer (runs/r24_bist_tree.rst), global route left 2 SRAM pins over their
+slew limit, against 47. The picture is the r18 GDS of the fourth-pass design, drawn by
+flow/image.py (`make images`). doc/images/homux_placed.png is the placed design of r24, drawn
+the same way, with the channel mouths kept clear; doc/images/homux_ir_map.png is the r18 IR map
+at 1.25 times the workload's power, drawn by scripts/ir_map.py.
 
 ## Targets and results
 
