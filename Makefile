@@ -29,7 +29,8 @@ SIGNOFF_JOBS := 12
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault
+  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault \
+  pinout check-pinout check-pinout-fault
 
 all: place
 
@@ -236,6 +237,37 @@ check-clocks-fault: $(OUT)/final.odb
 	  echo "check-clocks-fault: a triple-width trunk rule was not caught"; exit 1; \
 	else \
 	  grep "^FAIL" $(LOGS)/check_trunks_fault.log | head -3; echo "check-clocks-fault: triple-width rule caught"; \
+	fi
+
+# Pinout table for chip integration, from the pad table, the settings and the RTL top
+pinout:
+	python3 scripts/pinout.py
+
+# Pinout table against the pads of the routed database
+check-pinout: $(OUT)/final.odb
+	$(OPENROAD_PYTHON) scripts/check_pinout.py $(OUT)/final.odb
+
+# The same check must fail on a table with two adjacent add pads swapped, and on a line it cannot parse
+check-pinout-fault: $(OUT)/final.odb
+	@mkdir -p $(OUT)/fault $(LOGS)
+	python3 scripts/pinout.py --swap 'add_data[0]' 'add_data[1]' --output $(OUT)/fault/pinout_swapped.rst
+	@if $(OPENROAD_PYTHON) scripts/check_pinout.py $(OUT)/final.odb --table $(OUT)/fault/pinout_swapped.rst \
+	  > $(LOGS)/check_pinout_swapped.log 2>&1; then \
+	  echo "check-pinout-fault: the swapped pads were not caught"; exit 1; \
+	else \
+	  grep "^FAIL pad" $(LOGS)/check_pinout_swapped.log; \
+	  [ "$$(grep -c -E '^FAIL pad [0-9]+ \(add_data\[[01]\],' $(LOGS)/check_pinout_swapped.log)" = 2 ] || \
+	    { echo "check-pinout-fault: the check failed without naming both swapped pads"; exit 1; }; \
+	  echo "check-pinout-fault: swapped pads caught"; \
+	fi
+	sed '0,/^     - ``sg13g2_IOPadIn``$$/s//     ``sg13g2_IOPadIn``/' doc/pinout.rst > $(OUT)/fault/pinout_broken.rst
+	@if $(OPENROAD_PYTHON) scripts/check_pinout.py $(OUT)/final.odb --table $(OUT)/fault/pinout_broken.rst \
+	  > $(LOGS)/check_pinout_broken.log 2>&1; then \
+	  echo "check-pinout-fault: the broken table line was not caught"; exit 1; \
+	else \
+	  grep "cannot parse" $(LOGS)/check_pinout_broken.log || \
+	    { echo "check-pinout-fault: the check failed without naming the broken line"; exit 1; }; \
+	  echo "check-pinout-fault: broken table line caught"; \
 	fi
 
 # Constraints on the placed design, in both modes
