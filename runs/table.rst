@@ -328,3 +328,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - not reported
      - not counted
      - not reported
+   * - r26_gate_clones
+     - clock gate clones for spread registers, on the placement of r23, tree stage only; see runs/r26_gate_clones.rst
+     - -0.782 (line_clk, after tree repair), core 0.000, add 0.000
+     - -21.06
+     - not reported
+     - not routed
+     - not run
+     - not reported
+     - not counted
+     - 55% (after tree repair)
