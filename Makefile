@@ -30,7 +30,7 @@ PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
   early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault \
-  pinout check-pinout check-pinout-fault
+  pinout check-pinout check-pinout-fault manifest
 
 all: place
 
@@ -178,14 +178,23 @@ $(OUT)/final.odb: $(OUT)/8_eco4.odb $(STAMPS)/final.md5
 	  grep -E "WNS" $(REPORTS)/final_$${mode}_$$corner.txt; \
 	done; done
 
-# Hand-off views: abstract, timing model of each corner, netlist, parasitics and constraints
+# Hand-off views: abstract, timing model and parasitics of each corner, netlist, and the
+# constraints of each mode, with the GDS beside them
 views: $(OUT)/views/homux_fast.lib
 $(OUT)/views/homux_fast.lib: $(OUT)/final.odb flow/views.tcl
-	@for corner in slow fast; do \
+	@for corner in slow typ fast; do \
 	  echo "views: $$corner"; \
 	  CORNER=$$corner $(OPENROAD) -log $(LOGS)/11_views_$$corner.log flow/views.tcl > /dev/null; \
 	done
+	@echo "views: shift constraints"
+	MODE=shift CORNER=slow $(OPENROAD) -log $(LOGS)/11_views_shift.log flow/views.tcl > /dev/null
 	@ls $(OUT)/views
+
+# Size and checksum of each handed-over file, for the release record
+manifest: $(OUT)/final.gds $(OUT)/views/homux_fast.lib
+	@cd $(OUT) && for file in final.gds views/*; do \
+	  echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; \
+	done
 
 # GDS with every cell's layout, the seal ring, and front-end and metal fill. The kit's filler script
 # needs hours for Activ on a die of this size and leaves the routed rows short of metal, so

@@ -7,10 +7,6 @@
 source flow/settings.tcl
 set out $::env(OUT)
 set target $clock_pin_slew
-set typ_libs [list \
-  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $io_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-  $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
 foreach lib $typ_libs {
   read_liberty $lib
 }

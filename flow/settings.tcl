@@ -18,6 +18,11 @@ set slow_libs [list \
   $io_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
 
+set typ_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $io_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
+
 # The SRAM has no -40 C view, so its -55 C view stands in at the fast corner
 set fast_libs [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
