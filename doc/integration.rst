@@ -144,15 +144,42 @@ For normal operation, tie ``scan_en`` and ``test_mode`` to 0.
 
 For scan shift, set ``test_mode`` and ``scan_en`` to 1 and drive all three
 clock pads (``core_clk``, ``add_clk``, ``tx_clk``) at 25 MHz. ``rst_n`` then
-drives every reset directly, past the reset synchronizers. Scan data enters on
-``add_data`` pads and leaves on ``line_data`` pads. There are at most 32
-chains of at most 400 flip-flops, each on one clock, so a full load takes at
-most 400 shift cycles (16 us). Scan inputs must settle within 10 ns after a
-clock edge at the pads, and scan outputs are valid in the last 10 ns before
-the next edge.
+drives every reset directly, past the reset synchronizers. Chain N enters on
+``add_data[N]`` and leaves on ``line_data[N]``. Each chain holds flip-flops of
+one clock only. The release database has these chains:
 
-The flow's scan insertion step assigns the chains to pads. Only shift is a
-timed mode. Capture cycles with ``scan_en`` at 0 run at the same 25 MHz.
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+     - Scan in
+     - Scan out
+   * - 0 to 7
+     - ``add_clk``
+     - 349 (chain 7: 344)
+     - ``add_data[0]`` to ``add_data[7]``
+     - ``line_data[0]`` to ``line_data[7]``
+   * - 8 to 30
+     - ``core_clk``
+     - 341 (chain 22: 340, chain 30: 327)
+     - ``add_data[8]`` to ``add_data[30]``
+     - ``line_data[8]`` to ``line_data[30]``
+   * - 31
+     - ``tx_clk``
+     - 55
+     - ``add_data[31]``
+     - ``line_data[31]``
+
+A full load therefore takes 349 shift cycles (14 us at 25 MHz). Scan inputs
+must settle within 10 ns after a clock edge at the pads, and scan outputs are
+valid in the last 10 ns before the next edge. The order of the flip-flops in
+each chain is in the flow's scan report, ``reports/scan_chains.txt`` in the
+build folder.
+
+Only shift is a timed mode. Capture cycles with ``scan_en`` at 0 run at the
+same 25 MHz.
 
 Memory BIST
 ===========
