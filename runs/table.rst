@@ -338,3 +338,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - not reported
      - not counted
      - 55% (after tree repair)
+   * - r27_west_field
+     - add pointer and write slots fenced into a west field, from the power grid of r25 through global route; see runs/r27_west_field.rst
+     - met at global route (line_clk -0.393 with both corners loaded)
+     - not reported
+     - not reported
+     - 0
+     - not run
+     - 2.220 (cells after placement repair)
+     - not counted
+     - 51%
