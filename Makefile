@@ -30,7 +30,7 @@ PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
   early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault \
-  pinout check-pinout check-pinout-fault manifest
+  pinout check-pinout check-pinout-fault manifest port-timing
 
 all: place
 
@@ -189,6 +189,13 @@ $(OUT)/views/homux_fast.lib: $(OUT)/final.odb flow/views.tcl
 	@echo "views: shift constraints"
 	MODE=shift CORNER=slow $(OPENROAD) -log $(LOGS)/11_views_shift.log flow/views.tcl > /dev/null
 	@ls $(OUT)/views
+
+# Setup and hold margins of the add, line and SPI buses at their pads, a corner a session
+port-timing: $(OUT)/final.odb
+	@for corner in slow fast; do \
+	  CORNER=$$corner $(OPENROAD) -log $(LOGS)/12_port_timing_$$corner.log flow/port_timing.tcl > /dev/null; \
+	  cat $(REPORTS)/port_timing_$$corner.txt; \
+	done
 
 # Size and checksum of each handed-over file, for the release record
 manifest: $(OUT)/final.gds $(OUT)/views/homux_fast.lib
