@@ -25,7 +25,18 @@ Supplies
 
 Connect all ten core supply pads (five VDD, five VSS) at 1.2 V. The IR-drop
 budget assumes that current enters at every one of them. The four IOVDD and
-four IOVSS pads supply the pad ring at the kit's I/O voltage.
+four IOVSS pads supply the pad ring at the kit's I/O voltage. The HOMUX Pinout
+gives the number, edge and centre of every pad, the supply pads included.
+
+Die and package
+===============
+
+The die is 2,800 um square, with 25 pads on each edge at an 86 um pitch and
+a 70 um square bond pad on each. A seal ring runs round the die. Every layer
+that the kit's design rules hold to a density is filled. The flow's own fill
+places Activ and GatPoly clear of every cell, Metal1 in the filler cells and
+Metal2 to Metal5 over the rows, and the kit's fill script fills Metal1 to
+TopMetal2 everywhere else.
 
 Board conditions
 ================
