@@ -200,7 +200,7 @@ port-timing: $(OUT)/final.odb
 # Size and checksum of each handed-over file, for the release record
 manifest: $(OUT)/final.gds $(OUT)/views/homux_fast.lib
 	@cd $(OUT) && for file in final.gds views/*; do \
-	  echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; \
+	  echo "$$file $$(stat -L -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; \
 	done
 
 # GDS with every cell's layout, the seal ring, and front-end and metal fill. The kit's filler script
