@@ -379,6 +379,52 @@ proc strengthen_macro_inputs {} {
   puts "eco: strengthened $resized SRAM input drivers in place and buffered $buffered"
 }
 
+# Repair each driver over its capacitance limit at the slow corner, which design repair leaves
+# on the extracted wires: a buffer or inverter gets a stronger size, and any other driver, an
+# SRAM's read data among them, a buffer beside it for all its loads. The last round's reroute
+# left two SRAM outputs at up to 82 fF against 64, and a buf_1 at 334 fF against 300 (r25).
+proc repair_capacitance {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set resized 0
+  set buffered 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq "" || [get_property $driver direction] ne "output"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $driver]
+    set on_pad 0
+    foreach member [[$iterm getNet] getITerms] {
+      if {[[[$member getInst] getMaster] isPad]} {
+        set on_pad 1
+      }
+    }
+    if {$on_pad} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set stronger [stronger_cell [get_property $inst ref_name]]
+    if {$stronger ne ""} {
+      replace_cell $inst $stronger
+      puts "eco: $name over its capacitance limit, resized to $stronger"
+      incr resized
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $::eco_far_buffer -buffer_name eco_cap_$buffered \
+      -net_name eco_cap_$buffered -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts "eco: $name over its capacitance limit, $::eco_far_buffer beside it for [llength $loads] loads"
+    incr buffered
+  }
+  puts "eco: $resized drivers resized and $buffered buffered for capacitance"
+}
+
 # Note each cell's master, place and nets before repair
 proc pin_nets {inst} {
   set nets {}
@@ -430,6 +476,9 @@ if {$mode eq "func" && $::env(ROUND) < $eco_hold_round} {
     strengthen_drivers
   }
   repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_pin_swap
+}
+if {$mode eq "func"} {
+  repair_capacitance
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 unset_dont_touch $line_nets
