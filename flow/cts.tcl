@@ -116,7 +116,10 @@ foreach net [lsort -unique $emptied] {
 puts "cts: removed $removed tree buffers left without loads"
 
 # End each listed trunk at a root buffer on the pad's inner edge. The tree builder puts its root
-# at the middle of the sinks, over a millimetre from the add pad.
+# at the middle of the sinks, over a millimetre from the add pad. The add input branch hangs on
+# the root buffer too, so that the trunk ends at one pin: with the branch root on the pad net
+# beside it, the router joined the two buffers' pins with 2.1 um of default-width Metal2 (r23,
+# r25).
 set trunk_root [[ord::get_db] findMaster $cts_root_buffer]
 foreach clock $trunk_root_clocks {
   set pad_pin [[$block findInst u_pad_$clock] findITerm p2c]
@@ -126,7 +129,7 @@ foreach clock $trunk_root_clocks {
   $root_net setSigType CLOCK
   set moved 0
   foreach iterm [$pad_net getITerms] {
-    if {$iterm eq $pad_pin || [string match add_clk_branch* [[$iterm getInst] getName]]} {
+    if {$iterm eq $pad_pin} {
       continue
     }
     $iterm disconnect
