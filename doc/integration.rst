@@ -64,6 +64,42 @@ therefore reads the pad delay from the tables and excludes the outside pad
 pins from the limit check, with that reason. The input edge matters because it
 moves the delay of the input pad.
 
+Board timing
+============
+
+The port timing of the HOMUX Interface holds under these board conditions,
+and the release database meets it with the margins below. A margin is how
+far a signal at the pad may move beyond the interface's window before HOMUX
+misses, at the worse corner of the two (slow for setup, fast for hold). They
+come from the final database and each corner's extracted parasitics, timed one
+corner at a time (``make port-timing``, release run r25).
+
+.. list-table:: Port margins on the release database
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - Ports
+     - Window in the HOMUX Interface
+     - Setup margin
+     - Hold margin
+   * - ``add_data``, ``add_j1``, ``add_fp``, ``add_par``
+     - Valid 1.0 to 5.8 ns after ``add_clk`` rises at its pad
+     - 2.319 ns
+     - 1.219 ns
+   * - ``line_data``, ``line_fp``
+     - Changes no earlier than ``line_clk`` rises, stable 8.4 ns before the
+       next rise
+     - 1.999 ns
+     - 0.076 ns
+   * - ``spi_miso``
+     - At most 10 ns from its register to the pad
+     - 5.576 ns
+     -
+
+The line bus has little hold margin at the fast corner, so route
+``line_clk`` and the line bus with matched lengths, as the serializer section
+below asks, and do not delay ``line_clk`` on the board.
+
 Add bus
 =======
 
