@@ -240,6 +240,8 @@ duration, so run it before you provision traffic or in a maintenance window.
 #. Read BIST_PASS. If it is 0, BIST_FAIL_LO and BIST_FAIL_HI name the failing
    macros (0 to 11).
 
-A start while BIST_BUSY is 1 is ignored. After the run, every slot re-centres
-and acquires a new pointer with NDF, which the NDF counter of each head counts
-once.
+A run takes 5,120 ``core_clk`` cycles (44 us at 116.64 MHz) for all twelve
+SRAMs at once. In the simulation of the release netlist, polling STATUS over
+SPI, BIST_DONE was read 49.4 us after BIST_START was written. A start while
+BIST_BUSY is 1 is ignored. After the run, every slot re-centres and acquires a
+new pointer with NDF, which the NDF counter of each head counts once.
