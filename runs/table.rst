@@ -348,3 +348,23 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.220 (cells after placement repair)
      - not counted
      - 51%
+   * - r25_release
+     - release run: make signoff from a clean clone of a03464d to the filled GDS, views and the whole sign-off; see runs/r25_release.rst
+     - +0.07 (routed, all clocks), setup met in both modes
+     - 0.00
+     - met, worst +0.05 (routed)
+     - 0
+     - clean (sign-off DRC); 0 router violations
+     - 2.396 (final database)
+     - 47,158 logic cells
+     - 55% (final database)
+   * - r28_west_field_routed
+     - r27 with the add input registers fixed beside their pads and clock nets held to 8 loads, through global route, detailed route not finished; see runs/r28_west_field_routed.rst
+     - met at global route (line_clk -0.447 with both corners loaded)
+     - not reported
+     - not reported
+     - 0
+     - 36 at 80% of the 4th iteration (unfinished)
+     - not reported
+     - not counted
+     - not reported
