@@ -28,6 +28,11 @@ budget assumes that current enters at every one of them. The four IOVDD and
 four IOVSS pads supply the pad ring at the kit's I/O voltage. The HOMUX Pinout
 gives the number, edge and centre of every pad, the supply pads included.
 
+On the testbench's sustained workload, the sign-off puts the release
+database's power at 97.7 mW at the typical corner, the output pads included.
+The static IR drop at 1.25 times that power is 0.31% on VDD and 0.35% on VSS
+with current entering at all ten core supply pads.
+
 Die and package
 ===============
 
@@ -245,3 +250,30 @@ SRAMs at once. In the simulation of the release netlist, polling STATUS over
 SPI, BIST_DONE was read 49.4 us after BIST_START was written. A start while
 BIST_BUSY is 1 is ignored. After the run, every slot re-centres and acquires a
 new pointer with NDF, which the NDF counter of each head counts once.
+
+Known limits
+============
+
+Release 1.0 is not signed off. These limits of the release database are
+open, each with its row in the project's pending list (``signoff/pending``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Limit
+     - Release database
+     - Effect on the card
+   * - Capacitance at SRAM read data outputs
+     - Four outputs load up to 82.21 fF against the SRAM's 64 fF limit, and
+       one buffer 334.3 fF against 300, at the slow corner
+     - None measured. Setup and hold are met with these loads, but the SRAM
+       outputs run outside their characterised range.
+   * - Add clock insertion
+     - 3.637 ns from the ``add_clk`` pad against 3.5
+     - None. The add bus margins above include it.
+   * - Add clock trunk
+     - 2.1 um of the trunk at the default width, between its root buffers'
+       pins
+     - None measured.
+

@@ -10,68 +10,88 @@ thresholds, the pointer and parity counters, and the memory BIST.
 
 ![Routed HOMUX layout with seal ring and fill](doc/images/homux_routed.png)
 
-The design is **not signed off**. The last whole sign-off run, r17, judged the final database of
-the fourth-pass flow (rebuilt byte for byte from a fresh clone of commit 232544e by `make
-signoff` in r18) and ended SIGNOFF OPEN: 27 checks pass, and electrical and clocks are open,
-each with one failing pin under its row of `signoff/pending`. One SRAM BIST address pin slews at
-0.791 ns against 0.595, and one clock pin at 179 ps against 150 ps at the typical corner. Setup
-and hold are met in both modes at every corner, and LVS, DRC, gate simulation, power and IR
-pass. Two of the project's own checks fail, with rows of their own: the add clock's insertion
-(3.751 ns against 3.5) and 2.1 um of the core clock's trunk at the default width.
+HOMUX 1.0 is **not signed off**. Release 1.0 is the design that commit a03464d builds, tagged
+`v1.0`. Its release run r25 rebuilt it with `make signoff` from a clean clone and an empty build
+folder, to the filled GDS and views in 214 minutes (runs/r25_release.rst). `signoff run
+--release` on that build ended SIGNOFF FAIL, with 28 checks passed. Electrical fails on
+capacitance at five pins, four SRAM read data outputs (up to 82.21 fF against 64) and one buffer
+(334.3 fF against 300). Setup and hold are met in both modes at every corner. The clock-pin slew
+and the SRAM BIST address slew, open in r17, now pass, so clocks and electrical also fail on the
+two pending rows that the release commit still kept for them, which the sign-off asks to
+remove. Three of the project's own checks fail: the add clock's insertion (3.637 ns against
+3.5), 2.1 um of the add clock's trunk at the default width, and the EM report, which finds two
+standard cells' Metal1 VSS pins at 132.1% of the derated limit. The `--record` run of `make
+signoff` gave the same result on every check that it had finished, and was still in its DRC
+check when the project landed. Each miss has its row in `signoff/pending`. The picture is the
+release run's GDS, drawn by flow/image.py (`make images`).
 
-The flow has since been changed before routing to meet those items at their cause, and no
-sign-off run has judged the design that it now builds. The SRAM BIST fan-out gets a buffer per
-macro row and per macro, design repair holds every net to 1.0 ns of slew at placement and at
-global route, the tree's repeaters stand 600 um apart, the add trunk ends at a root buffer on
-its pad, the clock trunks are routed onto the pads' Metal2 pins from the first detailed route,
-and each post-route round also strengthens the clock nets over 130 ps at the typical corner and
-the SRAM inputs over 0.5 ns, in place of a separate fifth round. The power grid joins each core
-supply pad to its own ring side (runs/r21_pad_straps.rst). Fences for the add pointer in the
-west strip overflowed global routing and were lifted (runs/r22_preroute_trials.rst). A rebuild
-with these changes (runs/r23_rebuild.rst) reached detailed routing with no violations, the core
-trunk at the rule's width and the core tree at 2.627 ns of insertion, but the add tree at 4.065
-ns, and with one repair round and a hold round its final routed timing failed setup by 1.483 ns
-on 139 add endpoints and 0.825 ns on 3 core endpoints, with hold met. With the SRAM fan-out
-trees kept from the resizer (runs/r24_bist_tree.rst), global route left 2 SRAM pins over their
-slew limit, against 47. The picture is the r18 GDS of the fourth-pass design, drawn by
-flow/image.py (`make images`). doc/images/homux_placed.png is the placed design of r24, drawn
-the same way, with the channel mouths kept clear; doc/images/homux_ir_map.png is the r18 IR map
-at 1.25 times the workload's power, drawn by scripts/ir_map.py.
+## Release 1.0
+
+HOMUX 1.0 hands over, for the die as routed in r25:
+
+- the GDS with seal ring and fill,
+- an abstract LEF of the die and Liberty timing models at the slow, typical and fast corners,
+- the final netlist, the SPEF of each corner, and the SDC of the `func` and `shift` modes,
+- the pinout (HOMUX Pinout, checked against the release database by `make check-pinout`) and the
+  integration notes (HOMUX Integration Notes).
+
+runs/r25_release.rst lists each file with its size and checksum. The release run built the GDS,
+the netlist, the abstract and the slow and fast models. The typical model, the corner SPEFs and
+the shift SDC come from `make views` of a later commit, run on the release build; the models that
+both made are the same byte for byte.
+
+What stays open in 1.0, each with its row in `signoff/pending`:
+
+- Capacitance at four SRAM read data outputs and one buffer, left by the last repair round's
+  reroute. The flow's repair rounds now resize or buffer such drivers, which no build has routed.
+- The add clock's insertion, 3.637 ns against 3.5. Its latest pins are add pointer slots spread
+  over the die. Fencing the slots with their write slots into a west field gave 2.909 ns at
+  global route (r27), which is not yet routed or in the flow.
+- 2.1 um of the add trunk at the default width, between its two root buffers' pins. The flow now
+  hangs the add input branch on the root buffer, so that the trunk ends at one pin, which no
+  build has routed.
+- Supply EM: two standard cells' Metal1 VSS pins carry 132.1% of the derated limit
+  (`u_core.u_frame_gen.g_lane[0].g_slot[5].value[5]_reg` at (2443.2, 1466.9) um, 0.120 mA over
+  0.26 um), beside a VSS grid wire at 91.1%, in the east of the logic field. On r17's grid the
+  worst VSS wire read 57.6%. The cause has not been examined.
+
+The commits after a03464d change the flow only in these repairs and in the views, so `make
+signoff` on main no longer builds release 1.0; `git checkout v1.0` does. The IR map
+(doc/images/homux_ir_map.png) is drawn by scripts/ir_map.py from the `--release` run's voltage
+files at 1.25 times the workload's power.
 
 ## Targets and results
 
-Figures are from the whole sign-off run r17 (on the final database of r16) unless the run
-column names another. They describe the fourth-pass design, not the one that the flow now
-builds. The flow's own routed timing scales the extracted capacitance by 1.12 and
-0.88 at the slow and fast corners, as the sign-off does, and gives the same setup and hold
-figures.
+Figures are from the release run r25 unless the run column names another. The flow's own
+routed timing scales the extracted capacitance by 1.12 and 0.88 at the slow and fast corners,
+as the sign-off does.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Line rate | 2,488.32 Mb/s | 2,488.32 Mb/s | r17, goal `bench_line_mbps` |
-| Setup, slow corner, 5% OCV, extracted | >= 0 | met, worst 0.032 ns (-0.453 ns on 3 endpoints in r13) | r17 |
-| Hold, all corners and both modes | >= 0 | met, worst 0.052 ns | r17 |
-| Port budgets and skew at port registers | pass | pass, tx port registers within 0.13 ns of their mean | r17 |
-| Clock-pin slew at the typical corner | <= 150 ps | 179 ps on 1 of 10,670 clock pins (188 ps on 5 in r13) | r17 |
-| Slew, capacitance and fanout, all corners | within Liberty's | one SRAM BIST address pin at 0.791 ns against 0.595 in slew; capacitance and fanout pass | r17 |
-| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 3.36, tx 2.01, add 3.751 ns | r18, `scripts/clock_insertion.py` |
-| Transmit insertion to the line launching flops | <= 3.0 ns | 2.01 ns | r18 |
-| Clock trunks at twice width and spacing | on routed nets | add and tx pass; 2.1 um of `core_clk_in` at default width | r18, `scripts/check_trunks.py` |
-| Routing on Metal1 to Metal5, no open, short or marker | pass | pass | r17 |
-| Antennas | none | none by the sign-off, and none by the kit's deck without credit for a diode off the gate's own connection (`make check-antenna-strict`, 31 rules) | r17 |
-| Static IR drop at the workload's power | <= 1.6% per rail | VDD 0.34%, VSS 0.26% | r17 |
-| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.42%, VSS 0.32% | r17, `scripts/ir_map.py` |
-| Supply EM, 70% of half the LEF DC limit | < 100% | VDD wires 54.0%, vias 6.0%; VSS wires 57.6%, vias 4.5%; pad straps under 2.5% | r17, `scripts/em_report.py` |
-| Power on the workload | reported | 98.3 mW, of which pads 50.0 and clock 17.9 | r17 |
-| Memory BIST on all 12 SRAMs, final netlist | pass | pass | r18, `make check-bist-final` |
-| Scan shift through every chain, final netlist | pass | 32 chains, 10,670 flops | r18, `make check-scan-final` |
-| Read pipeline depth | 5 core cycles | 5 on every lane | `make check-pipeline` |
-| Core utilization, placed design | <= 52% | 49.6% (2,800 um die) | `make check-floorplan` |
-| Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 47,154 logic cells | runs/cell_count.rst |
-| Bench coverage | 90% lines and branches | 99.4% lines, 98.0% branches | r17 |
-| Bench mutants | 85% / 70% caught | 30 of 30 / 20 of 20 | r17 |
-| LVS with seal ring and fill | clean | clean | r17 |
-| DRC with seal ring and fill | clean | clean on the main deck, densities, wells and extra rules; 1,130 Pad.fR markers where bond pads meet their I/O cells, which sign-off does not count | r17 |
+| Line rate | 2,488.32 Mb/s | 2,488.3 Mb/s | r25, goal `bench_line_mbps` |
+| Setup, slow corner, 5% OCV, extracted | >= 0 | met, worst 0.067 ns | r25 |
+| Hold, all corners and both modes | >= 0 | met, worst 0.050 ns | r25 |
+| Port budgets and skew at port registers | pass | pass; add bus margins 2.319 ns setup and 1.219 ns hold, line bus 1.999 and 0.076 ns | r25, `make port-timing` |
+| Clock-pin slew at the typical corner | <= 150 ps | pass (127.4 ps worst by the flow's check before the last reroute) | r25 |
+| Slew, capacitance and fanout, all corners | within Liberty's | slew and fanout pass; capacitance fails on 5 pins, worst SRAM `g_ram[4]` `B_DOUT[2]` 82.21 fF against 64 | r25 |
+| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.648, tx 1.605, add 3.637 ns | r25, `scripts/clock_insertion.py` |
+| Transmit insertion to the line launching flops | <= 3.0 ns | 1.605 ns | r25 |
+| Clock trunks at twice width and spacing | on routed nets | core and tx pass; 2.1 um of `add_clk_in` at default width | r25, `scripts/check_trunks.py` |
+| Routing on Metal1 to Metal5, no open, short or marker | pass | pass | r25 |
+| Antennas | none | none by the sign-off; none (31 rules, 0 markers) by the kit's deck without credit for a diode off the gate's own connection | r25, `make check-antenna-strict` |
+| Static IR drop at the workload's power | <= 1.6% per rail | VDD 0.25%, VSS 0.28% | r25 |
+| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.313%, VSS 0.348% | r25, `scripts/ir_map.py` |
+| Supply EM, 70% of half the LEF DC limit | < 100% | fails: two Metal1 VSS pins of standard cells at 132.1%; VSS grid wires 91.1%, vias 5.5%; VDD wires 40.9%, pins 62.4%, vias 5.5%; pad straps and ring rails 0.0% | r25, `scripts/em_report.py` |
+| Power on the workload | reported | 97.7 mW | r25 |
+| Memory BIST on all 12 SRAMs, final netlist | pass | pass, done 49.4 us after the start | r25, `make check-bist-final` |
+| Scan shift through every chain, final netlist | pass | 32 chains, 10,670 flops | r25, `make check-scan-final` |
+| Read pipeline depth | 5 core cycles | 5 on every lane | r25, `make check-pipeline` |
+| Core utilization, placed design | <= 52% | 49.8% (2,800 um die) | r25, `make check-floorplan` |
+| Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 47,158 logic cells | r25, runs/cell_count.rst |
+| Bench coverage | 90% lines and branches | pass | r25 |
+| Bench mutants | 85% / 70% caught | pass | r25 |
+| LVS with seal ring and fill | clean | clean | r25 |
+| DRC with seal ring and fill | clean | clean (the `--release` run's check) | r25 |
 
 ## Die size
 
@@ -88,65 +108,31 @@ the tree and global-route repair.
 
 ## Status
 
-Closed on the fourth pass: the whole sign-off run (r17), which ended SIGNOFF OPEN with every
-failing item under its row of `signoff/pending`; the GDS and hand-off views of the final
-database; the strict antenna check, the EM report, the IR map and the layout picture; and
-`make signoff` end to end from a fresh clone (r18), which rebuilt r16's design byte for byte, so
-the round-1 database that r14 kept made no difference.
+The release run r25 is the first whole sign-off of the flow that the closure work since r17
+built. Against r17 (the fourth pass), it closed the SRAM BIST address slew with a planned buffer
+tree per macro row, the clock-pin slew with repair of the clock nets in every round, and the
+core trunk, which is now held to its pad's pin from global route on. The add tree is 0.11 ns
+faster (3.637 against 3.751 ns), and the four repair rounds took 132 minutes against 129, with
+no separate trunk stage (runs/r25_release.rst). The power grid joins each core supply pad to its
+own ring side (runs/r21_pad_straps.rst), and the EM report judges the pad ring's rails at their
+drawn width (runs/r20_pad_ring_em.rst).
 
-Added since:
+Trials for the add tree since r23, judged before routing:
 
-- The power grid joins the ring to the ten core supply pads alone, each by one strap of its own
-  net to its own ring side, so no strap, TopVia2 array or port shape is left over the other
-  pads (runs/r21_pad_straps.rst). pdngen's straps had stopped short of the ring's TopMetal2
-  sides, and the north and south pads fed nothing. The new grid has been built through global
-  route only, not yet routed to a GDS or checked for DRC and LVS.
-- The EM report judges the pad ring's rails at the width that the kit's I/O cells draw them,
-  and every pin, so no line is left unjudged (runs/r20_pad_ring_em.rst, on the earlier grid).
-  The plan derives the grid's widths from the measured power (HOMUX Specification, Sizes and
-  margins, Power grid).
-- The pre-route changes above (r22 to r24) and the RTL freeze at commit 4a0e072 (HOMUX
-  Specification, RTL freeze).
+- Clock gate clones for spread registers made the add tree later (runs/r26_gate_clones.rst).
+- The add pointer's slots fenced with their write slots into a west field reached 2.909 ns at
+  global route with no overflow and no clock pin over 130 ps (runs/r27_west_field.rst). Its flow
+  is on the branch `west-field`. The add input registers left their pads there, and the H1
+  gated root drives 32 loads, so it is not yet in the flow.
 
-Open (each miss of the sign-off runs and of the own scripts has its row in `signoff/pending`):
+Open beyond the rows of `signoff/pending`:
 
-- Both open sign-off pins and both failing own checks stand as r17 and r18 measured them, on the
-  fourth-pass design. The design that the flow now builds has been taken into its repair rounds
-  at most, and not to the GDS or through any sign-off run.
-- The add clock's insertion is 4.065 ns on the routed wires of r23 (3.618 ns at its global route,
-  3.363 ns at r24's), against 3.5 at sign-off and the 3.2 ns aimed at for global route. Its
-  latest sinks are add pointer slots, whose registers spread over a median of 1,025 um, so a
-  slot's subtree below its clock gate takes about 1.06 ns, and each upper level with repeaters
-  600 um apart takes 0.42 to 0.58 ns. Fencing the add pointer into the west strip made the slots
-  compact (115 um) but overflowed global routing, because the write side stayed in the logic
-  field (r22). Moving the write side into the channels with it was not tried. The upper levels
-  of the add tree are not held to the channels.
-- Clock pins over 130 ps at the typical corner: 8 on r23's detailed route (worst 175.8 ps),
-  which its first repair round strengthened, and 10 at r24's global route (worst 207.9 ps), on
-  add pointer slot leaves and the add input branch. No sign-off run has judged them.
-- After the first repair round of r23 and its reroute, add setup fails by 1.463 ns on 137
-  endpoints (core by 0.825 ns on 3). The broadcast from the add capture registers to the spread
-  slots runs through chains of buf_1 placement buffers and the round's hold buffers, and the
-  reroute lengthened it. The second round of that build repaired hold alone. The flow now runs
-  three repair rounds and a hold round again, as the fourth-pass flow did, which has not been
-  run on the new design.
-- The core trunk meets its rule on r23's detailed route. The add trunk, now the 70 um from the
-  pad to its root buffers, has 2.1 um at the default width into those buffers' pins, so the
-  trunk check still fails, on `add_clk_in`.
-- 24 SRAM macro buffers drove 16 loads at r24's global route, their pins and the antenna diodes
-  beside them. The flow now gives a macro buffer four pins, which has not yet been taken to
-  global route.
-- The cell count is 47,154 logic cells at `COUNTER_WIDTH` 12 against the planned 31,000
-  (runs/cell_count.rst), and utilization grows from 49.6% at placement to 55% after the tree
-  and repair, above the 52% that fixed the die.
-- The bench's runs take about 150 s in all against sign-off's 40 s aim (147 s against 219 s
-  before, back to back on a shared machine). Verilator evaluates all 714 clock gates at every
-  time step, so the time follows the number of clock edges and frames. The runs now put every
-  edge on a core_clk edge and stop when their checks are done, and most of what is left is the
-  design's lock and re-lock time (runs/bench_time.rst). Gate simulation and mutants stay slow,
-  and the new clock duty cycle has not yet run on a netlist. CI took 24.6 minutes in a
-  rehearsal from a fresh clone with an empty HOME, against the 20 aimed at; its flow through
-  placement is now its longest part.
+- The cell count is 47,158 logic cells at `COUNTER_WIDTH` 12 against the planned 31,000
+  (runs/cell_count.rst), and utilization grows from 49.8% at placement to 55% in the final
+  database, above the 52% that fixed the die.
+- The bench's runs take about 150 s in all against sign-off's 40 s aim (runs/bench_time.rst).
+  Verilator evaluates all 714 clock gates at every time step. CI took 24.6 minutes in a
+  rehearsal from a fresh clone with an empty HOME, against the 20 aimed at.
 - When a re-lock follows resets of several domains at once (the bist, spi and concat runs), 8 to
   12 slots first send an NDF with a pointer one byte off, then wrong SPEs, and correct the
   pointer with a second NDF two or three frames later. The single-domain reset runs show none.
@@ -159,10 +145,11 @@ Open (each miss of the sign-off runs and of the own scripts has its row in `sign
 |---|---|
 | `make ci` | The test command: the bench, coverage and mutants beside the flow through placement, then the constraint, floorplan and early sign-off checks, the scan shift and memory BIST simulations of the placed netlist, the read pipeline depth check, the four-state reset check (each with its fault case) and the model tests. CI runs it through `.ci/run`. |
 | `make` | Synthesis, floorplan with pads and macros, scan flops, power grid, placement and scan stitching into `build/flow/`. |
-| `make cts grt route eco final gds` | Clock trees, global routing (which also reports slew, capacitance and fanout violators, the clock-pin slew at the typical corner and the insertion on its parasitics), detailed routing with the clock trunks held to their pads' Metal2 pins, three rounds of post-route repair and a fourth for hold alone, each strengthening the clock nets over 130 ps at the typical corner, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
-| `make views` | Hand-off views in `build/flow/views/`: abstract LEF, a Liberty timing model per corner, netlist, SPEF and SDC. |
-| `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) with the project's layout checks beside it and its supply checks after it, and fails if any of them failed. With the fourth-pass flow it took 335 minutes from a fresh clone (r18). |
+| `make cts grt route eco final gds` | Clock trees, global routing (which also reports slew, capacitance and fanout violators, the clock-pin slew at the typical corner and the insertion on its parasitics), detailed routing with the clock trunks held to their pads' Metal2 pins, three rounds of post-route repair and a fourth for hold alone, each strengthening the clock nets over 130 ps at the typical corner and repairing drivers over their capacitance limit, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
+| `make views` | Hand-off views in `build/flow/views/`: abstract LEF, a Liberty timing model and the SPEF of each corner (slow, typical, fast), the netlist, and the SDC of each mode. `make manifest` lists the GDS and the views with their sizes and checksums. |
+| `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) with the project's layout checks beside it and its supply checks after it, and fails if any of them failed. In the release run (r25) it took 214 minutes from a clean clone to the GDS and views, and its sign-off run, at twelve jobs beside a second run, was still in DRC after 100 minutes. |
 | `make check-clocks`, `check-trunks`, `check-scan-final`, `check-bist-final`, `check-em`, `ir-map`, `check-antenna-strict` | The own checks on the routed design, the sign-off run's current and voltage files, and the GDS (the kit's antenna deck without credit for a diode off the gate's own connection); each has a `-fault` target or case that must fail. |
+| `make pinout`, `check-pinout`, `port-timing` | The pinout table (HOMUX Pinout) from the pad table, its check against the routed database (with `check-pinout-fault`), and the setup and hold margins of the add, line and SPI buses at their pads. |
 | `signoff run signoff/homux.toml` | The sign-off. Only SIGNOFF PASS is signed off. `-D flow=NAME` judges a copy kept under `build/NAME`. |
 | `python3 -m pytest -q tests` | The reference model's tests. |
 
