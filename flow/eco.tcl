@@ -31,6 +31,16 @@ read_spef -corner slow ${spef_base}_slow.spef
 read_spef -corner fast ${spef_base}_fast.spef
 report_stage ${stage}_${mode}_before
 
+# Tell whether a net reaches a pad
+proc on_pad_net {net} {
+  foreach member [$net getITerms] {
+    if {[[[$member getInst] getMaster] isPad]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Buffer the far loads of each weak driver on a failing path. Where a wire must run around an
 # SRAM, the router takes up to a millimetre more than the placer saw, and the resizer's own
 # buffering works on the shorter estimate.
@@ -55,13 +65,7 @@ proc buffer_far_loads {} {
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getType] ne "CORE"} {
       continue
     }
-    set on_pad 0
-    foreach member [[$iterm getNet] getITerms] {
-      if {[[[$member getInst] getMaster] isPad]} {
-        set on_pad 1
-      }
-    }
-    if {$on_pad} {
+    if {[on_pad_net [$iterm getNet]]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -398,13 +402,7 @@ proc repair_capacitance {} {
       continue
     }
     set iterm [sta::sta_to_db_pin $driver]
-    set on_pad 0
-    foreach member [[$iterm getNet] getITerms] {
-      if {[[[$member getInst] getMaster] isPad]} {
-        set on_pad 1
-      }
-    }
-    if {$on_pad} {
+    if {[on_pad_net [$iterm getNet]]} {
       continue
     }
     set inst [get_cells -of_objects $driver]
