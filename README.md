@@ -124,6 +124,9 @@ Trials for the add tree since r23, judged before routing:
   global route with no overflow and no clock pin over 130 ps (runs/r27_west_field.rst). Its flow
   is on the branch `west-field`. The add input registers left their pads there, and the H1
   gated root drives 32 loads, so it is not yet in the flow.
+- With those two fixed (runs/r28_west_field_routed.rst), global route read the add tree at
+  3.660 ns, because a leaf net of the macro tree crosses two macro rows on Metal5. Its detailed
+  route had not ended when this was written.
 
 Open beyond the rows of `signoff/pending`:
 
