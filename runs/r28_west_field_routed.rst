@@ -290,8 +290,8 @@ threads, and the run had not ended when this record was written:
 
 r25 ended with no violation after its 11th iteration and 20 antenna nets (``ANT-0002``). This
 run follows r25 within 6 to 21% at every iteration so far, so the fenced add side and its extra
-Metal4 demand look routable, but that rests on the iterations seen. The run was left going when the
-project landed, and none of its routed figures is recorded.
+Metal4 demand look routable, but that rests on the iterations seen. The run then stopped in its 4th
+iteration without writing a database, so none of its routed figures exists.
 
 What failed or went unchecked
 -----------------------------
@@ -305,7 +305,8 @@ What failed or went unchecked
   early branch, but the add paths were read only in the stage totals.
 - The fanout step adds a level to the whole core register tree. Its effect on core hold
   padding was read only in the buffer counts.
-- Detailed routing had not ended at the time of writing. The routed insertion, the trunk rule,
-  the final violation and antenna counts and the routed timing before repair were not read.
+- Detailed routing stopped in its 4th iteration without a database. The routed insertion, the
+  trunk rule, the final violation and antenna counts and the routed timing before repair were
+  not read.
 - The step was judged against r25 and r27 only at the stage reports and on one placement. The
   fixed register places and the fanout step were not tried on another placement.

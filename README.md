@@ -126,7 +126,7 @@ Trials for the add tree since r23, judged before routing:
   gated root drives 32 loads, so it is not yet in the flow.
 - With those two fixed (runs/r28_west_field_routed.rst), global route read the add tree at
   3.660 ns, because a leaf net of the macro tree crosses two macro rows on Metal5. Its detailed
-  route had not ended when this was written.
+  route stopped in its 4th iteration without a database.
 
 Open beyond the rows of `signoff/pending`:
 
