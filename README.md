@@ -134,7 +134,7 @@ Open beyond the rows of `signoff/pending`:
   (runs/cell_count.rst), and utilization grows from 49.8% at placement to 55% in the final
   database, above the 52% that fixed the die.
 - The bench's runs take about 150 s in all against sign-off's 40 s aim (runs/bench_time.rst).
-  Verilator evaluates all 714 clock gates at every time step. CI took 24.6 minutes in a
+  Verilator evaluates all 714 clock gates at every time step. CI took 23.7 minutes in a
   rehearsal from a fresh clone with an empty HOME, against the 20 aimed at.
 - When a re-lock follows resets of several domains at once (the bist, spi and concat runs), 8 to
   12 slots first send an NDF with a pointer one byte off, then wrong SPEs, and correct the
