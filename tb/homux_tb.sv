@@ -42,6 +42,12 @@ module homux_tb;
   localparam int COUNT_NDF = 2;
   localparam int COUNT_PARITY = 3;
 
+  // Frames from the release of an add reset until every head carries checked traffic
+  // The add side needs three equal pointers again, or six H2 bytes when the upstream justifies in the third, and
+  // stores nothing before that. One frame to the first add_fp, two J1 windows, the NDF and one SPE add five more,
+  // and one frame is spare.
+  localparam int ADD_RELOCK_FRAMES = 12;
+
   localparam int FILL_LOW_DEFAULT = 56;
   localparam int FILL_HIGH_DEFAULT = 72;
 
@@ -373,6 +379,13 @@ module homux_tb;
     end
   endtask
 
+  // Expect one NDF per head in the re-lock after a reset, and clean traffic after it
+  task automatic arm_relock();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_checker.relock_armed[slot] = u_checker.head_of[slot] == slot;
+    end
+  endtask
+
   task automatic relax_all(input logic keep_framing);
     u_checker.frame_strict = keep_framing;
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -638,9 +651,10 @@ module homux_tb;
     end
     add_slow = 1'b0;
     spi_write(REG_CONTROL, 8'h00);
+    arm_relock();
     expect_register(REG_ID, 8'hFF, 8'h48, "ID right after the resets");
     wait_map_applied(300.0);
-    wait_ready(8);
+    wait_ready(ADD_RELOCK_FRAMES);
     check_all();
     wait_frames(1);
     check_pointer_counters(0, 11, 1);
@@ -657,11 +671,17 @@ module homux_tb;
     check_all();
 
     relax_all(1'b1);
-    u_source.justify_enable = 1'b0;
     domain_reset(CONTROL_ADD_RESET, 15.0, "add");
-    wait_ready(8);
+    arm_relock();
+
+    // Justify every head while the add side acquires its pointers again, one third in each of the next three
+    // add frames. No byte may be stored by a rule that the add side cannot yet apply.
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_source.holdoff[slot] = 0;
+      u_source.justify_countdown[slot] = slot % 3;
+    end
+    wait_ready(ADD_RELOCK_FRAMES);
     check_all();
-    u_source.justify_enable = 1'b1;
     expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS after the add reset");
     wait_frames(1);
   endtask
@@ -673,6 +693,7 @@ module homux_tb;
 
     relax_all(1'b0);
     domain_reset(CONTROL_CORE_RESET, 15.0, "core");
+    arm_relock();
     wait_ready(8);
     check_all();
     expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS after the core reset");
@@ -696,6 +717,7 @@ module homux_tb;
         fail($sformatf("second frame after transmit reset trial %0d not 9720 words after the first", trial));
       end
     end
+    arm_relock();
     wait_ready(8);
     check_all();
     wait_frames(1);
@@ -986,7 +1008,8 @@ module homux_tb;
     expect_register(REG_ID, 8'hFF, 8'h48, "ID after CORE_RESET cleared");
     spi_write(REG_CONTROL, 8'h00);
     expect_register(REG_CONTROL, 8'hFF, 8'h00, "CONTROL after TX_RESET cleared");
-    wait_ready(8);
+    arm_relock();
+    wait_ready(ADD_RELOCK_FRAMES);
     check_all();
     expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS after the resets");
 
@@ -1065,8 +1088,9 @@ module homux_tb;
     end
     expect_register(REG_BIST_FAIL_LO, 8'hFF, 8'h00, "BIST_FAIL_LO");
     expect_register(REG_BIST_FAIL_HI, 8'hFF, 8'h00, "BIST_FAIL_HI");
+    arm_relock();
     expect_register(REG_CONTROL, 8'hFF, 8'h00, "CONTROL after BIST");
-    wait_ready(10);
+    wait_ready(ADD_RELOCK_FRAMES);
     check_all();
     wait_frames(1);
   endtask
@@ -1093,9 +1117,10 @@ module homux_tb;
     provision(1, 3, 1'b1);
     wait_us(12.0);
     spi_write(REG_CONTROL, 8'h00);
+    arm_relock();
     expect_register(REG_ID, 8'hFF, 8'h48, "ID right after the add reset");
     wait_map_applied(300.0);
-    wait_ready(8);
+    wait_ready(ADD_RELOCK_FRAMES);
     check_all();
 
     // Justify both heads with their members checked

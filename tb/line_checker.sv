@@ -17,6 +17,7 @@ module line_checker
   logic        ndf_allowed [SLOTS];
   logic        ais_allowed [SLOTS];
   logic        drain_allowed [SLOTS];
+  logic        relock_armed [SLOTS];
 
   // Results read by the tests
   int          error_count = 0;
@@ -83,6 +84,7 @@ module line_checker
       ndf_allowed[slot] = 1'b0;
       ais_allowed[slot] = 1'b0;
       drain_allowed[slot] = 1'b0;
+      relock_armed[slot] = 1'b0;
       inc_count[slot] = 0;
       dec_count[slot] = 0;
       ndf_count[slot] = 0;
@@ -223,6 +225,19 @@ module line_checker
         state[slot] = STATE_LOCK;
         synced[slot] = 1'b0;
         good_spes[slot] = 0;
+
+        // Check every byte of a re-locked head and its members from its NDF on
+        // The store holds the upstream SPE from then on, so a second NDF or an SPE of the wrong length is an error.
+        if (relock_armed[slot]) begin
+          relock_armed[slot] = 1'b0;
+          for (int other = 0; other < SLOTS; other++) begin
+            if (head_of[other] == slot) begin
+              slot_strict[other] = 1'b1;
+              ndf_allowed[other] = 1'b0;
+              ais_allowed[other] = 1'b0;
+            end
+          end
+        end
       end
       ACTION_AIS: begin
         if (slot_strict[slot] && !ais_allowed[slot]) begin
