@@ -232,6 +232,10 @@ class Homux:
             elif row == POINTER_ROW and col == TOH_COLUMNS and just[head] == INC:
                 continue
 
+            # Store nothing for a head whose pointer the add side has not yet acquired
+            if not self.interpreters[head].valid:
+                continue
+
             entry = store_entry(byte, j1[position])
             if error:
                 entry ^= 0x200

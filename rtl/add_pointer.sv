@@ -10,6 +10,7 @@ module add_pointer (
   input  logic [31:0] a_data,
   output logic [47:0] just_inc,
   output logic [47:0] just_dec,
+  output logic [47:0] pointer_valid,
   input  logic        scan_en
 );
 
@@ -54,7 +55,6 @@ module add_pointer (
   logic [11:0][15:0] h1_delay;
 
   logic [47:0][9:0]  pointer;
-  logic [47:0]       pointer_valid;
   logic [47:0][9:0]  candidate;
   logic [47:0][1:0]  candidate_count;
 

@@ -12,6 +12,7 @@ module es_write (
   input  logic              a_par_err,
   input  logic [47:0]       just_inc,
   input  logic [47:0]       just_dec,
+  input  logic [47:0]       pointer_valid,
   input  logic              map_req,
   input  logic [47:0]       map_member,
   input  logic [47:0][5:0]  map_head,
@@ -145,8 +146,10 @@ module es_write (
     assign w1_data[lane] = data;
 
     // Read the head's pointer and justification
+    // A head without a valid pointer stores nothing, because a justification would go unseen.
     assign lane_wptr[lane] = wptr[w1_head[lane]];
     assign lane_write[lane] = w1_valid
+                              && pointer_valid[w1_head[lane]]
                               && (w1_spe
                                   || (w1_h3 && just_dec[w1_head[lane]])
                                   || (w1_after_h3 && !just_inc[w1_head[lane]]));
@@ -211,6 +214,7 @@ module es_write (
     logic [6:0] wptr_next;
 
     assign advance = w1_valid
+                     && pointer_valid[s]
                      && w1_column_end
                      && (w1_spe || (w1_h3 && just_dec[s]) || (w1_after_h3 && !just_inc[s]));
 

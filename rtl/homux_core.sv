@@ -116,6 +116,7 @@ module homux_core #(
   logic [COUNTER_WIDTH-1:0] add_par_count_gray;
   logic [47:0]              just_inc;
   logic [47:0]              just_dec;
+  logic [47:0]              add_pointer_valid;
   logic                     map_req;
   logic                     map_ack;
   logic [47:0]              map_member;
@@ -153,6 +154,7 @@ module homux_core #(
     .a_data   (a_data),
     .just_inc (just_inc),
     .just_dec (just_dec),
+    .pointer_valid (add_pointer_valid),
     .scan_en  (scan_en)
   );
 
@@ -168,6 +170,7 @@ module homux_core #(
     .a_par_err   (a_par_err),
     .just_inc    (just_inc),
     .just_dec    (just_dec),
+    .pointer_valid (add_pointer_valid),
     .map_req     (map_req),
     .map_member  (map_member),
     .map_head    (map_head),
