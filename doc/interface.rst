@@ -266,8 +266,10 @@ After a reset ends, the ports behave as follows.
   ``line_fp`` and the first A1 bytes. B1 and every B2 in that first frame are
   0x00.
 * **Slots.** A re-centred slot sends path AIS until it has found J1 in two
-  windows running, and then sends its new pointer with NDF. This takes a few
-  frames.
+  windows running, and then sends its new pointer with NDF, once per re-lock.
+  After an add reset or a BIST run its bytes are stored only when the add side
+  has re-acquired the upstream pointer, so the re-lock takes up to 12 frames
+  (1.5 ms). After a core or transmit reset it takes up to 8 frames.
 * **SPI.** ``spi_cs_n`` must be high when ``rst_n`` rises, and the first
   transfer may start 100 ns later. The soft resets do not affect the SPI port.
 

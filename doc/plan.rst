@@ -178,7 +178,10 @@ write pointers, the add copy of the map and the word parity counter. The add bus
 is ignored until the reset is released and a new ``add_fp`` has been seen.
 After the release the core sends the whole map to the add domain again and
 marks every slot for re-centring. No SPE byte is written and no slot re-centres until the add
-domain has acknowledged the map.
+domain has acknowledged the map. A head's bytes are stored again only once the add side has
+re-acquired its pointer, from three equal pointers or one NDF, so a re-lock after an add
+reset or a BIST run takes about three frames longer than one after a core or transmit reset,
+and up to six when the upstream justifies meanwhile.
 
 A core datapath reset restarts the frame counter, every read pointer and every
 pointer state. The gearbox write side clears its packer and credit. The line
@@ -403,7 +406,7 @@ Writes
 
 For add word (row, column, m), lane k carries slot ``s = 4m + k`` whose head is
 h. The byte is written when the add side is framed, the add copy of the map is
-valid, and one of these holds:
+valid, ``add_pointer`` holds a valid pointer for h, and one of these holds:
 
 * The column is 3 or above, except row 3, column 3 when h increments (the
   stuff byte).
@@ -411,6 +414,12 @@ valid, and one of these holds:
 
 Writes are registered once and then drive the port A pins. Until the add
 domain has received the map after a reset, nothing is written.
+
+A head's write pointer steps under the same rule. Without a valid pointer the add
+side cannot tell a justification from a new value, so a byte stored then could
+lose H3 or keep the stuff byte, and the SPE would reach the line one byte short or
+long, followed by a second NDF. The validity bit rises at H2, where nothing is
+written, so the gate opens on a column boundary.
 
 Read pipeline
 =============
