@@ -260,6 +260,72 @@ by a rule of the HOMUX Specification.
        and is converted in the core.
      - ``+test=parity``. Sign-off crossings.
 
+Review of the write gate
+========================
+
+The bench's re-lock check found case 28 after the RTL freeze. Its fix, which
+changed the write rule of the HOMUX Specification, was then read by one
+reviewer who had no part in it, against the changed plan and the requirements.
+That review gave cases 29 to 33 and confirmed each in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 28
+     - After an add reset, the add side decoded no justification until it held
+       a valid pointer again, yet the head's bytes were stored. A decrement in
+       that time lost the H3 data byte and an increment stored the stuff byte,
+       so one SPE reached the line one byte short or long and the slot sent a
+       second NDF.
+     - Serious
+     - A head's bytes are stored, and its write pointer steps, only while the
+       add side holds a valid pointer for it.
+     - ``+test=add_reset``, ``+test=bist``, ``+test=spi``, ``+test=concat``
+       with the re-lock check
+   * - 29
+     - Slot 5 at pointer 782 received three frames of path AIS and then
+       pointer 751 without NDF. The add side kept its old pointer, took a
+       decrement and an increment in turn, and the slot sent path AIS with no
+       NDF for as long as it was watched. Of all pairs of old and new pointer,
+       43,586 of 612,306 were never accepted. The frozen RTL behaves the same.
+     - Serious
+     - The add pointer lapses after three frames of path AIS, and a
+       justification is taken only after three frames without an adjustment or
+       a new value.
+     - Open until the fix lands, see the README
+   * - 30
+     - A head whose upstream sends path AIS through an add reset stays in FILL,
+       where the HOMUX Interface described FILL only as a store filling.
+     - Minor
+     - The SLOT_STATE table and the state table say so.
+     - Documents
+   * - 31
+     - The re-lock time was given twice and the two figures did not agree.
+     - Minor
+     - The HOMUX Interface gives it once (12 frames after ``rst_n``,
+       ADD_RESET or BIST, 8 after CORE_RESET or TX_RESET), and the plan
+       derives it.
+     - The re-lock waits of ``+test=add_reset``, ``+test=bist``,
+       ``+test=spi`` and ``+test=concat``
+   * - 32
+     - The plan's RTL freeze section and the README did not name the change.
+     - Minor
+     - Both name it.
+     - Documents
+   * - 33
+     - The comment on ``es_write``'s write pointers said a member's own pointer
+       steps by its own justification. Without a valid pointer it stands still.
+       Nothing reads it.
+     - Minor
+     - The comment is corrected with the next RTL change.
+     - None needed
+
 Layout and sign-off rows on run r17
 ===================================
 

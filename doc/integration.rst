@@ -178,7 +178,8 @@ Each CONTROL reset bit holds its datapath in reset while it is 1. Write the bit
 to 1, then to 0, and check the matching STATUS bit. A core or transmit reset
 restarts the line frame, so the far end sees a short loss of frame. An add
 reset keeps the line frame and sends path AIS in every slot until each has
-re-acquired its pointer with one NDF, within 12 frames (1.5 ms). The counters keep their values through soft
+re-acquired its pointer with one NDF, within the time that the HOMUX Interface
+gives in Resets. The counters keep their values through soft
 resets, except ADD_PARITY_COUNT, which an add reset clears.
 
 SPI

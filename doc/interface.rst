@@ -267,9 +267,10 @@ After a reset ends, the ports behave as follows.
   0x00.
 * **Slots.** A re-centred slot sends path AIS until it has found J1 in two
   windows running, and then sends its new pointer with NDF, once per re-lock.
-  After an add reset or a BIST run its bytes are stored only when the add side
-  has re-acquired the upstream pointer, so the re-lock takes up to 12 frames
-  (1.5 ms). After a core or transmit reset it takes up to 8 frames.
+  Its bytes are stored only once the add side has acquired the upstream
+  pointer. The re-lock takes up to 12 frames (1.5 ms) after ``rst_n``,
+  ADD_RESET or a BIST run, and up to 8 frames after CORE_RESET or TX_RESET
+  alone.
 * **SPI.** ``spi_cs_n`` must be high when ``rst_n`` rises, and the first
   transfer may start 100 ns later. The soft resets do not affect the SPI port.
 
@@ -529,7 +530,8 @@ with its old and new heads, once the add domain has acknowledged.
      - Waiting to re-centre, path AIS sent
    * - 1
      - FILL
-     - Store filling after a re-centre, path AIS sent
+     - Store filling after a re-centre, path AIS sent. A head stays here
+       while the add side has no valid pointer for it (upstream path AIS).
    * - 2
      - ACQ
      - Looking for J1, path AIS sent

@@ -180,8 +180,10 @@ After the release the core sends the whole map to the add domain again and
 marks every slot for re-centring. No SPE byte is written and no slot re-centres until the add
 domain has acknowledged the map. A head's bytes are stored again only once the add side has
 re-acquired its pointer, from three equal pointers or one NDF, so a re-lock after an add
-reset or a BIST run takes about three frames longer than one after a core or transmit reset,
-and up to six when the upstream justifies meanwhile.
+reset or a BIST run is longer than one after a core or transmit reset. Up to one frame passes
+before ``add_fp``, the pointer is valid at the third H2 and at the sixth when the upstream
+justifies meanwhile (about 5.3 frames later), and the head then needs about four frames to its
+NDF and the next J1, about 10.4 frames in all. The HOMUX Interface gives the limit.
 
 A core datapath reset restarts the frame counter, every read pointer and every
 pointer state. The gearbox write side clears its packer and credit. The line
@@ -484,7 +486,9 @@ head in every decision.
    * - FILL
      - no
      - all ones
-     - At a visit with fill of at least 64, the state becomes ACQ.
+     - At a visit with fill of at least 64, the state becomes ACQ. Nothing is
+       written while the add side holds no valid pointer for the head, so a
+       head whose upstream has none (path AIS) stays here.
    * - ACQ
      - yes
      - all ones
@@ -1114,9 +1118,15 @@ a 75.6 um pitch and 2 um Metal5 straps at a 12 um pitch.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 4a0e072 and has not changed since. From that
-commit on, the die is 2,800 um square, derived in Die above from the measured
-cell and macro area, and the sign-off limits hold it at 7,840,000 um2.
+The RTL was frozen at commit 4a0e072. From that commit on, the die is 2,800 um
+square, derived in Die above from the measured cell and macro area, and the
+sign-off limits hold it at 7,840,000 um2.
+
+One change followed, with its reason from a failing test. Commit 4385d0a stores
+a head's bytes only while the add side holds a valid pointer for it, because
+the bench's re-lock check found a corrupted SPE and a second NDF after an add
+reset (run r32). The change of the write rule was reviewed, and its cases are in
+the HOMUX Design Review.
 
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test. You name that reason in the commit message and in the run record
