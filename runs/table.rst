@@ -368,3 +368,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - not reported
      - not counted
      - not reported
+   * - r30_west_field_channels
+     - the west field with the write steering registers fenced in their channels and one clock tap for each zone, so that no clock net below the pads crosses a macro row, from the power grid of r28 through global route; see runs/r30_west_field_channels.rst
+     - met at global route (line_clk -0.415 with both corners loaded)
+     - -2.29 (line_clk at global route)
+     - not reported
+     - 0
+     - not run
+     - 2.224 (cells after placement repair)
+     - not counted
+     - 51%
