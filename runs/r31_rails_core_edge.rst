@@ -93,8 +93,12 @@ carried into the ring moves to the straps, which stay under 10% of their limits.
 What failed or went unchecked
 -----------------------------
 
-- The figures above come from the routed database with only the grid edited, not from a
-  rebuild. The rebuild is recorded below.
+- The figures above come from the routed database with only the grid edited. A rebuild of
+  commit 9a82a68 by ``make signoff`` from a fresh clone reached global route with no overflow
+  and was stopped at the start of detailed routing, to give the machine to the rebuild of the
+  next RTL change (r34), which carries the same grid. An earlier rebuild of 1eef4fc, without
+  the change, was stopped in global route for the same reason. The grid's EM and IR figures on
+  routed wires are those of r34.
 - With the change, the VSS solution dissipates less in the grid (93.4 against 96.9 uW) and its
   worst drop falls from 3.34 to 3.22 mV, which removing metal cannot do with the same sources
   and loads. The solver's netlist stopped with ``map::at`` before its current sources, so where
