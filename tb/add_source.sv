@@ -29,6 +29,7 @@ module add_source
   logic        false_j1_parity_good = 1'b1;
   int          lost_j1_slot = -1;
   logic        start_silent [SLOTS];
+  logic        silent_jump [SLOTS];
 
   // Statistics read by the tests
   int          frame_count = 0;
@@ -74,6 +75,7 @@ module add_source
       jump_request[slot] = 1'b0;
       jump_value[slot] = 0;
       start_silent[slot] = 1'b0;
+      silent_jump[slot] = 1'b0;
       slot_parity_errors[slot] = 0;
       slot_justifications[slot] = 0;
       head_of[slot] = slot;
@@ -224,7 +226,7 @@ module add_source
         case (head_action)
           ACTION_INC: pointer_bytes = pointer_word(4'b0110, 10'(pointer[slot]) ^ 10'h2AA);
           ACTION_DEC: pointer_bytes = pointer_word(4'b0110, 10'(pointer[slot]) ^ 10'h155);
-          ACTION_NDF: pointer_bytes = pointer_word(4'b1001, 10'(next_pointer[slot]));
+          ACTION_NDF: pointer_bytes = pointer_word(silent_jump[slot] ? 4'b0110 : 4'b1001, 10'(next_pointer[slot]));
           default: pointer_bytes = pointer_word(4'b0110, 10'(pointer[slot]));
         endcase
       end

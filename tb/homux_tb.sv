@@ -1139,14 +1139,15 @@ module homux_tb;
   endtask
 
   task automatic run_upstream_ndf();
-    int slots [3] = '{6, 9, 30};
-    int targets [3] = '{235, 276, 10};
-    int starts [3] = '{577, 577, 600};
-    int ndf_before [3];
-    int ais_before [3];
+    int slots [5] = '{6, 9, 30, 7, 31};
+    int targets [5] = '{235, 276, 10, 751, 349};
+    int starts [5] = '{577, 577, 600, 782, 20};
+    logic silent [5] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+    int ndf_before [5];
+    int ais_before [5];
     int start_frame;
     int value;
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < 5; index++) begin
       u_source.start_pointer[slots[index]] = starts[index];
       u_source.justify_direction[slots[index]] = 0;
     end
@@ -1173,16 +1174,22 @@ module homux_tb;
     test_mode = 1'b0;
     wait_frames(1);
 
-    $display("%t: upstream pointer jumps with NDF", $time);
+    // Jump three heads with NDF and two without it
+    // Sent without NDF, 751 reads as a justification of 782 and of the pointer next to it, and 349 as 22
+    // decrements in a row from 20, yet each must be taken as the new pointer. Every byte is checked from the
+    // head's NDF on the line.
+    $display("%t: upstream pointer jumps, 3 with NDF and 2 without", $time);
     start_frame = u_checker.frame_number;
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < 5; index++) begin
       ndf_before[index] = u_checker.ndf_count[slots[index]];
       ais_before[index] = u_checker.ais_frames[slots[index]];
       u_checker.slot_strict[slots[index]] = 1'b0;
+      u_checker.relock_armed[slots[index]] = 1'b1;
+      u_source.silent_jump[slots[index]] = silent[index];
       u_source.jump_value[slots[index]] = targets[index];
       u_source.jump_request[slots[index]] = 1'b1;
     end
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < 5; index++) begin
       while (u_checker.ndf_count[slots[index]] == ndf_before[index]) begin
         if (u_checker.frame_number > start_frame + 6) begin
           fail($sformatf("slot %0d sent no NDF within 6 frames of the upstream jump", slots[index]));
@@ -1194,7 +1201,7 @@ module homux_tb;
     wait_ready(8);
     check_all();
     wait_frames(2);
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < 5; index++) begin
       check_equal($sformatf("slot %0d NDF events after the jump", slots[index]),
                   u_checker.ndf_count[slots[index]] - ndf_before[index], 1);
       check_equal($sformatf("slot %0d path AIS frames after the jump", slots[index]),
@@ -1205,8 +1212,17 @@ module homux_tb;
   endtask
 
   task automatic run_upstream_ais();
+    int silent_slots [2] = '{5, 29};
+    int stale [2] = '{782, 20};
+    int targets [2] = '{751, 349};
+    int ndf_before [SLOTS];
     int start_frame;
     int waiting;
+    int value;
+    for (int index = 0; index < 2; index++) begin
+      u_source.start_pointer[silent_slots[index]] = stale[index];
+      u_source.justify_direction[silent_slots[index]] = 0;
+    end
     power_up();
     wait_ready(8);
     check_all();
@@ -1236,20 +1252,40 @@ module homux_tb;
     end while (waiting != 0);
     $display("%t: path AIS on the line %0d frames after the upstream AIS", $time,
              u_checker.frame_number - start_frame);
+
+    // The add pointers have lapsed, so nothing is written and every head waits in FILL
     wait_frames(1);
     spi_transfer(1'b1, REG_SLOT_STATE, SLOTS);
     for (int slot = 0; slot < SLOTS; slot++) begin
-      check_equal($sformatf("SLOT_STATE[%0d] in path AIS", slot), spi_buffer[slot] & 8'h03, 2);
+      check_equal($sformatf("SLOT_STATE[%0d] in path AIS", slot), spi_buffer[slot] & 8'h03, 1);
     end
 
-    $display("%t: upstream AIS ends with a new pointer", $time);
+    // End the AIS with a new pointer, sent without NDF on two heads
+    // From 782 to 751 and from 20 to 349 the new value reads as a justification of the old pointer.
+    $display("%t: upstream AIS ends with a new pointer, without NDF on slots %0d and %0d", $time, silent_slots[0],
+             silent_slots[1]);
+    for (int index = 0; index < 2; index++) begin
+      u_source.silent_jump[silent_slots[index]] = 1'b1;
+      u_source.jump_value[silent_slots[index]] = targets[index];
+      u_source.jump_request[silent_slots[index]] = 1'b1;
+    end
     for (int slot = 0; slot < SLOTS; slot++) begin
+      ndf_before[slot] = u_checker.ndf_count[slot];
       u_source.ais_request[slot] = 1'b0;
     end
-    wait_frames(1);
-    wait_ready(8);
+    arm_relock();
+    wait_ready(ADD_RELOCK_FRAMES);
     check_all();
     wait_frames(1);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_equal($sformatf("slot %0d NDF events after the upstream AIS", slot),
+                  u_checker.ndf_count[slot] - ndf_before[slot], 1);
+    end
+    for (int index = 0; index < 2; index++) begin
+      read_slot_counter(silent_slots[index], COUNT_NDF, value);
+      check_equal($sformatf("slot %0d NDF counter", silent_slots[index]), value,
+                  u_checker.ndf_count[silent_slots[index]]);
+    end
   endtask
 
   // Select the run
