@@ -200,6 +200,12 @@ Words are taken only while the add domain is out of reset and framed. The
 pointer rules that the add bus must follow are in the HOMUX Specification,
 section Pointer interpretation.
 
+A head whose upstream sends path AIS for three frames running has no pointer
+on the add side, and none of its bytes are stored. Its store runs dry, so the
+head re-centres, reads FILL in SLOT_STATE and sends path AIS. When the upstream
+sends a pointer again, with NDF or in three frames running without it, the head
+re-locks with one NDF within 12 frames, as after ADD_RESET.
+
 Line bus
 ========
 
@@ -531,7 +537,8 @@ with its old and new heads, once the add domain has acknowledged.
    * - 1
      - FILL
      - Store filling after a re-centre, path AIS sent. A head stays here
-       while the add side has no valid pointer for it (upstream path AIS).
+       while the add side has no valid pointer for it, after a reset or three
+       frames into an upstream path AIS.
    * - 2
      - ACQ
      - Looking for J1, path AIS sent

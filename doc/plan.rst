@@ -385,16 +385,19 @@ bits agree. The rules are tried in this order:
    * - Received
      - Action
    * - H1 = H2 = 0xFF (path AIS)
-     - No justification, pointer state kept
+     - No justification. The third such frame in a row clears the valid mark,
+       so the pointer lapses as after a reset
    * - NDF enabled and value = 0x3FF
      - Concatenation indication, no action
    * - NDF enabled and value <= 782
      - Load the value as the pointer, mark it valid, no justification
-   * - Normal NDF, valid pointer, at least 3 of the 5 I bits (9, 7, 5, 3, 1)
-       differ from the pointer and fewer than 3 D bits differ
+   * - Normal NDF, valid pointer, no increment, decrement or NDF in the last 3
+       frames, at least 3 of the 5 I bits (9, 7, 5, 3, 1) differ from the
+       pointer and fewer than 3 D bits differ
      - Increment, pointer + 1 (782 wraps to 0)
-   * - Normal NDF, valid pointer, at least 3 of the 5 D bits (8, 6, 4, 2, 0)
-       differ from the pointer and fewer than 3 I bits differ
+   * - Normal NDF, valid pointer, no increment, decrement or NDF in the last 3
+       frames, at least 3 of the 5 D bits (8, 6, 4, 2, 0) differ from the
+       pointer and fewer than 3 I bits differ
      - Decrement, pointer - 1 (0 wraps to 782)
    * - Normal NDF and any other value <= 782
      - Replaces the pointer after 3 consecutive frames with that value, which is
@@ -402,6 +405,28 @@ bits agree. The rules are tried in this order:
 
 Anything else is ignored. The NDF rule comes first so that a pointer jump is
 never taken as a justification. A justification decided at H2 holds until the next frame's H2.
+A frame of path AIS or concatenation indication leaves a run of equal values as it is, and any
+other frame ends a run of path AIS.
+
+The lapse in path AIS and the three frames without an adjustment follow the standard's pointer
+interpreter. It holds no pointer in path AIS, so the exit from path AIS is an acquisition, by
+one NDF or three equal values, and the writes wait for it as after a reset. A generator makes
+at most one adjustment in any four frames, and none in the three frames after an NDF, so a real
+justification always has its three frames. A new value sent without NDF can read as a
+justification of the old pointer, and of the adjusted pointer in the next frame. From 782 to
+751 it reads as a decrement and then as an increment, and from 20 to 349 as 22 decrements in a
+row. With the three-frame rule it is misread at most once and taken by the fourth frame, and
+after path AIS it is never misread.
+
+Loss of pointer does not let the pointer lapse. An enabled NDF with a value in range is always
+loaded, so a run of NDFs leaves the latest value and never a stale one. A value that matches no
+rule changes nothing, and the valid pointer that ends a run of them is an NDF or a new value,
+which the rules above take within four frames. While an upstream sends a new value in every
+frame, one frame in four can still be read as a justification. That touches only a path whose
+upstream is already broken, and the pointer generator then sends a new pointer with NDF or path
+AIS. The add side raises no alarm of its own. J1 reaches the store on ``add_j1`` whatever H1 and
+H2 carry, the pointer generator declares loss of pointer from it (see Pointer generator), and a
+head whose pointer bytes alone are corrupted keeps its payload.
 
 Writes
 ------
@@ -421,7 +446,9 @@ A head's write pointer steps under the same rule. Without a valid pointer the ad
 side cannot tell a justification from a new value, so a byte stored then could
 lose H3 or keep the stuff byte, and the SPE would reach the line one byte short or
 long, followed by a second NDF. The validity bit rises at H2, where nothing is
-written, so the gate opens on a column boundary.
+written, so the gate opens on a column boundary. It falls at H2 as well, in the third frame of
+path AIS, so the writes stop on a column boundary. The head's store then runs dry, and the head
+re-centres and waits in FILL until the add side holds a pointer again.
 
 Read pipeline
 =============

@@ -58,6 +58,7 @@ class Tributary:
     justify: dict = field(default_factory=dict)
     jumps: dict = field(default_factory=dict)
     ais: set = field(default_factory=set)
+    silent: set = field(default_factory=set)
     seed: int = 1
 
     @property
@@ -126,7 +127,9 @@ class AddSource:
             self.previous_ais[key] = kind == AIS
             if kind != NDF:
                 pointer = old_pointer
-            h1, h2 = encode_pointer(pointer, kind)
+            # A silent frame sends its new pointer without NDF
+            sent = NORMAL if kind == NDF and frame_number in tributary.silent else kind
+            h1, h2 = encode_pointer(pointer, sent)
             if kind == INC:
                 pointer = (pointer + 1) % WINDOW
             elif kind == DEC:

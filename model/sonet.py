@@ -33,6 +33,10 @@ NDF_ENABLED = 0b1001
 CI_VALUE = 0x3FF
 MAX_POINTER = WINDOW - 1
 
+# Pointer interpretation
+LAPSE_AIS_FRAMES = 3
+QUIET_FRAMES = 3
+
 NORMAL, INC, DEC, NDF, CI, AIS = range(6)
 KIND_NAMES = ("normal", "inc", "dec", "ndf", "ci", "ais")
 
@@ -133,11 +137,26 @@ class PointerInterpreter:
         self.valid = False
         self.new_value = None
         self.new_count = 0
+        self.ais_count = 0
+        self.quiet_count = 0
 
     def frame(self, h1, h2):
+        kind = self._decode(h1, h2)
+        if kind in (INC, DEC, NDF):
+            self.quiet_count = 0
+        else:
+            self.quiet_count = min(self.quiet_count + 1, QUIET_FRAMES)
+        return kind
+
+    def _decode(self, h1, h2):
+        # Lapse in the third frame of path AIS running
         if h1 == 0xFF and h2 == 0xFF:
             self.new_count = 0
+            self.ais_count += 1
+            if self.ais_count >= LAPSE_AIS_FRAMES:
+                self.valid = False
             return AIS
+        self.ais_count = 0
 
         flag = h1 >> 4
         value = ((h1 & 3) << 8) | h2
@@ -156,8 +175,8 @@ class PointerInterpreter:
             self.new_count = 0
             return None
 
-        # Justify on a majority of five inverted I or D bits
-        if self.valid and value != self.value:
+        # Justify on a majority of five inverted I or D bits, three frames after the last adjustment or NDF
+        if self.valid and value != self.value and self.quiet_count >= QUIET_FRAMES:
             inverted_i = popcount((value ^ self.value) & I_BITS)
             inverted_d = popcount((value ^ self.value) & D_BITS)
             if inverted_i >= 3 and inverted_d < 3:

@@ -57,11 +57,15 @@ module add_pointer (
   logic [47:0][9:0]  pointer;
   logic [47:0][9:0]  candidate;
   logic [47:0][1:0]  candidate_count;
+  logic [47:0][1:0]  ais_count;
+  logic [47:0][1:0]  quiet_count;
 
   logic [3:0][9:0]   next_pointer;
   logic [3:0]        next_valid;
   logic [3:0][9:0]   next_candidate;
   logic [3:0][1:0]   next_count;
+  logic [3:0][1:0]   next_ais_count;
+  logic [3:0][1:0]   next_quiet_count;
   logic [3:0]        next_inc;
   logic [3:0]        next_dec;
 
@@ -102,13 +106,17 @@ module add_pointer (
     logic       old_valid;
     logic [9:0] old_candidate;
     logic [1:0] old_count;
+    logic [1:0] old_ais_count;
+    logic [1:0] old_quiet_count;
     logic [9:0] inverted;
     logic       all_ones;
+    logic       lapse;
     logic       concatenated;
     logic       in_range;
     logic       differs;
     logic       i_inverted;
     logic       d_inverted;
+    logic       quiet;
     logic       justify;
     logic       increment;
     logic       decrement;
@@ -120,6 +128,8 @@ module add_pointer (
     logic [9:0] pointer_down;
     logic [9:0] pointer_next;
     logic [1:0] count_next;
+    logic [1:0] ais_count_next;
+    logic [1:0] quiet_count_next;
 
     assign slot = {a_m, LANE};
     assign kind = h1_delay[11][4*lane+1 -: 2];
@@ -129,6 +139,8 @@ module add_pointer (
     assign old_valid = pointer_valid[slot];
     assign old_candidate = candidate[slot];
     assign old_count = candidate_count[slot];
+    assign old_ais_count = ais_count[slot];
+    assign old_quiet_count = quiet_count[slot];
 
     assign all_ones = kind == H1_ALL_ONES && value[7:0] == 8'hFF;
     assign concatenated = kind == H1_NEW_DATA && value == CONCATENATION;
@@ -139,7 +151,11 @@ module add_pointer (
     // Vote on inverted I and D bits
     assign i_inverted = majority({inverted[9], inverted[7], inverted[5], inverted[3], inverted[1]});
     assign d_inverted = majority({inverted[8], inverted[6], inverted[4], inverted[2], inverted[0]});
-    assign justify = kind == H1_NORMAL && old_valid;
+
+    // Justify only after three frames without an adjustment or NDF, as an upstream never adjusts sooner. A new
+    // value sent without NDF that keeps reading as a justification then becomes a candidate like any other.
+    assign quiet = old_quiet_count == 2'd3;
+    assign justify = kind == H1_NORMAL && old_valid && quiet;
     assign increment = justify && i_inverted && !d_inverted;
     assign decrement = justify && d_inverted && !i_inverted;
 
@@ -149,6 +165,9 @@ module add_pointer (
     assign offered = kind == H1_NORMAL && in_range && !(old_valid && !differs) && !increment && !decrement;
     assign repeated = offered && old_count != 2'd0 && value == old_candidate;
     assign accepted = repeated && old_count == 2'd2;
+
+    // Let the pointer lapse in the third frame of path AIS
+    assign lapse = all_ones && old_ais_count == 2'd2;
 
     assign pointer_up = old_pointer == LAST_OFFSET ? 10'd0 : old_pointer + 10'd1;
     assign pointer_down = old_pointer == 10'd0 ? LAST_OFFSET : old_pointer - 10'd1;
@@ -179,10 +198,34 @@ module add_pointer (
       end
     end
 
+    // Count frames of path AIS, up to the lapse
+    always_comb begin
+      if (!all_ones) begin
+        ais_count_next = 2'd0;
+      end else if (lapse) begin
+        ais_count_next = old_ais_count;
+      end else begin
+        ais_count_next = old_ais_count + 2'd1;
+      end
+    end
+
+    // Count frames since the last adjustment or NDF, up to three
+    always_comb begin
+      if (increment || decrement || new_data) begin
+        quiet_count_next = 2'd0;
+      end else if (quiet) begin
+        quiet_count_next = old_quiet_count;
+      end else begin
+        quiet_count_next = old_quiet_count + 2'd1;
+      end
+    end
+
     assign next_pointer[lane] = pointer_next;
     assign next_count[lane] = count_next;
-    assign next_valid[lane] = old_valid || new_data || accepted;
+    assign next_valid[lane] = (old_valid && !lapse) || new_data || accepted;
     assign next_candidate[lane] = offered ? value : old_candidate;
+    assign next_ais_count[lane] = ais_count_next;
+    assign next_quiet_count[lane] = quiet_count_next;
     assign next_inc[lane] = increment;
     assign next_dec[lane] = decrement;
   end
@@ -196,6 +239,8 @@ module add_pointer (
     logic       slot_valid;
     logic [9:0] slot_candidate;
     logic [1:0] slot_count;
+    logic [1:0] slot_ais_count;
+    logic [1:0] slot_quiet_count;
     logic       slot_inc;
     logic       slot_dec;
 
@@ -212,6 +257,8 @@ module add_pointer (
         slot_valid <= 1'b0;
         slot_candidate <= '0;
         slot_count <= '0;
+        slot_ais_count <= '0;
+        slot_quiet_count <= '0;
         slot_inc <= 1'b0;
         slot_dec <= 1'b0;
       end else begin
@@ -219,6 +266,8 @@ module add_pointer (
         slot_valid <= next_valid[s%4];
         slot_candidate <= next_candidate[s%4];
         slot_count <= next_count[s%4];
+        slot_ais_count <= next_ais_count[s%4];
+        slot_quiet_count <= next_quiet_count[s%4];
         slot_inc <= next_inc[s%4];
         slot_dec <= next_dec[s%4];
       end
@@ -228,6 +277,8 @@ module add_pointer (
     assign pointer_valid[s] = slot_valid;
     assign candidate[s] = slot_candidate;
     assign candidate_count[s] = slot_count;
+    assign ais_count[s] = slot_ais_count;
+    assign quiet_count[s] = slot_quiet_count;
     assign just_inc[s] = slot_inc;
     assign just_dec[s] = slot_dec;
   end

@@ -300,6 +300,84 @@ def test_upstream_ais_reaches_line():
     check_group(source, receiver, [2], 1)
 
 
+# New pointer without NDF
+
+STALE_PAIRS = [(782, 751), (20, 349)]
+
+
+@pytest.mark.parametrize("old_pointer, new_pointer", STALE_PAIRS)
+def test_interpreter_takes_new_value_read_as_justification(old_pointer, new_pointer):
+    print(f"pointer {old_pointer}, then {new_pointer} without NDF")
+    interpreter = PointerInterpreter()
+    assert interpreter.frame(*encode_pointer(old_pointer, NDF)) == NDF
+    for _ in range(3):
+        assert interpreter.frame(*encode_pointer(old_pointer, NORMAL)) == NORMAL
+
+    # The first frame reads as a justification, the next three are a new value
+    kinds = [interpreter.frame(*encode_pointer(new_pointer, NORMAL)) for _ in range(4)]
+    print(f"  decoded {kinds}, pointer {interpreter.value}")
+    assert kinds[0] in (INC, DEC)
+    assert kinds[1:] == [None, None, NORMAL]
+    assert interpreter.value == new_pointer and interpreter.valid
+
+
+@pytest.mark.parametrize("old_pointer, new_pointer", STALE_PAIRS)
+def test_interpreter_lapses_in_path_ais(old_pointer, new_pointer):
+    print(f"pointer {old_pointer}, path AIS, then {new_pointer} without NDF")
+    interpreter = PointerInterpreter()
+    assert interpreter.frame(*encode_pointer(old_pointer, NDF)) == NDF
+
+    # Two frames of path AIS keep the pointer, the third lets it lapse
+    assert interpreter.frame(0xFF, 0xFF) == AIS
+    assert interpreter.frame(0xFF, 0xFF) == AIS
+    assert interpreter.frame(*encode_pointer(old_pointer, NORMAL)) == NORMAL
+    for frame in range(3):
+        assert interpreter.frame(0xFF, 0xFF) == AIS
+        assert interpreter.valid == (frame < 2)
+
+    # The new value is acquired as after a reset, with no justification
+    kinds = [interpreter.frame(*encode_pointer(new_pointer, NORMAL)) for _ in range(3)]
+    print(f"  decoded {kinds}, pointer {interpreter.value}")
+    assert kinds == [None, None, NORMAL]
+    assert interpreter.value == new_pointer and interpreter.valid
+
+
+@pytest.mark.parametrize("ais", [False, True], ids=["jump", "after_ais"])
+@pytest.mark.parametrize("old_pointer, new_pointer", STALE_PAIRS)
+def test_new_pointer_without_ndf(old_pointer, new_pointer, ais):
+    jump_frame = 8
+    ais_frames = set(range(4, jump_frame)) if ais else set()
+    print(f"slot 0 from {old_pointer} to {new_pointer} without NDF in frame {jump_frame}, path AIS in {sorted(ais_frames)}")
+    tributaries = [Tributary([0], pointer=old_pointer, jumps={jump_frame: new_pointer}, silent={jump_frame},
+                             ais=ais_frames, seed=5)]
+    tributaries += [Tributary([slot], pointer=100 + slot, seed=50 + slot) for slot in range(1, SLOTS)]
+    source = AddSource(tributaries)
+    model = Homux(source)
+    receiver = LineReceiver()
+    run(model, receiver, jump_frame + 14)
+
+    # Expect one new data flag within 12 frames and the slot locked
+    jumps = frames_with(receiver, 0, {NDF}, jump_frame)
+    print(f"  new data flag in frame {jumps}, state {model.slot_states()[0]}")
+    assert len(jumps) == 1 and jumps[0] <= jump_frame + 12
+    assert model.slot_states()[0] == LOCK
+    assert not any(event[1] == 0 and event[2] == "recentre" for event in model.events if event[0] > jumps[0])
+
+    # Compare the SPEs from the new data flag on. Without path AIS the segment runs on through the jump,
+    # so only its last three windows are compared.
+    if ais:
+        assert len(receiver.segments[0]) == 2
+        check_group(source, receiver, [0], 1)
+    else:
+        segment = receiver.segments[0][-1]
+        first = segment.j1[-3]
+        data = bytes(segment.data[first:])
+        start = source.streams[0].find(data[:64])
+        assert start >= 0 and source.streams[0][start:start + len(data)] == data
+        marks = [mark - start for mark in source.j1_marks[0] if start <= mark < start + len(data)]
+        assert [mark - first for mark in segment.j1[-3:]] == marks
+
+
 # False J1 marker
 
 @pytest.mark.parametrize("offset", [40, 700])
@@ -410,6 +488,8 @@ def test_scrambler_and_bip_small_cases():
     # Interpret three inverted I bits, one bad NDF bit and a new value
     interpreter = PointerInterpreter()
     assert interpreter.frame(0x92, 0x0A) == NDF and interpreter.value == 522
+    for _ in range(3):
+        assert interpreter.frame(0x62, 0x0A) == NORMAL
     assert interpreter.frame(0x62, 0x0A ^ 0xA8) == INC and interpreter.value == 523
     assert interpreter.frame(0x72, 0x0B) == NORMAL
     assert interpreter.frame(0x60, 0xF0) is None
