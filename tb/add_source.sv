@@ -30,6 +30,7 @@ module add_source
   int          lost_j1_slot = -1;
   logic        start_silent [SLOTS];
   logic        silent_jump [SLOTS];
+  logic        drop_j1 [SLOTS];
 
   // Statistics read by the tests
   int          frame_count = 0;
@@ -76,6 +77,7 @@ module add_source
       jump_value[slot] = 0;
       start_silent[slot] = 1'b0;
       silent_jump[slot] = 1'b0;
+      drop_j1[slot] = 1'b0;
       slot_parity_errors[slot] = 0;
       slot_justifications[slot] = 0;
       head_of[slot] = slot;
@@ -171,6 +173,9 @@ module add_source
     if (marker && lost_j1_slot == slot) begin
       marker = 1'b0;
       lost_j1_slot = -1;
+    end
+    if (drop_j1[slot]) begin
+      marker = 1'b0;
     end
     return {marker, value};
   endfunction

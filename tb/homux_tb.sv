@@ -1228,13 +1228,13 @@ module homux_tb;
     check_all();
     wait_frames(1);
 
-    // Every head must lose J1 on its own
-    $display("%t: upstream path AIS on every slot", $time);
+    // Every head must lose J1 on its own while its pointer bytes stay valid
+    $display("%t: J1 markers dropped on every slot", $time);
     start_frame = u_checker.frame_number;
     for (int slot = 0; slot < SLOTS; slot++) begin
       u_checker.slot_strict[slot] = 1'b0;
       u_checker.ais_allowed[slot] = 1'b1;
-      u_source.ais_request[slot] = 1'b1;
+      u_source.drop_j1[slot] = 1'b1;
     end
 
     // Read the NDF counters while the misses add up
@@ -1245,16 +1245,25 @@ module homux_tb;
         waiting += int'(u_checker.state[slot] != 1);
       end
       if (waiting != 0 && u_checker.frame_number > start_frame + 6) begin
-        fail($sformatf("path AIS not sent on %0d slots within 6 frames of the upstream AIS", waiting));
+        fail($sformatf("path AIS not sent on %0d slots within 6 frames of the lost J1", waiting));
         break;
       end
       wait_us(5.0);
     end while (waiting != 0);
-    $display("%t: path AIS on the line %0d frames after the upstream AIS", $time,
-             u_checker.frame_number - start_frame);
-
-    // The add pointers have lapsed, so nothing is written and every head waits in FILL
+    $display("%t: path AIS on the line %0d frames after the lost J1", $time, u_checker.frame_number - start_frame);
     wait_frames(1);
+    spi_transfer(1'b1, REG_SLOT_STATE, SLOTS);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_equal($sformatf("SLOT_STATE[%0d] without J1", slot), spi_buffer[slot] & 8'h03, 2);
+    end
+
+    // The add pointers lapse in upstream path AIS, so nothing is written and every head waits in FILL
+    $display("%t: upstream path AIS on every slot", $time);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_source.ais_request[slot] = 1'b1;
+      u_source.drop_j1[slot] = 1'b0;
+    end
+    wait_frames(5);
     spi_transfer(1'b1, REG_SLOT_STATE, SLOTS);
     for (int slot = 0; slot < SLOTS; slot++) begin
       check_equal($sformatf("SLOT_STATE[%0d] in path AIS", slot), spi_buffer[slot] & 8'h03, 1);
