@@ -149,9 +149,9 @@ class PointerInterpreter:
         return kind
 
     def _decode(self, h1, h2):
-        # Lapse in the third frame of path AIS running
+        # Lapse in the third frame of path AIS running. Path AIS and concatenation
+        # indication leave a run of equal values as it is.
         if h1 == 0xFF and h2 == 0xFF:
-            self.new_count = 0
             self.ais_count += 1
             if self.ais_count >= LAPSE_AIS_FRAMES:
                 self.valid = False
@@ -163,9 +163,9 @@ class PointerInterpreter:
 
         # Decode the new data flag first
         if ndf_matches(flag, NDF_ENABLED):
-            self.new_count = 0
             if value == CI_VALUE:
                 return CI
+            self.new_count = 0
             if value <= MAX_POINTER:
                 self.value = value
                 self.valid = True

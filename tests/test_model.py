@@ -335,10 +335,13 @@ def test_interpreter_lapses_in_path_ais(old_pointer, new_pointer):
         assert interpreter.frame(0xFF, 0xFF) == AIS
         assert interpreter.valid == (frame < 2)
 
-    # The new value is acquired as after a reset, with no justification
-    kinds = [interpreter.frame(*encode_pointer(new_pointer, NORMAL)) for _ in range(3)]
+    # The new value is acquired as after a reset, with no justification. One more frame of path AIS
+    # inside the run leaves it as it is.
+    sent = [encode_pointer(new_pointer, NORMAL), (0xFF, 0xFF), encode_pointer(new_pointer, NORMAL),
+            encode_pointer(new_pointer, NORMAL)]
+    kinds = [interpreter.frame(h1, h2) for h1, h2 in sent]
     print(f"  decoded {kinds}, pointer {interpreter.value}")
-    assert kinds == [None, None, NORMAL]
+    assert kinds == [None, AIS, None, NORMAL]
     assert interpreter.value == new_pointer and interpreter.valid
 
 
