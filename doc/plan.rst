@@ -416,7 +416,7 @@ justification always has its three frames. A new value sent without NDF can read
 justification of the old pointer, and of the adjusted pointer in the next frame. From 782 to
 751 it reads as a decrement and then as an increment, and from 20 to 349 as 22 decrements in a
 row. With the three-frame rule it is misread at most once and taken by the fourth frame, and
-after path AIS it is never misread.
+after three frames of path AIS it is never misread.
 
 Loss of pointer does not let the pointer lapse. An enabled NDF with a value in range is always
 loaded, so a run of NDFs leaves the latest value and never a stale one. A value that matches no
@@ -1149,11 +1149,14 @@ The RTL was frozen at commit 4a0e072. From that commit on, the die is 2,800 um
 square, derived in Die above from the measured cell and macro area, and the
 sign-off limits hold it at 7,840,000 um2.
 
-One change followed, with its reason from a failing test. Commit 4385d0a stores
-a head's bytes only while the add side holds a valid pointer for it, because
-the bench's re-lock check found a corrupted SPE and a second NDF after an add
-reset (run r32). The change of the write rule was reviewed, and its cases are in
-the HOMUX Design Review.
+Two changes followed, each with its reason from a failing test. Commit 4385d0a
+stores a head's bytes only while the add side holds a valid pointer for it,
+because the bench's re-lock check found a corrupted SPE and a second NDF after an
+add reset (run r32). The change of the write rule was reviewed, and its cases are
+in the HOMUX Design Review. That review found a stale add pointer decoded against
+a new value sent without NDF, and commit dfca52c lets the pointer lapse in path
+AIS and takes a justification only after three frames without an adjustment or
+NDF, because the bench's new cases failed without it (run r33).
 
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test. You name that reason in the commit message and in the run record
