@@ -416,7 +416,11 @@ justification always has its three frames. A new value sent without NDF can read
 justification of the old pointer, and of the adjusted pointer in the next frame. From 782 to
 751 it reads as a decrement and then as an increment, and from 20 to 349 as 22 decrements in a
 row. With the three-frame rule it is misread at most once and taken by the fourth frame, and
-after three frames of path AIS it is never misread.
+after three frames of path AIS it is never misread. This holds for a run of new values without
+path AIS or concatenation indication among them. Such a frame keeps the run but counts as a
+frame without an adjustment, so a new value interrupted by one frame of path AIS can be misread
+once more (751, 751, path AIS, 751 from 782 is read as a decrement and then an increment, and
+taken in the eighth frame). The upstream has then already broken the NDF rule.
 
 Loss of pointer does not let the pointer lapse. An enabled NDF with a value in range is always
 loaded, so a run of NDFs leaves the latest value and never a stale one. A value that matches no
@@ -448,7 +452,9 @@ lose H3 or keep the stuff byte, and the SPE would reach the line one byte short 
 long, followed by a second NDF. The validity bit rises at H2, where nothing is
 written, so the gate opens on a column boundary. It falls at H2 as well, in the third frame of
 path AIS, so the writes stop on a column boundary. The head's store then runs dry, and the head
-re-centres and waits in FILL until the add side holds a pointer again.
+re-centres and waits in FILL until the add side holds a pointer again. A head still in LOCK
+whose fill falls below FILL_LOW at its measurement while the store drains sends, and counts,
+one increment before it re-centres, and path AIS follows within a frame.
 
 Read pipeline
 =============
@@ -529,7 +535,8 @@ head in every decision.
 After reset every head is in RECENTRE. A head in ACQ or LOCK whose fill at a
 visit is below 8 or above 120 is re-centred at once and goes to FILL. This
 safe band stops reads of a slot before the two SRAM ports can meet on one
-address. A head also returns to RECENTRE when the map changes it, after an add
+address. A re-centre replaces the adjustment chosen at the measurement with
+AIS. A head also returns to RECENTRE when the map changes it, after an add
 reset, and when the gearbox becomes ready after a core or transmit restart.
 
 Justification

@@ -326,6 +326,7 @@ class Homux:
     def _restart(self, head):
         self.rptr[head] = self.wptr[head]
         self.state[head] = FILL
+        self.adjust[head] = AIS
         self.candidate_valid[head] = False
         self.jump_pending[head] = False
         self.miss[head] = 0
@@ -401,8 +402,8 @@ class Homux:
         if col < TOH_COLUMNS:
             if row != POINTER_ROW:
                 return
-            # Read H3 only while the slot reads, because a re-centre after
-            # the measurement leaves a decrement in the adjustment register
+            # Read H3 only while the slot reads. A re-centre after the
+            # measurement replaces the chosen adjustment with path AIS.
             if col == 2:
                 if current == RECENTRE or current == FILL or adjust == AIS:
                     frame[position] = 0xFF

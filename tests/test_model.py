@@ -431,6 +431,22 @@ def test_safe_band_recentre_when_writes_stop():
         check_group(source, receiver, [slot], 0, fill_tail=True)
 
 
+def test_recentre_after_measurement_sends_ais():
+    print("every head in upstream path AIS, stores run dry between the measurement and H3")
+    ais_frames = set(range(5, 16))
+    tributaries = [Tributary([slot], pointer=300 + slot, seed=90 + slot, ais=ais_frames) for slot in range(SLOTS)]
+    source = AddSource(tributaries)
+    model = Homux(source, add_phase=25499)
+    receiver = LineReceiver()
+    run(model, receiver, 16)
+
+    recentres = [event for event in model.events if event[2] == "recentre"]
+    print(f"  {len(recentres)} re-centres, {sum(model.increments)} increments, {sum(model.decrements)} decrements")
+    assert sorted(event[1] for event in recentres) == list(range(SLOTS))
+    assert sum(model.increments) == 0 and sum(model.decrements) == 0
+    assert not frames_with(receiver, 0, {INC, DEC}, SETTLED)
+
+
 # Add bus parity
 
 def test_add_parity_errors_counted():
