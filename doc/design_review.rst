@@ -297,8 +297,9 @@ That review gave cases 29 to 33 and confirmed each in simulation.
      - Serious
      - The add pointer lapses after three frames of path AIS, and a
        justification is taken only after three frames without an adjustment or
-       a new value.
-     - Open until the fix lands, see the README
+       an NDF (run r33).
+     - ``+test=upstream_ais``, ``+test=upstream_ndf``, the model's
+       interpreter tests
    * - 30
      - A head whose upstream sends path AIS through an add reset stays in FILL,
        where the HOMUX Interface described FILL only as a store filling.
@@ -325,6 +326,51 @@ That review gave cases 29 to 33 and confirmed each in simulation.
      - Minor
      - The comment is corrected with the next RTL change.
      - None needed
+
+Review of the pointer lapse
+===========================
+
+The fix of case 29 changed the pointer interpretation rules of the HOMUX
+Specification. One reviewer who had no part in it read the changed plan, the
+RTL and the model against the requirements, and confirmed each case below in
+the model. The bench was not run for these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 34
+     - Every head enters upstream path AIS, phased so that a head's fill at
+       its measurement is 53 to 55 while it is still in LOCK. The head sends
+       and counts one increment as its store drains, before it re-centres.
+       Before the lapse the store kept filling in path AIS.
+     - Minor
+     - Documented in the plan (Writes). Path AIS follows within a frame. The
+       alternative, the 48 valid bits brought to the core through status
+       synchronizers, was not taken.
+     - None. The bench cannot set this phase.
+   * - 35
+     - The model kept the adjustment chosen at the measurement when a head
+       re-centred before row 3, so it sent and counted an increment where the
+       RTL sends path AIS. At add phase 25499 all 48 heads counted one.
+     - Minor
+     - The model's re-centre sets path AIS, and the plan states the rule.
+     - The model test of a re-centre after the measurement
+   * - 36
+     - From 782 the upstream sends 751, 751, one frame of path AIS, then 751,
+       without NDF. A frame of path AIS keeps the run of equal values but
+       counts as a quiet frame, so 751 is read as a decrement and then as an
+       increment, and taken only in the eighth frame.
+     - Minor
+     - No RTL change. The upstream already breaks the NDF rule. The plan
+       limits its bound on misreads to runs without path AIS or concatenation
+       indication.
+     - None
 
 Layout and sign-off rows on run r17
 ===================================
