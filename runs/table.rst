@@ -378,3 +378,53 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.224 (cells after placement repair)
      - not counted
      - 51%
+   * - r31_rails_core_edge
+     - the Metal1 rails end at the core edge; judged on the release database with only the grid edited, rebuild stopped at detailed route; see runs/r31_rails_core_edge.rst
+     - met at global route (line_clk -0.514 with both corners loaded)
+     - not reported
+     - not reported
+     - 0
+     - not run
+     - not reported
+     - not counted
+     - not reported
+   * - r32_write_gate
+     - RTL: the elastic store writes a head only while add_pointer holds its pointer; bench runs only; see runs/r32_write_gate.rst
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not reported
+     - not counted
+     - not reported
+   * - r33_pointer_lapse
+     - RTL: the add pointer lapses in path AIS and takes a justification only after three quiet frames; bench, coverage and mutants only; see runs/r33_pointer_lapse.rst
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not reported
+     - not counted
+     - 50.3% at placement (make ci)
+   * - r34_make_signoff
+     - make signoff from a fresh clone of 4385d0a to the filled GDS and views, sign-off unfinished; see runs/r34_make_signoff.rst
+     - met (routed, every mode and corner)
+     - 0.00
+     - met (routed)
+     - 0
+     - 0 router violations; sign-off DRC not finished
+     - not reported
+     - not counted
+     - not reported
+   * - r35_west_field_routed
+     - the west field merged with main's flow, through detailed route; see runs/r35_west_field_routed.rst
+     - met at global route (line_clk -0.340 with both corners loaded)
+     - not reported
+     - not reported
+     - 0
+     - 0 router violations
+     - not reported
+     - not counted
+     - not reported
