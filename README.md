@@ -10,20 +10,31 @@ thresholds, the pointer and parity counters, and the memory BIST.
 
 ![Routed HOMUX layout with seal ring and fill](doc/images/homux_routed.png)
 
-HOMUX 1.0 is **not signed off**. Release 1.0 is the design that commit a03464d builds, tagged
-`v1.0`. Its release run r25 rebuilt it with `make signoff` from a clean clone and an empty build
-folder, to the filled GDS and views in 214 minutes (runs/r25_release.rst). `signoff run
---release` on that build ended SIGNOFF FAIL, with 28 checks passed. Electrical fails on
-capacitance at five pins, four SRAM read data outputs (up to 82.21 fF against 64) and one buffer
-(334.3 fF against 300). Setup and hold are met in both modes at every corner. The clock-pin slew
-and the SRAM BIST address slew, open in r17, now pass, so clocks and electrical also fail on the
-two pending rows that the release commit still kept for them, which the sign-off asks to
-remove. Three of the project's own checks fail: the add clock's insertion (3.637 ns against
-3.5), 2.1 um of the add clock's trunk at the default width, and the EM report, which finds two
-standard cells' Metal1 VSS pins at 132.1% of the derated limit. The `--record` run of `make
-signoff` gave the same result on every check that it had finished, and was still in its DRC
-check when the project landed. Each miss has its row in `signoff/pending`. The picture is the
-release run's GDS, drawn by flow/image.py (`make images`).
+HOMUX is **not signed off**. Release 1.0 is the design that commit a03464d builds, tagged
+`v1.0`, and its release run r25 ended SIGNOFF FAIL on capacitance at five pins
+(runs/r25_release.rst). Main has moved on from it in the power grid and in two RTL fixes, so no
+sign-off run has judged main. The last rebuild, r34 of commit 4385d0a, met routed timing in every
+mode and corner and closed the capacitance misses, but its gate simulation of one run fails with
+two further seeds, and its sign-off run had not finished when this was written
+(runs/r34_make_signoff.rst). The picture is the release run's GDS, drawn by flow/image.py
+(`make images`).
+
+## Since release 1.0
+
+- The supply rails end at the core edge. Joined to the core ring, they carried current between
+  the ring and the last strap beside the side pads, which failed the EM report at 132.1%
+  (runs/r31_rails_core_edge.rst).
+- The elastic store writes a head only while the add side holds its pointer. After an add reset,
+  a justification in the acquisition time corrupted one SPE and caused a second NDF
+  (runs/r32_write_gate.rst, case 28 of the HOMUX Design Review).
+- The add pointer lapses after three frames of path AIS and takes a justification only after three
+  quiet frames. A head leaving path AIS with a new pointer sent without NDF was decoded against its
+  stale pointer (runs/r33_pointer_lapse.rst, case 29). Both RTL changes were reviewed, and the
+  review's cases are in the HOMUX Design Review. Neither has been built past placement on main.
+- The west field with one clock tap per zone brought the add clock to 2.374 ns on detailed routes
+  (runs/r30_west_field_channels.rst, runs/r35_west_field_routed.rst). It is on the branch
+  `west-field-merge`, not on main, because it has not yet been through the repair rounds and
+  sign-off.
 
 ## Release 1.0
 
@@ -73,15 +84,15 @@ as the sign-off does.
 | Hold, all corners and both modes | >= 0 | met, worst 0.050 ns | r25 |
 | Port budgets and skew at port registers | pass | pass; add bus margins 2.319 ns setup and 1.219 ns hold, line bus 1.999 and 0.076 ns | r25, `make port-timing` |
 | Clock-pin slew at the typical corner | <= 150 ps | pass (127.4 ps worst by the flow's check before the last reroute) | r25 |
-| Slew, capacitance and fanout, all corners | within Liberty's | slew and fanout pass; capacitance fails on 5 pins, worst SRAM `g_ram[4]` `B_DOUT[2]` 82.21 fF against 64 | r25 |
-| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.648, tx 1.605, add 3.637 ns | r25, `scripts/clock_insertion.py` |
+| Slew, capacitance and fanout, all corners | within Liberty's | slew and fanout pass; capacitance fails on 5 pins in r25, worst SRAM `g_ram[4]` `B_DOUT[2]` 82.21 fF against 64; passes in r34 (4385d0a) | r25, r34 |
+| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.648, tx 1.605, add 3.637 ns; add 2.374 ns on the west field's detailed routes before repair (branch only) | r25, r35, `scripts/clock_insertion.py` |
 | Transmit insertion to the line launching flops | <= 3.0 ns | 1.605 ns | r25 |
 | Clock trunks at twice width and spacing | on routed nets | core and tx pass; 2.1 um of `add_clk_in` at default width | r25, `scripts/check_trunks.py` |
 | Routing on Metal1 to Metal5, no open, short or marker | pass | pass | r25 |
 | Antennas | none | none by the sign-off; none (31 rules, 0 markers) by the kit's deck without credit for a diode off the gate's own connection | r25, `make check-antenna-strict` |
 | Static IR drop at the workload's power | <= 1.6% per rail | VDD 0.25%, VSS 0.28% | r25 |
 | Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.313%, VSS 0.348% | r25, `scripts/ir_map.py` |
-| Supply EM, 70% of half the LEF DC limit | < 100% | fails: two Metal1 VSS pins of standard cells at 132.1%; VSS grid wires 91.1%, vias 5.5%; VDD wires 40.9%, pins 62.4%, vias 5.5%; pad straps and ring rails 0.0% | r25, `scripts/em_report.py` |
+| Supply EM, 70% of half the LEF DC limit | < 100% | fails in r25: two Metal1 VSS pins of standard cells at 132.1%, VSS grid wires 91.1%; with the rails ending at the core edge, 97.0% and 64.8% on the r25 database with only the grid edited | r25, r31, `scripts/em_report.py` |
 | Power on the workload | reported | 97.7 mW | r25 |
 | Memory BIST on all 12 SRAMs, final netlist | pass | pass, done 49.4 us after the start | r25, `make check-bist-final` |
 | Scan shift through every chain, final netlist | pass | 32 chains, 10,670 flops | r25, `make check-scan-final` |
@@ -136,11 +147,10 @@ Open beyond the rows of `signoff/pending`:
 - The bench's runs take about 150 s in all against sign-off's 40 s aim (runs/bench_time.rst).
   Verilator evaluates all 714 clock gates at every time step. CI took 23.7 minutes in a
   rehearsal from a fresh clone with an empty HOME, against the 20 aimed at.
-- When a re-lock follows resets of several domains at once (the bist, spi and concat runs), 8 to
-  12 slots first send an NDF with a pointer one byte off, then wrong SPEs, and correct the
-  pointer with a second NDF two or three frames later. The single-domain reset runs show none.
-  The bench relaxes its checks during a re-lock, so it passes. This was seen while shortening
-  the runs and has not been examined further.
+- The second NDF after a re-lock, seen earlier while the runs were shortened, was a design fault
+  and is fixed (r32). The gate simulation of the spi run then failed with two further seeds in
+  r34, because the bench's wait after reset was not widened with the longer acquisition. It has
+  its row in `signoff/pending`.
 
 ## Using the repository
 
