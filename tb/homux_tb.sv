@@ -881,12 +881,13 @@ module homux_tb;
     end
 
     // Wait until slots 0 to 2 read their stores
+    // The HOMUX Interface, Resets, allows the re-lock 12 frames of 125 us after rst_n.
     start = $realtime;
     do begin
       spi_transfer(1'b1, REG_SLOT_STATE, 3);
       state = spi_buffer[0] & spi_buffer[1] & spi_buffer[2];
-      if ($realtime - start > 400_000.0) begin
-        fail("slots 0 to 2 not in ACQ or LOCK 400 us after reset");
+      if ($realtime - start > real'(ADD_RELOCK_FRAMES) * 125_000.0) begin
+        fail($sformatf("slots 0 to 2 not in ACQ or LOCK %0d frames after reset", ADD_RELOCK_FRAMES));
         return;
       end
     end while (!state[1]);
