@@ -224,3 +224,31 @@ stuck at 1) now hangs core_reset instead of tripping the watchdog of bist; both 
 The bench stays above 40 s, and the item is not met. At three time steps in every 12.86 ns a
 frame is 29,160 steps, about 0.8 s, and the runs need 119 frames, 28 of them to lock after
 power-up. Gate simulation was not run, because it needs the flow's netlists.
+
+Profile of the clock gate model
+-------------------------------
+
+The bench of commit 4d8e00c was built with Verilator's flags of the sign-off plus
+``--prof-cfuncs`` and ``-g``, and its core_reset run was profiled with ``perf`` while the flow
+loaded the machine. About 45% of the CPU time is in the two statements of the
+``sg13g2_slgcp_1`` model (its latch and the AND that forms the gated clock). The scheduling that
+they trigger takes about 18% more in ``eval_act`` and 6% in trigger evaluation, and ``eval_nba``
+takes 12%. No module of the design takes more than 3.8% (``ptr_gen``), and the bench's own
+processes take under 1%.
+
+Every run simulates 160 to 190 us of chip time per second, except the workload run (112 us/s),
+whose add clock is 4 ppm off, and the late_tx run (96 to 124 us/s). The runs simulate about
+20 ms in all. Each starts with about 400 us of power-up lock, 4.8 ms over the twelve runs, and
+the resets re-lock in 354 us (core reset) to 1,104 us (add reset, 8.8 frames), within the HOMUX
+Interface's 8 and 12 frames. At that speed, 40 s holds about 7 ms of chip time, so the item
+cannot be met by shorter waits alone without merging runs or a cheaper gate model.
+
+A trial on the branch ``bench-time`` (commit 9fca4de) waits 25 us in place of 40 us after each
+parity flood, since a store holds at most 128 entries (20.4 us of one slot's bytes), and polls
+SLOT_STATE in the upstream AIS run in place of a fixed five frames. It saves about 0.37 ms of
+chip time (2%), 120 s against 128 s on the loaded machine. Bench and coverage pass with it, but
+its mutants run was stopped unfinished, so it is not on main.
+
+The same study found that the late_tx run starts ``tx_clk`` 63 us after the add bus, while the
+stores are written only once the add side holds its pointer, so the run may not overrun a store
+before the reads start. This was not checked further.

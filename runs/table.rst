@@ -428,3 +428,23 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - not reported
      - not counted
      - not reported
+   * - r36_make_signoff
+     - make signoff of b5b1e15 from a fresh clone, whole sign-off with --record; see runs/r36_make_signoff.rst
+     - met (routed, every mode and corner, setup 0.155)
+     - 0.00
+     - met (routed, 0.050)
+     - 0
+     - clean (sign-off DRC)
+     - 2.195 (placed)
+     - 48,444 synthesized
+     - 50.3%
+   * - r37_west_field_main
+     - the west field on main's RTL, global route; see runs/r37_west_field_main.rst
+     - met at global route except line_clk -0.253
+     - not reported
+     - not reported
+     - 0
+     - not run
+     - not reported
+     - not counted
+     - not reported

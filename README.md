@@ -12,12 +12,12 @@ thresholds, the pointer and parity counters, and the memory BIST.
 
 HOMUX is **not signed off**. Release 1.0 is the design that commit a03464d builds, tagged
 `v1.0`, and its release run r25 ended SIGNOFF FAIL on capacitance at five pins
-(runs/r25_release.rst). Main has moved on from it in the power grid and in two RTL fixes, so no
-sign-off run has judged main. The last rebuild, r34 of commit 4385d0a, met routed timing in every
-mode and corner and closed the capacitance misses, but its gate simulation of one run fails with
-two further seeds, and its sign-off run had not finished when this was written
-(runs/r34_make_signoff.rst). The picture is the release run's GDS, drawn by flow/image.py
-(`make images`).
+(runs/r25_release.rst). The latest whole run, r36 of commit b5b1e15, ended SIGNOFF FAIL with 28
+checks passed and one failed: the slew at four BIST data inputs of one SRAM, 0.7675 ns against
+0.5952 (runs/r36_make_signoff.rst). Its routed timing, DRC, LVS, gate simulation, mutants, the
+EM report and the IR map pass. Of the project's own checks, the add clock's insertion (4.114 ns
+against 3.5) and one SRAM read clock 88 ps after its read register fail. The picture is the
+release run's GDS, drawn by flow/image.py (`make images`).
 
 ## Since release 1.0
 
@@ -30,11 +30,13 @@ two further seeds, and its sign-off run had not finished when this was written
 - The add pointer lapses after three frames of path AIS and takes a justification only after three
   quiet frames. A head leaving path AIS with a new pointer sent without NDF was decoded against its
   stale pointer (runs/r33_pointer_lapse.rst, case 29). Both RTL changes were reviewed, and the
-  review's cases are in the HOMUX Design Review. Neither has been built past placement on main.
+  review's cases are in the HOMUX Design Review. Both are in r36.
+- The spi run of the bench waits the interface's 12 frames for the re-lock after a reset, which
+  closes the gate simulation miss of r34 (runs/r36_make_signoff.rst).
 - The west field with one clock tap per zone brought the add clock to 2.374 ns on detailed routes
-  (runs/r30_west_field_channels.rst, runs/r35_west_field_routed.rst). It is on the branch
-  `west-field-merge`, not on main, because it has not yet been through the repair rounds and
-  sign-off.
+  (runs/r30_west_field_channels.rst, runs/r35_west_field_routed.rst) and to 2.069 ns at global
+  route on main's RTL (runs/r37_west_field_main.rst). It is on the branch `west-field-main`, not
+  on main, because no run of it has finished the repair rounds and sign-off.
 
 ## Release 1.0
 
@@ -73,36 +75,36 @@ files at 1.25 times the workload's power.
 
 ## Targets and results
 
-Figures are from the release run r25 unless the run column names another. The flow's own
+Each figure names the run that made it. The flow's own
 routed timing scales the extracted capacitance by 1.12 and 0.88 at the slow and fast corners,
 as the sign-off does.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Line rate | 2,488.32 Mb/s | 2,488.3 Mb/s | r25, goal `bench_line_mbps` |
-| Setup, slow corner, 5% OCV, extracted | >= 0 | met, worst 0.067 ns | r25 |
-| Hold, all corners and both modes | >= 0 | met, worst 0.050 ns | r25 |
-| Port budgets and skew at port registers | pass | pass; add bus margins 2.319 ns setup and 1.219 ns hold, line bus 1.999 and 0.076 ns | r25, `make port-timing` |
-| Clock-pin slew at the typical corner | <= 150 ps | pass (127.4 ps worst by the flow's check before the last reroute) | r25 |
-| Slew, capacitance and fanout, all corners | within Liberty's | slew and fanout pass; capacitance fails on 5 pins in r25, worst SRAM `g_ram[4]` `B_DOUT[2]` 82.21 fF against 64; passes in r34 (4385d0a) | r25, r34 |
-| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.648, tx 1.605, add 3.637 ns; add 2.374 ns on the west field's detailed routes before repair (branch only) | r25, r35, `scripts/clock_insertion.py` |
-| Transmit insertion to the line launching flops | <= 3.0 ns | 1.605 ns | r25 |
-| Clock trunks at twice width and spacing | on routed nets | core and tx pass; 2.1 um of `add_clk_in` at default width | r25, `scripts/check_trunks.py` |
-| Routing on Metal1 to Metal5, no open, short or marker | pass | pass | r25 |
-| Antennas | none | none by the sign-off; none (31 rules, 0 markers) by the kit's deck without credit for a diode off the gate's own connection | r25, `make check-antenna-strict` |
-| Static IR drop at the workload's power | <= 1.6% per rail | VDD 0.25%, VSS 0.28% | r25 |
-| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.313%, VSS 0.348% | r25, `scripts/ir_map.py` |
-| Supply EM, 70% of half the LEF DC limit | < 100% | fails in r25: two Metal1 VSS pins of standard cells at 132.1%, VSS grid wires 91.1%; with the rails ending at the core edge, 97.0% and 64.8% on the r25 database with only the grid edited | r25, r31, `scripts/em_report.py` |
-| Power on the workload | reported | 97.7 mW | r25 |
-| Memory BIST on all 12 SRAMs, final netlist | pass | pass, done 49.4 us after the start | r25, `make check-bist-final` |
-| Scan shift through every chain, final netlist | pass | 32 chains, 10,670 flops | r25, `make check-scan-final` |
-| Read pipeline depth | 5 core cycles | 5 on every lane | r25, `make check-pipeline` |
-| Core utilization, placed design | <= 52% | 49.8% (2,800 um die) | r25, `make check-floorplan` |
+| Line rate | 2,488.32 Mb/s | 2,488.3 Mb/s | r36 (b5b1e15), goal `bench_line_mbps` |
+| Setup, slow corner, 5% OCV, extracted | >= 0 | met, worst 0.155 ns | r36 (b5b1e15) |
+| Hold, all corners and both modes | >= 0 | met, worst 0.050 ns | r36 (b5b1e15) |
+| Port budgets and skew at port registers | pass | pass in r36 (b5b1e15); r25's add bus margins 2.319 ns setup and 1.219 ns hold, line bus 1.999 and 0.076 ns | r25, `make port-timing` |
+| Clock-pin slew at the typical corner | <= 150 ps | pass (127.4 ps worst by the flow's check in the fourth repair round) | r36 (b5b1e15) |
+| Slew, capacitance and fanout, all corners | within Liberty's | capacitance and fanout pass; slew fails at four `A_BIST_DIN` pins of `g_ram[9]`, 0.7675 ns against 0.5952 | r36 (b5b1e15) |
+| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.744, tx 1.714, add 4.114 ns; `g_ram[10]` read clock 88 ps after its read register; add 2.374 ns on the west field's detailed routes before repair (branch only) | r36 (b5b1e15), r35, `scripts/clock_insertion.py` |
+| Transmit insertion to the line launching flops | <= 3.0 ns | 1.714 ns | r36 (b5b1e15) |
+| Clock trunks at twice width and spacing | on routed nets | pass, `add_clk_in` 0.0 um narrower than the rule | r36 (b5b1e15), `scripts/check_trunks.py` |
+| Routing on Metal1 to Metal5, no open, short or marker | pass | pass | r36 (b5b1e15) |
+| Antennas | none | none by the sign-off; none (31 rules, 0 markers) by the kit's deck without credit for a diode off the gate's own connection | r36 (b5b1e15), `make check-antenna-strict` |
+| Static IR drop at the workload's power | <= 1.6% per rail | VDD 0.227%, VSS 0.241% | r36 (b5b1e15), `scripts/ir_map.py` |
+| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.283%, VSS 0.301% | r36 (b5b1e15), `scripts/ir_map.py` |
+| Supply EM, 70% of half the LEF DC limit | < 100% | pass, worst VDD 48.5%, worst VSS 44.3% (r25 failed at 132.1%) | r36 (b5b1e15), `scripts/em_report.py` |
+| Power on the workload | reported | 97.1 mW | r36 (b5b1e15) |
+| Memory BIST on all 12 SRAMs, final netlist | pass | pass, 49.4 us | r36 (b5b1e15), `make check-bist-final` |
+| Scan shift through every chain, final netlist | pass | 32 chains, 10,862 flops | r36 (b5b1e15), `make check-scan-final` |
+| Read pipeline depth | 5 core cycles | 5 on every lane | r36 (b5b1e15), `make check-pipeline` |
+| Core utilization, placed design | <= 52% | 50.3% (2,800 um die) | r36 (b5b1e15), `make check-floorplan` |
 | Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 47,158 logic cells | r25, runs/cell_count.rst |
-| Bench coverage | 90% lines and branches | pass | r25 |
-| Bench mutants | 85% / 70% caught | pass | r25 |
-| LVS with seal ring and fill | clean | clean | r25 |
-| DRC with seal ring and fill | clean | clean (the `--release` run's check) | r25 |
+| Bench coverage | 90% lines and branches | pass | r36 (b5b1e15) |
+| Bench mutants | 85% / 70% caught | pass | r36 (b5b1e15) |
+| LVS with seal ring and fill | clean | clean | r36 (b5b1e15) |
+| DRC with seal ring and fill | clean | clean | r36 (b5b1e15) |
 
 ## Die size
 
@@ -139,18 +141,25 @@ Trials for the add tree since r23, judged before routing:
   3.660 ns, because a leaf net of the macro tree crosses two macro rows on Metal5. Its detailed
   route stopped in its 4th iteration without a database.
 
+Since release 1.0, r36 (runs/r36_make_signoff.rst) is the first whole sign-off of main. It
+closed the capacitance misses, the add trunk (the add input branch hangs on the trunk's root
+buffer) and supply EM (the rails end at the core edge). It opened the slew at four BIST data
+inputs of `g_ram[9]`, since the BIST write data has no planned tree per macro row as the BIST
+address has, and one SRAM read clock 88 ps after its read register. From a clean clone it took
+86 minutes to the GDS and views and 73 minutes for the sign-off, beside a global-route trial.
+
 Open beyond the rows of `signoff/pending`:
 
-- The cell count is 47,158 logic cells at `COUNTER_WIDTH` 12 against the planned 31,000
-  (runs/cell_count.rst), and utilization grows from 49.8% at placement to 55% in the final
-  database, above the 52% that fixed the die.
-- The bench's runs take about 150 s in all against sign-off's 40 s aim (runs/bench_time.rst).
-  Verilator evaluates all 714 clock gates at every time step. CI took 23.7 minutes in a
-  rehearsal from a fresh clone with an empty HOME, against the 20 aimed at.
-- The second NDF after a re-lock, seen earlier while the runs were shortened, was a design fault
-  and is fixed (r32). The gate simulation of the spi run then failed with two further seeds in
-  r34, because the bench's wait after reset was not widened with the longer acquisition. It has
-  its row in `signoff/pending`.
+- The cell count is 48,444 synthesized cells at `COUNTER_WIDTH` 12 in r36 against the planned
+  31,000 (runs/cell_count.rst for the breakdown of r25). Utilization is 50.3% at placement,
+  and the repair rounds add cells; r25 reached 55% after repair, above the 52% that fixed the
+  die, and the final figure of r36 was not read.
+- The bench's runs take 105 to 134 s in all against sign-off's 40 s aim (runs/bench_time.rst).
+  About 45% of the simulation time is in the clock gate model, and the runs need about 20 ms of
+  chip time in all. CI took 23.7 minutes in a rehearsal from a fresh clone with an empty HOME,
+  against the 20 aimed at.
+- The late_tx run may not overrun a store before the reads start, since the stores are written
+  only once the add side holds its pointer (runs/bench_time.rst). This has not been checked.
 
 ## Using the repository
 
@@ -160,7 +169,7 @@ Open beyond the rows of `signoff/pending`:
 | `make` | Synthesis, floorplan with pads and macros, scan flops, power grid, placement and scan stitching into `build/flow/`. |
 | `make cts grt route eco final gds` | Clock trees, global routing (which also reports slew, capacitance and fanout violators, the clock-pin slew at the typical corner and the insertion on its parasitics), detailed routing with the clock trunks held to their pads' Metal2 pins, three rounds of post-route repair and a fourth for hold alone, each strengthening the clock nets over 130 ps at the typical corner and repairing drivers over their capacitance limit, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
 | `make views` | Hand-off views in `build/flow/views/`: abstract LEF, a Liberty timing model and the SPEF of each corner (slow, typical, fast), the netlist, and the SDC of each mode. `make manifest` lists the GDS and the views with their sizes and checksums. |
-| `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) with the project's layout checks beside it and its supply checks after it, and fails if any of them failed. In the release run (r25) it took 214 minutes from a clean clone to the GDS and views, and its sign-off run, at twelve jobs beside a second run, was still in DRC after 100 minutes. |
+| `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) with the project's layout checks beside it and its supply checks after it, and fails if any of them failed. In r36 it took 86 minutes from a clean clone to the GDS and views and 73 minutes for the sign-off run. |
 | `make check-clocks`, `check-trunks`, `check-scan-final`, `check-bist-final`, `check-em`, `ir-map`, `check-antenna-strict` | The own checks on the routed design, the sign-off run's current and voltage files, and the GDS (the kit's antenna deck without credit for a diode off the gate's own connection); each has a `-fault` target or case that must fail. |
 | `make pinout`, `check-pinout`, `port-timing` | The pinout table (HOMUX Pinout) from the pad table, its check against the routed database (with `check-pinout-fault`), and the setup and hold margins of the add, line and SPI buses at their pads. |
 | `signoff run signoff/homux.toml` | The sign-off. Only SIGNOFF PASS is signed off. `-D flow=NAME` judges a copy kept under `build/NAME`. |
