@@ -17,7 +17,9 @@ checks passed and one failed: the slew at four BIST data inputs of one SRAM, 0.7
 0.5952 (runs/r36_make_signoff.rst). Its routed timing, DRC, LVS, gate simulation, mutants, the
 EM report and the IR map pass. Of the project's own checks, the add clock's insertion (4.114 ns
 against 3.5) and one SRAM read clock 88 ps after its read register fail. The picture is the
-release run's GDS, drawn by flow/image.py (`make images`).
+release run's GDS, drawn by flow/image.py (`make images`). The GDS of r36, drawn the same way, is
+doc/images/homux_routed_r36.png, and its IR map at 1.25 times the workload's power, drawn by
+scripts/ir_map.py from the sign-off's voltage files, is doc/images/homux_ir_map_r36.png.
 
 ## Since release 1.0
 
