@@ -58,7 +58,45 @@ Global route
      - add_clk -0.296 ns, 7 endpoints
      - met in core_clk, add_clk and tx_clk
 
-The detailed route and the first repair round followed. That round started from core_clk
--0.371 ns and add_clk -0.768 ns and left -0.028 and -0.096 ns. The remaining rounds, the GDS and
-the sign-off were still running when this record was written, so no routed figure of this run
-is judged here.
+Routed
+------
+
+The detailed route and the four repair rounds followed. The first round started from core_clk
+-0.371 ns and add_clk -0.768 ns and left -0.028 and -0.096 ns. The final database was written at
+17:28, and ``scripts/clock_insertion.py`` on it passes every clock and every SRAM read clock:
+
+.. code-block:: text
+
+   clock_slew_typ: 10886 clock pins, worst 79.1 ps, 0 over 130 ps
+   PASS core_clk: 7852 clock pins, insertion 1.231 to 2.462 ns (limit 3.500), latest u_core.u_frame_gen.g_lane[2].g_slot[8].sum[6]_reg/CLK
+   PASS add_clk: 3003 clock pins, insertion 0.608 to 2.154 ns (limit 3.500), latest u_core.u_es_write.head_copy[84]_reg/CLK
+   PASS tx_clk: 55 clock pins, insertion 0.821 to 0.963 ns (limit 3.500), latest u_core.u_gearbox.rd_ptr[3]_reg/CLK
+   func  fast   hold  line_clk  WNS   -0.145 ns  TNS     -1.551 ns  failing 27
+   shift fast   hold  line_clk  WNS   -0.145 ns  TNS     -0.145 ns  failing 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, final database
+     - r36 (main)
+     - This run
+   * - Add insertion (ns)
+     - 0.770 to 4.114
+     - 0.608 to 2.154
+   * - Core and tx insertion, latest (ns)
+     - 2.744 and 1.714
+     - 2.462 and 0.963
+   * - SRAM read clocks after their read registers
+     - 1 (g_ram[10], 88 ps)
+     - 0
+   * - Routed setup
+     - met
+     - met in every mode and corner
+   * - Routed hold
+     - met
+     - line_clk -0.145 ns at the fast corner, 27 endpoints
+
+Setup is met everywhere, but the line bus now misses hold at the fast corner. The transmit tree
+is 0.75 ns shorter than in r36, so the line data leaves earlier against the forwarded clock, and
+the hold round did not pad those paths. The cause was not examined further. The GDS and the
+sign-off were still running when this record was written.

@@ -439,10 +439,10 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 48,444 synthesized
      - 50.3%
    * - r37_west_field_main
-     - the west field on main's RTL, global route; see runs/r37_west_field_main.rst
-     - met at global route except line_clk -0.253
-     - not reported
-     - not reported
+     - the west field on main's RTL, to the final database; see runs/r37_west_field_main.rst
+     - met (routed, every mode and corner)
+     - 0.00
+     - line_clk -0.145 at the fast corner (routed)
      - 0
      - not run
      - not reported
