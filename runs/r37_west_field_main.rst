@@ -96,7 +96,7 @@ The detailed route and the four repair rounds followed. The first round started 
      - met
      - line_clk -0.145 ns at the fast corner, 27 endpoints
 
-Setup is met everywhere, but the line bus now misses hold at the fast corner. The transmit tree
-is 0.75 ns shorter than in r36, so the line data leaves earlier against the forwarded clock, and
-the hold round did not pad those paths. The cause was not examined further. The GDS and the
+Setup is met everywhere, but the line bus now misses hold at the fast corner, and the hold
+round did not pad those paths. The transmit tree is 0.75 ns shorter than in r36, which may move
+the line data's launch against the forwarded clock; this was not checked. The GDS and the
 sign-off were still running when this record was written.

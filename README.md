@@ -37,8 +37,10 @@ scripts/ir_map.py from the sign-off's voltage files, is doc/images/homux_ir_map_
   closes the gate simulation miss of r34 (runs/r36_make_signoff.rst).
 - The west field with one clock tap per zone brought the add clock to 2.374 ns on detailed routes
   (runs/r30_west_field_channels.rst, runs/r35_west_field_routed.rst) and to 2.069 ns at global
-  route on main's RTL (runs/r37_west_field_main.rst). It is on the branch `west-field-main`, not
-  on main, because no run of it has finished the repair rounds and sign-off.
+  route on main's RTL, and to 2.154 ns on that run's final database, where every clock check
+  passes (runs/r37_west_field_main.rst). It is on the branch `west-field-main`, not on main,
+  because that database misses line bus hold by 0.145 ns at the fast corner and its sign-off had
+  not finished.
 
 ## Release 1.0
 
