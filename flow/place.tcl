@@ -71,32 +71,55 @@ foreach net [$block getNets] {
   }
   incr nets
 
-  # Give each row a buffer, and each run of pins on a macro a buffer below it
+  # Give each row a buffer, and each run of pins on a macro a buffer below it. The runs follow
+  # the pins from west to east. A macro with more than one run gets a buffer of its own that
+  # drives its runs: the BIST write data reaches all sixteen data inputs of each macro, and one
+  # row buffer driving sixteen run buffers across a macro row left four inputs of g_ram[9] at
+  # 0.77 ns against 0.60 (r36).
   dict for {row macros} $rows {
     lassign [fanout_buffer $row_buffer $net] row_inst row_net
+    set y [expr {$row - int(2 * $macro_halo * 1000)}]
     set sum_x 0
     set count 0
     foreach macro_name [lsort [dict keys $macros]] {
-      set macro_pins [dict get $macros $macro_name]
-      for {set first 0} {$first < [llength $macro_pins]} {incr first $sram_macro_pins} {
-        set chunk [lrange $macro_pins $first [expr {$first + $sram_macro_pins - 1}]]
-        lassign [fanout_buffer $macro_buffer $row_net] macro_inst macro_net
+      set sorted {}
+      foreach iterm [dict get $macros $macro_name] {
+        lassign [$iterm getAvgXY] found x pin_y
+        lappend sorted [list $x $iterm]
+      }
+      set sorted [lsort -integer -index 0 $sorted]
+      set macro_net $row_net
+      set macro_inst ""
+      if {[llength $sorted] > $sram_macro_pins} {
+        lassign [fanout_buffer $row_buffer $row_net] macro_inst macro_net
+      }
+      set macro_x 0
+      set runs 0
+      for {set first 0} {$first < [llength $sorted]} {incr first $sram_macro_pins} {
+        set chunk [lrange $sorted $first [expr {$first + $sram_macro_pins - 1}]]
+        lassign [fanout_buffer $macro_buffer $macro_net] run_inst run_net
         set chunk_x 0
-        foreach iterm $chunk {
-          lassign [$iterm getAvgXY] found x y
+        foreach entry $chunk {
+          lassign $entry x iterm
           incr chunk_x $x
           $iterm disconnect
-          $iterm connect $macro_net
+          $iterm connect $run_net
         }
         set x [expr {$chunk_x / [llength $chunk]}]
-        set y [expr {$row - int(2 * $macro_halo * 1000)}]
+        $run_inst setLocation $x $y
+        $run_inst setPlacementStatus PLACED
+        incr macro_x $x
+        incr runs
+      }
+      set x [expr {$macro_x / $runs}]
+      if {$macro_inst ne ""} {
         $macro_inst setLocation $x $y
         $macro_inst setPlacementStatus PLACED
-        incr sum_x $x
-        incr count
       }
+      incr sum_x $x
+      incr count
     }
-    $row_inst setLocation [expr {$sum_x / $count}] [expr {$row - int(2 * $macro_halo * 1000)}]
+    $row_inst setLocation [expr {$sum_x / $count}] $y
     $row_inst setPlacementStatus PLACED
   }
 }
