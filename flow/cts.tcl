@@ -311,6 +311,109 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 6_1_tree
 
+# Clock each SRAM's read port ahead of its read registers. The HOMUX Specification asks for each
+# SRAM read clock no later than its read register (Clocking), since the read path leaves about
+# 1.79 ns for wire and setup at the slow corner (SRAM read path). The tree builder balances the
+# macro pins with the registers, and r36's final database clocked g_ram[10] 88 ps after its
+# earliest read register. Where an SRAM's clock is not ahead by the margin, its clock pins move
+# up one tree level, onto the input net of the buffer that drives them, as long as that net
+# stays within the fanout limit.
+set sram_clock_margin 0.15
+set sram_clock_pins {B_CLK A_BIST_CLK B_BIST_CLK}
+proc pin_arrival {name} {
+  set value [get_property [get_pins [string map {\\ "" [ ? ] ?} $name]] arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    return ""
+  }
+  return $value
+}
+set sram_moves 0
+set srams {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] eq $sram_master} {
+    lappend srams [$macro getName]
+  }
+}
+foreach inst [lsort $srams] {
+  set macro [$block findInst $inst]
+  set readers {}
+  foreach iterm [$macro getITerms] {
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        lappend readers "[[$load getInst] getName]/CLK"
+      }
+    }
+  }
+  set earliest ""
+  foreach pin [lsort -unique $readers] {
+    set value [pin_arrival $pin]
+    if {$value ne "" && ($earliest eq "" || $value < $earliest)} {
+      set earliest $value
+    }
+  }
+  if {$earliest eq ""} {
+    puts "cts: $inst has no timed read register"
+    continue
+  }
+  for {set level 0} {$level < 3} {incr level} {
+    set late 0
+    foreach name $sram_clock_pins {
+      set value [pin_arrival $inst/$name]
+      if {$value eq "" || $value > $earliest - $sram_clock_margin} {
+        set late 1
+      }
+    }
+    set clock_net [[$macro findITerm B_CLK] getNet]
+    puts [format "cts: %s read clock %s ns, earliest read register %.3f ns" $inst \
+      [pin_arrival $inst/B_CLK] $earliest]
+    if {!$late} {
+      break
+    }
+    set driver ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      puts "cts: $inst read clock not moved, its net has no buffer driver"
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+    set moving {}
+    foreach name $sram_clock_pins {
+      set iterm [$macro findITerm $name]
+      if {[$iterm getNet] eq $clock_net} {
+        lappend moving $iterm
+      }
+    }
+    # A buffer left without loads goes, and its input pin with it
+    set emptied [expr {[llength [$clock_net getITerms]] - 1 == [llength $moving]}]
+    set loads [expr {[llength [$parent getITerms]] - 1 - $emptied + [llength $moving]}]
+    if {$loads > $cts_cluster_size} {
+      puts "cts: $inst read clock not moved, [$parent getName] would drive $loads loads"
+      break
+    }
+    foreach iterm $moving {
+      $iterm disconnect
+      $iterm connect $parent
+    }
+    incr sram_moves
+    puts "cts: $inst read clock pins moved from [$clock_net getName] to [$parent getName]"
+    if {$emptied} {
+      set driver_name [$driver getName]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $clock_net
+      puts "cts: removed $driver_name, left without loads"
+    }
+    estimate_parasitics -placement
+  }
+}
+puts "cts: $sram_moves SRAM read clock moves"
+
 # Keep repair off the line outputs. With two corners loaded, the forwarded clock takes its
 # latency from the other corner, so these paths are judged in one-corner sessions instead.
 set line_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_core.u_line_out.*_reg] -filter "direction == output"]]
