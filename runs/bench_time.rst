@@ -250,5 +250,71 @@ chip time (2%), 120 s against 128 s on the loaded machine. Bench and coverage pa
 its mutants run was stopped unfinished, so it is not on main.
 
 The same study found that the late_tx run starts ``tx_clk`` 63 us after the add bus, while the
-stores are written only once the add side holds its pointer, so the run may not overrun a store
-before the reads start. This was not checked further.
+stores are written only once the add side holds its pointer, so the run might not overrun a store
+before the reads start.
+
+Late transmit clock
+-------------------
+
+The late_tx run was then checked on the RTL. The bench was built with the sign-off's Verilator
+options and a temporary probe of the add pointers, the write and read pointers and the pointer
+states, which is not kept. The add source starts every path with NDF, so the add side takes each
+pointer at the first H2 after framing, not three frames later, and the stores fill long before
+``tx_clk`` starts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time (us)
+   * - add bus framed
+     - 0.48
+   * - all 48 add pointers valid
+     - 42.46
+   * - first write pointer step
+     - 42.78
+   * - every write pointer 121 entries past reset
+     - 61.76
+   * - every write pointer 128 entries past reset, back at its read pointer
+     - 62.84
+   * - ``tx_clk`` starts, 129 entries written into every store
+     - 63.04
+   * - every head re-centred at its first visit
+     - 63.09 to 63.22
+   * - first head in ACQ
+     - 73.36
+   * - all 48 slots locked and checked
+     - 407.04
+
+Every store was written past the safe band 1.3 us before the reads started, and each write
+pointer had passed its read pointer by one entry. The run therefore reaches the case of finding 2
+of the HOMUX Design Review, with 8 entries to spare. No head reads before ``tx_clk`` starts, so
+all 51 re-centres in the run are of waiting heads (slots 0 to 2 re-centred again at their next
+visit, 0.14 us later). The stop of a reading head outside the band is reached by other runs, in
+which a store runs dry after its writes stop. The add_reset and upstream_ais runs each re-centre
+48 reading heads at a fill of 7, and concat re-centres 35. No run stops a reading head above 120.
+
+The run keeps its length and its checks, and now also checks its stimulus. The add source counts
+the bytes sent for each head's store since the H2 of its last NDF, and the run fails if any count
+is 121 or less when ``tx_clk`` starts. The limit is one above the band, because a write pointer
+steps up to a column after its byte has left the bus. The counts read 129 to 130, against 129
+write pointer steps in the probe.
+
+.. code-block:: text
+
+   63.04 us: 129 to 130 entries written into each store before tx_clk starts
+   63.04 us: tx_clk starts
+
+With ``tx_clk`` started 10 us earlier in a scratch copy of the bench, the check failed, while the
+bench without the check passed the same change and locked at the same 407.04 us:
+
+.. code-block:: text
+
+   53.04 us: 67 to 68 entries written into each store before tx_clk starts
+   BENCH FAIL 53.04 us: only 67 entries written into a store before tx_clk starts, not past the safe band's 120
+   BENCH FAIL 1 errors in test late_tx
+
+Sign-off's bench check then passed with the check in place (17 of 17 items, 32 s, the runs 112 s
+in all on the shared machine). Every other run printed the same lines as before, and late_tx
+still ends at 438 us of chip time. The mutant check passed as well, with 30 of 30 mutants caught
+in all and 20 of 20 in control logic (461 s). Gate simulation and coverage were not run.

@@ -39,6 +39,7 @@ module add_source
   int          justifications_sent = 0;
   int          slot_justifications [SLOTS];
   int          jumps_sent = 0;
+  int          stored_since_ndf [SLOTS];
 
   // Frame state
   int              word_index = 0;
@@ -53,6 +54,7 @@ module add_source
   int              holdoff [SLOTS];
   logic            in_ais [SLOTS];
   logic            started [SLOTS];
+  logic            counting_stored [SLOTS];
   int              column_kind [SLOTS];
   logic [7:0]      column_spe [SLOTS];
   int              column_index [SLOTS];
@@ -80,6 +82,8 @@ module add_source
       drop_j1[slot] = 1'b0;
       slot_parity_errors[slot] = 0;
       slot_justifications[slot] = 0;
+      stored_since_ndf[slot] = 0;
+      counting_stored[slot] = 1'b0;
       head_of[slot] = slot;
       is_head[slot] = 1'b0;
       action[slot] = ACTION_NORMAL;
@@ -201,6 +205,24 @@ module add_source
     return column >= 3;
   endfunction
 
+  // Count a head's stored bytes from the H2 of its last NDF, where the add side takes the pointer
+  // Path AIS stops the count early, because the add side's pointer lapses during it.
+  function automatic void count_stored(input int row, input int column, input int slot);
+    if (!is_head[slot]) begin
+      return;
+    end
+    if (row == 3 && column == 1) begin
+      if (action[slot] == ACTION_NDF && !silent_jump[slot]) begin
+        counting_stored[slot] = 1'b1;
+        stored_since_ndf[slot] = 0;
+      end else if (action[slot] == ACTION_AIS) begin
+        counting_stored[slot] = 1'b0;
+      end
+    end else if (counting_stored[slot] && stored(row, column, slot)) begin
+      stored_since_ndf[slot]++;
+    end
+  endfunction
+
   // Build one byte and its J1 marker
   function automatic logic [8:0] slot_byte(input int row, input int column, input int slot);
     int              head;
@@ -308,6 +330,7 @@ module add_source
         lane_byte = slot_byte(row, column, 4 * word + lane);
         data[8 * lane +: 8] = lane_byte[7:0];
         markers[lane] = lane_byte[8];
+        count_stored(row, column, 4 * word + lane);
       end
 
       // Inject a false J1 marker away from the true one

@@ -50,6 +50,7 @@ module homux_tb;
 
   localparam int FILL_LOW_DEFAULT = 56;
   localparam int FILL_HIGH_DEFAULT = 72;
+  localparam int SAFE_HIGH = 120;
 
   // Pads
   logic        core_clk = 1'b0;
@@ -724,12 +725,30 @@ module homux_tb;
   endtask
 
   task automatic run_late_tx();
+    int fewest;
+    int most;
     tx_ppm = -3.0;
     tx_running = 1'b0;
     power_up();
     wait_us(30.0);
     expect_register(REG_STATUS, 8'h84, 8'h84, "STATUS while tx_clk is stopped");
     wait_us(30.0);
+
+    // Check that every store was written past the safe band with no read
+    // The add side writes from the NDF that starts each path. One entry more than the band is asked for,
+    // because a write pointer steps up to a column after its byte has left the bus.
+    fewest = u_source.stored_since_ndf[0];
+    most = fewest;
+    for (int slot = 1; slot < SLOTS; slot++) begin
+      fewest = u_source.stored_since_ndf[slot] < fewest ? u_source.stored_since_ndf[slot] : fewest;
+      most = u_source.stored_since_ndf[slot] > most ? u_source.stored_since_ndf[slot] : most;
+    end
+    $display("%t: %0d to %0d entries written into each store before tx_clk starts", $time, fewest, most);
+    if (fewest <= SAFE_HIGH + 1) begin
+      fail($sformatf("only %0d entries written into a store before tx_clk starts, not past the safe band's %0d",
+                     fewest, SAFE_HIGH));
+    end
+
     $display("%t: tx_clk starts", $time);
     tx_running = 1'b1;
     wait_ready(8);

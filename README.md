@@ -35,6 +35,12 @@ scripts/ir_map.py from the sign-off's voltage files, is doc/images/homux_ir_map_
   review's cases are in the HOMUX Design Review. Both are in r36.
 - The spi run of the bench waits the interface's 12 frames for the re-lock after a reset, which
   closes the gate simulation miss of r34 (runs/r36_make_signoff.rst).
+- The late_tx run was checked on the RTL with a temporary probe, and it does write every store
+  past the safe band before the reads start. The add source starts each path with NDF, so the add
+  side holds every pointer from 42.5 us, and 129 entries have reached each store when `tx_clk`
+  starts at 63.0 us. Every fill passed 120 at 61.8 us. The run now counts the entries sent to each
+  store and fails if any store has 121 or fewer when `tx_clk` starts. With `tx_clk` started 10 us
+  earlier the run fails, where the bench without the check passed (runs/bench_time.rst).
 - The west field with one clock tap per zone brought the add clock to 2.374 ns on detailed routes
   (runs/r30_west_field_channels.rst, runs/r35_west_field_routed.rst) and to 2.069 ns at global
   route on main's RTL, and to 2.154 ns on that run's final database, where every clock check
@@ -162,8 +168,6 @@ Open beyond the rows of `signoff/pending`:
   About 45% of the simulation time is in the clock gate model, and the runs need about 20 ms of
   chip time in all. CI took 23.7 minutes in a rehearsal from a fresh clone with an empty HOME,
   against the 20 aimed at.
-- The late_tx run may not overrun a store before the reads start, since the stores are written
-  only once the add side holds its pointer (runs/bench_time.rst). This has not been checked.
 
 ## Using the repository
 
