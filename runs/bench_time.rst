@@ -247,7 +247,8 @@ A trial on the branch ``bench-time`` (commit 9fca4de) waits 25 us in place of 40
 parity flood, since a store holds at most 128 entries (20.4 us of one slot's bytes), and polls
 SLOT_STATE in the upstream AIS run in place of a fixed five frames. It saves about 0.37 ms of
 chip time (2%), 120 s against 128 s on the loaded machine. Bench and coverage pass with it, but
-its mutants run was stopped unfinished, so it is not on main.
+its mutants run was stopped unfinished, so it is not on main. That branch never landed and is
+not in this repository.
 
 The same study found that the late_tx run starts ``tx_clk`` 63 us after the add bus, while the
 stores are written only once the add side holds its pointer, so the run might not overrun a store

@@ -44,9 +44,10 @@ scripts/ir_map.py from the sign-off's voltage files, is doc/images/homux_ir_map_
 - The west field with one clock tap per zone brought the add clock to 2.374 ns on detailed routes
   (runs/r30_west_field_channels.rst, runs/r35_west_field_routed.rst) and to 2.069 ns at global
   route on main's RTL, and to 2.154 ns on that run's final database, where every clock check
-  passes (runs/r37_west_field_main.rst). It is on the branch `west-field-main`, not on main,
-  because that database misses line bus hold by 0.145 ns at the fast corner and its sign-off had
-  not finished.
+  passes (runs/r37_west_field_main.rst). It is not on main, because that database misses line
+  bus hold by 0.145 ns at the fast corner and its sign-off had not finished. Its flow stood on a
+  working branch that never landed and is not in this repository, so the run records are all
+  that is kept of it.
 
 ## Release 1.0
 
@@ -145,7 +146,7 @@ Trials for the add tree since r23, judged before routing:
 - Clock gate clones for spread registers made the add tree later (runs/r26_gate_clones.rst).
 - The add pointer's slots fenced with their write slots into a west field reached 2.909 ns at
   global route with no overflow and no clock pin over 130 ps (runs/r27_west_field.rst). Its flow
-  is on the branch `west-field`. The add input registers left their pads there, and the H1
+  stood on a working branch that is not in this repository. The add input registers left their pads there, and the H1
   gated root drives 32 loads, so it is not yet in the flow.
 - With those two fixed (runs/r28_west_field_routed.rst), global route read the add tree at
   3.660 ns, because a leaf net of the macro tree crosses two macro rows on Metal5. Its detailed
