@@ -318,3 +318,72 @@ Sign-off's bench check then passed with the check in place (17 of 17 items, 32 s
 in all on the shared machine). Every other run printed the same lines as before, and late_tx
 still ends at 438 us of chip time. The mutant check passed as well, with 30 of 30 mutants caught
 in all and 20 of 20 in control logic (461 s). Gate simulation and coverage were not run.
+
+Transmit clock stopped in traffic
+---------------------------------
+
+No run stopped a reading head above the safe band, so late_tx now also stops ``tx_clk`` in traffic
+after its last checked frame. The HOMUX Specification, section Pointer generator, re-centres a head
+in ACQ or LOCK at once when its fill at a visit is above 120, and the head then sends path AIS and
+re-locks with one NDF. While ``tx_clk`` is stopped the gearbox fills, ``frame_gen`` issues nothing
+and no slot is read, but the add side keeps writing 6.26 bytes per us into each store. A locked
+head holds about 64 entries, so its fill passes 120 after (121 - 64) / 6.26 = 9.1 us. The fill is
+counted in seven bits, and 127 entries are reached 10.1 us after the stop, so the stall has a window
+of about 1 us.
+
+A fixed stall would miss that window by the add frame's overhead columns and the spread of the
+fills, so the bench counts instead. For each head it counts the bytes sent on the add bus and not
+yet seen on the line. The count exceeds the fill by up to two bytes read into the gearbox, and falls
+short of the fill at the first visit by up to one byte written after the restart. ``tx_clk``
+restarts once every count has reached 123, and the run fails unless all counts lie between 123 and
+126, which puts every fill between 121 and 127. The run then checks these points:
+
+* Every head stops its data within 2 us of the restart and sends path AIS, and every byte before
+  the switch is correct.
+* The line frame, B1 and B2 hold through the stop, because the checks stay strict.
+* STATUS reads 0x80 during the stop and after the re-lock.
+* Every head re-locks within 8 frames, with one path AIS pointer and exactly one NDF.
+* The increment, decrement and NDF counters of slots 0, 16 and 32 match the line.
+
+.. code-block:: text
+
+   438.27 us: tx_clk stops in traffic, 66 to 68 bytes between the add bus and the line
+   447.57 us: tx_clk restarts after 9.30 us, 123 to 125 bytes between the add bus and the line
+   448.27 us: every head sends path AIS, 0.70 us after the restart
+   782.27 us: all 48 slots locked and checked
+
+A temporary probe of ``ptr_gen``, not kept, read the fill at each re-centring visit. All 48 heads
+re-centred between 448.32 and 448.47 us, 27 of them at a fill of 123, 9 at 124 and 12 at 125. The
+design meets the case. In an earlier trial that restarted at a count of 122, the fill at the visit
+was equal to the count or one below it.
+
+With the count replaced by a 5 us wait in a scratch copy of the bench, the stall was 7.6 us with
+the STATUS read, and the run failed:
+
+.. code-block:: text
+
+   445.87 us: tx_clk restarts after 7.60 us, 112 to 114 bytes between the add bus and the line
+   BENCH FAIL 445.87 us: 112 to 114 bytes between the add bus and the line at the restart, not inside 123 to 126
+   BENCH FAIL 447.97 us: 48 heads still send data 2 us after tx_clk restarts
+   BENCH FAIL 98 errors in test late_tx
+
+late_tx now ends at 823 us of chip time instead of 438 us, and took 7.9 s instead of 3.3 s in
+sign-off's bench check. That check passed with 17 of 17 items in 39 s, with the runs at 141 s in
+all against 112 s before, on a machine that ran every other run about a quarter slower as well. The mutant check passed with
+30 of 30 mutants caught in all and 20 of 20 in control logic (1199 s at three jobs, against 461 s
+before on a less loaded machine). Gate simulation and coverage were not run.
+
+A longer stop is not covered. In a second scratch copy ``tx_clk`` stopped for 20.0 us, and the
+counts reached 192 to 194. Every write pointer had passed its read pointer, and the seven-bit fill
+read about 64, inside the band. No head re-centred, and every head sent overwritten bytes as data
+without path AIS, from 458.73 us on:
+
+.. code-block:: text
+
+   458.27 us: tx_clk restarts after 20.00 us, 192 to 194 bytes between the add bus and the line
+   BENCH FAIL 458.73 us line frame 4: slot 1 SPE 93 byte 213 is 30, expected 8e
+
+A stop without a reset therefore overruns the stores silently once it lasts longer than about
+11.5 us, when the fill passes 135 and its seven bits read 8 or more again. The HOMUX Interface states that a
+write and a read of one SRAM address cannot happen. The specification gives no rule for a
+``tx_clk`` that stops without a reset, so this stays open and has no bench run.

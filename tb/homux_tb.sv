@@ -111,6 +111,7 @@ module homux_tb;
   real     add_ppm = 0.0;
   real     tx_ppm = 0.0;
   logic    tx_running = 1'b1;
+  logic    tx_stopped = 1'b0;
   logic    add_slow = 1'b0;
   int      bench_errors = 0;
   realtime watchdog_us = 4000.0;
@@ -179,6 +180,12 @@ module homux_tb;
       cycle++;
       #(start + cycle * period - $realtime);
       tx_clk = 1'b0;
+
+      // Hold tx_clk low while tx_stopped is set, then return to the cycle grid
+      if (tx_stopped) begin
+        wait (!tx_stopped);
+        cycle = longint'($ceil(($realtime - start) / period));
+      end
     end
   end
 
@@ -754,6 +761,108 @@ module homux_tb;
     wait_ready(8);
     check_all();
     expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS with every clock running");
+    wait_frames(1);
+    stop_tx_in_traffic();
+  endtask
+
+  // Count a head's bytes sent on the add bus and not yet seen on the line
+  function automatic int backlog(input int slot);
+    int spes;
+    spes = int'(8'(u_source.spe_number[slot] - u_checker.spe_number[slot]));
+    return spes * SPE_BYTES + u_source.spe_index[slot] - u_checker.spe_index[slot];
+  endfunction
+
+  int backlog_fewest;
+  int backlog_most;
+
+  function automatic void backlog_range();
+    backlog_fewest = backlog(0);
+    backlog_most = backlog_fewest;
+    for (int slot = 1; slot < SLOTS; slot++) begin
+      backlog_fewest = backlog(slot) < backlog_fewest ? backlog(slot) : backlog_fewest;
+      backlog_most = backlog(slot) > backlog_most ? backlog(slot) : backlog_most;
+    end
+  endfunction
+
+  // Stop tx_clk in traffic until every store has filled past the safe band
+  // Nothing is read while tx_clk is stopped, and each store fills at 6.26 bytes per us. The count of a head's
+  // bytes between the add bus and the line exceeds its fill by up to two bytes read into the gearbox, and
+  // falls short of the fill at the first visit by up to one byte written after the restart. Counts of
+  // 123 to 126 therefore put every fill between 121 and 127, above the band with no write pointer past its
+  // read pointer.
+  localparam int STALL_FEWEST = SAFE_HIGH + 3;
+  localparam int STALL_MOST = SAFE_HIGH + 6;
+
+  task automatic stop_tx_in_traffic();
+    realtime stop;
+    realtime restart;
+    int      ndf_before [SLOTS];
+    int      ais_before [SLOTS];
+    int      waiting;
+
+    // Allow each head to drain into path AIS and re-lock with one NDF
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      ndf_before[slot] = u_checker.ndf_count[slot];
+      ais_before[slot] = u_checker.ais_frames[slot];
+      u_checker.drain_allowed[slot] = 1'b1;
+      u_checker.ais_allowed[slot] = 1'b1;
+      u_checker.ndf_allowed[slot] = 1'b1;
+    end
+    arm_relock();
+
+    // Stop tx_clk at the start of a line frame
+    backlog_range();
+    $display("%t: tx_clk stops in traffic, %0d to %0d bytes between the add bus and the line", $time,
+             backlog_fewest, backlog_most);
+    tx_stopped = 1'b1;
+    stop = $realtime;
+    expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS while tx_clk is stopped in traffic");
+
+    // Restart tx_clk once every count has passed the band
+    do begin
+      wait_us(0.1);
+      backlog_range();
+    end while (backlog_fewest < STALL_FEWEST);
+    tx_stopped = 1'b0;
+    restart = $realtime;
+    $display("%t: tx_clk restarts after %0.2f us, %0d to %0d bytes between the add bus and the line", $time,
+             (restart - stop) / 1000.0, backlog_fewest, backlog_most);
+    if (backlog_fewest < STALL_FEWEST || backlog_most > STALL_MOST) begin
+      fail($sformatf("%0d to %0d bytes between the add bus and the line at the restart, not inside %0d to %0d",
+                     backlog_fewest, backlog_most, STALL_FEWEST, STALL_MOST));
+    end
+
+    // Check that every head stops its data at once and sends path AIS
+    do begin
+      wait_us(0.1);
+      waiting = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        waiting += int'(u_checker.head_of[slot] == slot && u_checker.state[slot] != 1);
+      end
+      if (waiting != 0 && $realtime - restart > 2000.0) begin
+        fail($sformatf("%0d heads still send data 2 us after tx_clk restarts", waiting));
+        break;
+      end
+    end while (waiting != 0);
+    if (waiting == 0) begin
+      $display("%t: every head sends path AIS, %0.2f us after the restart", $time, ($realtime - restart) / 1000.0);
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_checker.drain_allowed[slot] = 1'b0;
+    end
+
+    // Check the re-lock
+    wait_ready(8);
+    check_all();
+    expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS after tx_clk restarts");
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_equal($sformatf("slot %0d NDF events after the stop", slot), u_checker.ndf_count[slot] - ndf_before[slot],
+                  1);
+      if (u_checker.ais_frames[slot] == ais_before[slot]) begin
+        fail($sformatf("slot %0d sent no path AIS pointer after the stop", slot));
+      end
+    end
+    check_pointer_counters(0, SLOTS - 1, 16);
     wait_frames(1);
   endtask
 

@@ -168,6 +168,11 @@ Open beyond the rows of `signoff/pending`:
   About 45% of the simulation time is in the clock gate model, and the runs need about 20 ms of
   chip time in all. CI took 23.7 minutes in a rehearsal from a fresh clone with an empty HOME,
   against the 20 aimed at.
+- A `tx_clk` that stops without a reset for longer than about 11.5 us overruns every elastic
+  store without an alarm. The seven-bit fill wraps back into the safe band, so no head
+  re-centres, and in a 20 us trial every head sent overwritten bytes as data. The specification
+  has no rule for this case (runs/bench_time.rst). late_tx covers a stop of 9.3 us, which leaves
+  every fill between 121 and 127.
 
 ## Using the repository
 
