@@ -172,7 +172,9 @@ Open beyond the rows of `signoff/pending`:
 - A `tx_clk` that stops without a reset for longer than about 11.5 us overruns every elastic
   store without an alarm. The seven-bit fill wraps back into the safe band, so no head
   re-centres, and in a 20 us trial every head sent overwritten bytes as data. The specification
-  has no rule for this case (runs/bench_time.rst). late_tx covers a stop of 9.3 us, which leaves
+  has no rule for this case, and it contradicts the HOMUX Interface's table of collisions, which
+  says that a write and a read of one SRAM address cannot happen (runs/bench_time.rst). A fix is
+  an RTL change that needs its own review, and none was made. late_tx covers a stop of 9.3 us, which leaves
   every fill between 121 and 127.
 
 ## Using the repository
