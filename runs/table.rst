@@ -448,3 +448,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - not reported
      - not counted
      - not reported
+   * - r38_make_signoff
+     - make signoff from a fresh clone, SIGNOFF PASS with --record; closed the BIST write data slew with a buffer per macro; see runs/r38_make_signoff.rst
+     - met (routed, every mode and corner, setup 0.162)
+     - 0.00
+     - met (routed, 0.051)
+     - 0
+     - clean (sign-off DRC)
+     - 2.195 (placed)
+     - 48,444 synthesized
+     - 50.3%

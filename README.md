@@ -10,16 +10,19 @@ thresholds, the pointer and parity counters, and the memory BIST.
 
 ![Routed HOMUX layout with seal ring and fill](doc/images/homux_routed.png)
 
-HOMUX is **not signed off**. Release 1.0 is the design that commit a03464d builds, tagged
-`v1.0`, and its release run r25 ended SIGNOFF FAIL on capacitance at five pins
-(runs/r25_release.rst). The latest whole run, r36 of commit b5b1e15, ended SIGNOFF FAIL with 28
-checks passed and one failed: the slew at four BIST data inputs of one SRAM, 0.7675 ns against
-0.5952 (runs/r36_make_signoff.rst). Its routed timing, DRC, LVS, gate simulation, mutants, the
-EM report and the IR map pass. Of the project's own checks, the add clock's insertion (4.114 ns
-against 3.5) and one SRAM read clock 88 ps after its read register fail. The picture is the
-release run's GDS, drawn by flow/image.py (`make images`). The GDS of r36, drawn the same way, is
-doc/images/homux_routed_r36.png, and its IR map at 1.25 times the workload's power, drawn by
-scripts/ir_map.py from the sign-off's voltage files, is doc/images/homux_ir_map_r36.png.
+HOMUX is **not signed off**. The latest whole run, r38, rebuilt main from a fresh clone and
+ended **SIGNOFF PASS** with all 29 checks passed (sign-off step from commit d0d1fa1,
+runs/r38_make_signoff.rst). One of the project's own checks still fails: the add clock's
+insertion delay is 4.005 ns against its 3.5 ns limit, which stands in `signoff/pending` with the
+attempts made on it. Every other own check passes on r38's final database, including the SRAM read
+clock order that failed in r36.
+
+Release 1.0 is the design that commit a03464d builds, tagged `v1.0`, and its release run r25
+ended SIGNOFF FAIL on capacitance at five pins (runs/r25_release.rst). The picture above is the
+release run's GDS, drawn by flow/image.py (`make images`). The GDS of r38, drawn the same way, is
+doc/images/homux_routed_r38.png, and its IR map at 1.25 times the workload's power, drawn by
+scripts/ir_map.py from the sign-off's voltage files, is doc/images/homux_ir_map_r38.png. Those of
+r36 are kept beside them.
 
 ## Since release 1.0
 
@@ -35,12 +38,24 @@ scripts/ir_map.py from the sign-off's voltage files, is doc/images/homux_ir_map_
   review's cases are in the HOMUX Design Review. Both are in r36.
 - The spi run of the bench waits the interface's 12 frames for the re-lock after a reset, which
   closes the gate simulation miss of r34 (runs/r36_make_signoff.rst).
+- The BIST write data gets a buffer per macro between its row buffer and the buffers of each
+  run of four pins, and the runs take the pins from west to east. In r36 one row buffer drove
+  sixteen run buffers, and one run joined pins at both ends of a macro, so four `A_BIST_DIN` pins
+  of `g_ram[9]` slewed at 0.7675 ns against 0.5952. r38 passes every slew, capacitance and fanout
+  limit (runs/r38_make_signoff.rst).
+- After the clock trees, an SRAM whose read clock is not 0.15 ns ahead of its read registers has
+  its clock pins moved up one tree level. In r38 no SRAM needed it, and the read clock order
+  passed on the final database with 0.317 ns to spare at least.
 - The late_tx run was checked on the RTL with a temporary probe, and it does write every store
   past the safe band before the reads start. The add source starts each path with NDF, so the add
   side holds every pointer from 42.5 us, and 129 entries have reached each store when `tx_clk`
   starts at 63.0 us. Every fill passed 120 at 61.8 us. The run now counts the entries sent to each
   store and fails if any store has 121 or fewer when `tx_clk` starts. With `tx_clk` started 10 us
   earlier the run fails, where the bench without the check passed (runs/bench_time.rst).
+- late_tx then stops `tx_clk` in traffic until every store holds 123 to 126 entries, so that
+  reading heads pass the top of the safe band. Every head re-centres, sends path AIS and re-locks
+  with one NDF, as the specification requires, and the run fails if the stop falls short of the
+  band. It adds 385 us of chip time to the run (runs/bench_time.rst).
 - The west field with one clock tap per zone brought the add clock to 2.374 ns on detailed routes
   (runs/r30_west_field_channels.rst, runs/r35_west_field_routed.rst) and to 2.069 ns at global
   route on main's RTL, and to 2.154 ns on that run's final database, where every clock check
@@ -92,30 +107,30 @@ as the sign-off does.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Line rate | 2,488.32 Mb/s | 2,488.3 Mb/s | r36 (b5b1e15), goal `bench_line_mbps` |
-| Setup, slow corner, 5% OCV, extracted | >= 0 | met, worst 0.155 ns | r36 (b5b1e15) |
-| Hold, all corners and both modes | >= 0 | met, worst 0.050 ns | r36 (b5b1e15) |
-| Port budgets and skew at port registers | pass | pass in r36 (b5b1e15); r25's add bus margins 2.319 ns setup and 1.219 ns hold, line bus 1.999 and 0.076 ns | r25, `make port-timing` |
-| Clock-pin slew at the typical corner | <= 150 ps | pass (127.4 ps worst by the flow's check in the fourth repair round) | r36 (b5b1e15) |
-| Slew, capacitance and fanout, all corners | within Liberty's | capacitance and fanout pass; slew fails at four `A_BIST_DIN` pins of `g_ram[9]`, 0.7675 ns against 0.5952 | r36 (b5b1e15) |
-| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.744, tx 1.714, add 4.114 ns; `g_ram[10]` read clock 88 ps after its read register; add 2.374 ns on the west field's detailed routes before repair (branch only) | r36 (b5b1e15), r35, `scripts/clock_insertion.py` |
-| Transmit insertion to the line launching flops | <= 3.0 ns | 1.714 ns | r36 (b5b1e15) |
-| Clock trunks at twice width and spacing | on routed nets | pass, `add_clk_in` 0.0 um narrower than the rule | r36 (b5b1e15), `scripts/check_trunks.py` |
-| Routing on Metal1 to Metal5, no open, short or marker | pass | pass | r36 (b5b1e15) |
-| Antennas | none | none by the sign-off; none (31 rules, 0 markers) by the kit's deck without credit for a diode off the gate's own connection | r36 (b5b1e15), `make check-antenna-strict` |
-| Static IR drop at the workload's power | <= 1.6% per rail | VDD 0.227%, VSS 0.241% | r36 (b5b1e15), `scripts/ir_map.py` |
-| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.283%, VSS 0.301% | r36 (b5b1e15), `scripts/ir_map.py` |
-| Supply EM, 70% of half the LEF DC limit | < 100% | pass, worst VDD 48.5%, worst VSS 44.3% (r25 failed at 132.1%) | r36 (b5b1e15), `scripts/em_report.py` |
-| Power on the workload | reported | 97.1 mW | r36 (b5b1e15) |
-| Memory BIST on all 12 SRAMs, final netlist | pass | pass, 49.4 us | r36 (b5b1e15), `make check-bist-final` |
-| Scan shift through every chain, final netlist | pass | 32 chains, 10,862 flops | r36 (b5b1e15), `make check-scan-final` |
-| Read pipeline depth | 5 core cycles | 5 on every lane | r36 (b5b1e15), `make check-pipeline` |
-| Core utilization, placed design | <= 52% | 50.3% (2,800 um die) | r36 (b5b1e15), `make check-floorplan` |
+| Line rate | 2,488.32 Mb/s | 2,488.3 Mb/s | r38 (d0d1fa1), goal `bench_line_mbps` |
+| Setup, slow corner, 5% OCV, extracted | >= 0 | met, worst 0.162 ns | r38 (d0d1fa1) |
+| Hold, all corners and both modes | >= 0 | met, worst 0.051 ns | r38 (d0d1fa1) |
+| Port budgets and skew at port registers | pass | pass in r38 (d0d1fa1); r25's add bus margins 2.319 ns setup and 1.219 ns hold, line bus 1.999 and 0.076 ns | r25, `make port-timing` |
+| Clock-pin slew at the typical corner | <= 150 ps | pass (128.8 ps worst by the flow's check in the fourth repair round) | r38 (d0d1fa1) |
+| Slew, capacitance and fanout, all corners | within Liberty's | pass (r36 failed at four `A_BIST_DIN` pins of `g_ram[9]`, 0.7675 ns against 0.5952) | r38 (d0d1fa1) |
+| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.711, tx 1.686, add 4.005 ns (fails); every SRAM read clock ahead of its read registers; add 2.154 ns on the west field's final database of r37, whose flow did not land | r38 (d0d1fa1), r37, `scripts/clock_insertion.py` |
+| Transmit insertion to the line launching flops | <= 3.0 ns | 1.686 ns | r38 (d0d1fa1) |
+| Clock trunks at twice width and spacing | on routed nets | pass, `add_clk_in` 0.0 um narrower than the rule | r38 (d0d1fa1), `scripts/check_trunks.py` |
+| Routing on Metal1 to Metal5, no open, short or marker | pass | pass | r38 (d0d1fa1) |
+| Antennas | none | none by the sign-off; none (0 markers on every rule) by the kit's deck without credit for a diode off the gate's own connection | r38 (d0d1fa1), `make check-antenna-strict` |
+| Static IR drop at the workload's power | <= 1.6% per rail | VDD 0.246%, VSS 0.274% | r38 (d0d1fa1), sign-off `ir` |
+| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.308%, VSS 0.343% | r38 (d0d1fa1), `scripts/ir_map.py` |
+| Supply EM, 70% of half the LEF DC limit | < 100% | pass, worst VDD 57.0%, worst VSS 91.5% (a clock buffer's Metal1 pin; 44.3% in r36, 132.1% in r25) | r38 (d0d1fa1), `scripts/em_report.py` |
+| Power on the workload | reported | 98.0 mW | r38 (d0d1fa1) |
+| Memory BIST on all 12 SRAMs, final netlist | pass | pass | r38 (d0d1fa1), `make check-bist-final` |
+| Scan shift through every chain, final netlist | pass | 32 chains, 10,862 flops | r38 (d0d1fa1), `make check-scan-final` |
+| Read pipeline depth | 5 core cycles | 5 on every lane | r38 (d0d1fa1), `make check-pipeline` |
+| Core utilization, placed design | <= 52% | 50.3% (2,800 um die) | r38 (d0d1fa1), `make check-floorplan` |
 | Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 47,158 logic cells | r25, runs/cell_count.rst |
-| Bench coverage | 90% lines and branches | pass | r36 (b5b1e15) |
-| Bench mutants | 85% / 70% caught | pass | r36 (b5b1e15) |
-| LVS with seal ring and fill | clean | clean | r36 (b5b1e15) |
-| DRC with seal ring and fill | clean | clean | r36 (b5b1e15) |
+| Bench coverage | 90% lines and branches | pass | r38 (d0d1fa1) |
+| Bench mutants | 85% / 70% caught | pass | r38 (d0d1fa1) |
+| LVS with seal ring and fill | clean | clean | r38 (d0d1fa1) |
+| DRC with seal ring and fill | clean | clean | r38 (d0d1fa1) |
 
 ## Die size
 
@@ -152,23 +167,28 @@ Trials for the add tree since r23, judged before routing:
   3.660 ns, because a leaf net of the macro tree crosses two macro rows on Metal5. Its detailed
   route stopped in its 4th iteration without a database.
 
-Since release 1.0, r36 (runs/r36_make_signoff.rst) is the first whole sign-off of main. It
+Since release 1.0, r36 (runs/r36_make_signoff.rst) was the first whole sign-off of main. It
 closed the capacitance misses, the add trunk (the add input branch hangs on the trunk's root
-buffer) and supply EM (the rails end at the core edge). It opened the slew at four BIST data
-inputs of `g_ram[9]`, since the BIST write data has no planned tree per macro row as the BIST
-address has, and one SRAM read clock 88 ps after its read register. From a clean clone it took
-86 minutes to the GDS and views and 73 minutes for the sign-off, beside a global-route trial.
+buffer) and supply EM (the rails end at the core edge), and failed only on the slew at four BIST
+data inputs. r38 (runs/r38_make_signoff.rst) closed that slew with a buffer per macro on the BIST
+write data and gave SIGNOFF PASS. It took about two hours from a clean clone to the GDS and
+views, beside bench simulations, and 78 minutes for the sign-off run.
 
 Open beyond the rows of `signoff/pending`:
 
-- The cell count is 48,444 synthesized cells at `COUNTER_WIDTH` 12 in r36 against the planned
+- The cell count is 48,444 synthesized cells at `COUNTER_WIDTH` 12 in r38 against the planned
   31,000 (runs/cell_count.rst for the breakdown of r25). Utilization is 50.3% at placement,
   and the repair rounds add cells; r25 reached 55% after repair, above the 52% that fixed the
-  die, and the final figure of r36 was not read.
-- The bench's runs take 105 to 134 s in all against sign-off's 40 s aim (runs/bench_time.rst).
-  About 45% of the simulation time is in the clock gate model, and the runs need about 20 ms of
-  chip time in all. CI took 23.7 minutes in a rehearsal from a fresh clone with an empty HOME,
-  against the 20 aimed at.
+  die, and the final figure of r38 was not read.
+- The bench's runs took 181 s in all in r38 against sign-off's 40 s aim (runs/bench_time.rst),
+  after late_tx grew by 385 us of chip time. About 45% of the simulation time is in the clock
+  gate model, and the runs need about 20 ms of chip time in all. CI took 23.7 minutes in a
+  rehearsal from a fresh clone with an empty HOME, against the 20 aimed at.
+- The worst VSS pin in r38's EM report carries 91.5% of the derated limit (a clock buffer's Metal1
+  pin beside a hold buffer). It passes, but the figure has moved between runs (97.0% in r31, 44.3%
+  in r36, 91.5% here) with the placement of the cells around the pin, and no margin rule holds it.
+- Each repair round's reroute left the next round new setup misses, up to 4.1 ns on add paths
+  before the third round of r38. The rounds closed them, but the cause was not examined.
 - A `tx_clk` that stops without a reset for longer than about 11.5 us overruns every elastic
   store without an alarm. The seven-bit fill wraps back into the safe band, so no head
   re-centres, and in a 20 us trial every head sent overwritten bytes as data. The specification
@@ -185,7 +205,7 @@ Open beyond the rows of `signoff/pending`:
 | `make` | Synthesis, floorplan with pads and macros, scan flops, power grid, placement and scan stitching into `build/flow/`. |
 | `make cts grt route eco final gds` | Clock trees, global routing (which also reports slew, capacitance and fanout violators, the clock-pin slew at the typical corner and the insertion on its parasitics), detailed routing with the clock trunks held to their pads' Metal2 pins, three rounds of post-route repair and a fourth for hold alone, each strengthening the clock nets over 130 ps at the typical corner and repairing drivers over their capacitance limit, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
 | `make views` | Hand-off views in `build/flow/views/`: abstract LEF, a Liberty timing model and the SPEF of each corner (slow, typical, fast), the netlist, and the SDC of each mode. `make manifest` lists the GDS and the views with their sizes and checksums. |
-| `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) with the project's layout checks beside it and its supply checks after it, and fails if any of them failed. In r36 it took 86 minutes from a clean clone to the GDS and views and 73 minutes for the sign-off run. |
+| `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) with the project's layout checks beside it and its supply checks after it, and fails if any of them failed. In r38 it took about two hours from a clean clone to the GDS and views, beside bench simulations, and 78 minutes for the sign-off run. |
 | `make check-clocks`, `check-trunks`, `check-scan-final`, `check-bist-final`, `check-em`, `ir-map`, `check-antenna-strict` | The own checks on the routed design, the sign-off run's current and voltage files, and the GDS (the kit's antenna deck without credit for a diode off the gate's own connection); each has a `-fault` target or case that must fail. |
 | `make pinout`, `check-pinout`, `port-timing` | The pinout table (HOMUX Pinout) from the pad table, its check against the routed database (with `check-pinout-fault`), and the setup and hold margins of the add, line and SPI buses at their pads. |
 | `signoff run signoff/homux.toml` | The sign-off. Only SIGNOFF PASS is signed off. `-D flow=NAME` judges a copy kept under `build/NAME`. |
