@@ -182,8 +182,8 @@ Open beyond the rows of `signoff/pending`:
   die, and the final figure of r38 was not read.
 - The bench's runs took 181 s in all in r38 against sign-off's 40 s aim (runs/bench_time.rst),
   after late_tx grew by 385 us of chip time. About 45% of the simulation time is in the clock
-  gate model, and the runs need about 20 ms of chip time in all. CI took 23.7 minutes in a
-  rehearsal from a fresh clone with an empty HOME, against the 20 aimed at.
+  gate model, and the runs need about 20 ms of chip time in all. CI itself took 13.1 minutes
+  in a rehearsal of d0d1fa1 from a fresh clone with an empty HOME, within the 20 aimed at.
 - The worst VSS pin in r38's EM report carries 91.5% of the derated limit (a clock buffer's Metal1
   pin beside a hold buffer). It passes, but the figure has moved between runs (97.0% in r31, 44.3%
   in r36, 91.5% here) with the placement of the cells around the pin, and no margin rule holds it.
