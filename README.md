@@ -184,9 +184,10 @@ Open beyond the rows of `signoff/pending`:
   after late_tx grew by 385 us of chip time. About 45% of the simulation time is in the clock
   gate model, and the runs need about 20 ms of chip time in all. CI itself took 13.1 minutes
   in a rehearsal of d0d1fa1 from a fresh clone with an empty HOME, within the 20 aimed at.
-- The worst VSS pin in r38's EM report carries 91.5% of the derated limit (a clock buffer's Metal1
-  pin beside a hold buffer). It passes, but the figure has moved between runs (97.0% in r31, 44.3%
-  in r36, 91.5% here) with the placement of the cells around the pin, and no margin rule holds it.
+- The worst VSS pin in r38's EM report carries 91.5% of the derated limit, 0.0833 mA in the
+  Metal1 VSS pin of the core clock buffer `clkbuf_6_55__f_core_clk_in_regs`. It passes, but the
+  worst pin has moved between runs (97.0% in r31, 44.3% at an SRAM pin in r36, 91.5% here), and
+  the cause of the spread was not examined.
 - Each repair round's reroute left the next round new setup misses, up to 4.1 ns on add paths
   before the third round of r38. The rounds closed them, but the cause was not examined.
 - A `tx_clk` that stops without a reset for longer than about 11.5 us overruns every elastic
