@@ -5,6 +5,7 @@ import collections
 import csv
 import math
 import os
+import re
 import sys
 
 import odb
@@ -26,6 +27,12 @@ MARGIN = 0.7
 
 BUCKET_UM = 10.0
 PROGRESS = 500000
+
+# Core supply pads and their own supply pin
+SUPPLY_PADS = {"sg13g2_IOPadVdd": "vdd", "sg13g2_IOPadVss": "vss"}
+
+# The pad straps must carry the solver's whole rail current, within the rounding of its log
+TOTAL_TOLERANCE = 0.02
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netdir", nargs="?", default="build/signoff/homux/ir", help="folder with NET.current.csv")
@@ -526,7 +533,7 @@ def judge(net, wires, vias):
             if source is not None and source.startswith("pin "):
                 kind = "pin"
             elif source is not None and source.startswith("port "):
-                kind = "strap"
+                kind = "port"
 
         # Bound a resistor that lies on no shape by the layer's least width, if it carries next to nothing
         if width is None or width <= 0:
@@ -582,7 +589,7 @@ def judge(net, wires, vias):
     # Print the per-layer table
     rows = [("layer", "kind", "items", "limit", "worst", "share", "current mA", "width or cuts", "where", "shape")]
     for name in order:
-        for kind in ("grid", "strap", "pad rail", "pin", "via", "pad via", "stray"):
+        for kind in ("grid", "port", "pad rail", "pin", "via", "pad via", "stray"):
             if (name, kind) not in worst:
                 continue
             share, density, current, size, where, source = worst[(name, kind)]
@@ -594,25 +601,25 @@ def judge(net, wires, vias):
     if len(rows) > 1:
         table(rows)
 
-    # Report the worst segment and via of the rail, then the worst of each kind
+    # Report the worst segment and via of the rail, the worst drawn wire and via array, then the
+    # worst of each kind
     groups = (
-        ("segment", ("grid", "strap", "pad rail", "pin", "stray")),
+        ("segment", ("grid", "port", "pad rail", "pin", "stray")),
         ("via", ("via", "pad via", "stray")),
+        ("wire", ("grid", "pad rail")),
+        ("via array", ("via", "pad via")),
         ("grid wire", ("grid",)),
         ("grid via", ("via",)),
-        ("pad strap", ("strap",)),
         ("pad ring rail", ("pad rail",)),
         ("pad ring via", ("pad via",)),
         ("pin", ("pin",)),
     )
     for label, group_kinds in groups:
-        cut_label = label in ("via", "grid via", "pad ring via")
+        cut_label = label in ("via", "via array", "grid via", "pad ring via")
         group = [key for key in worst if key[1] in group_kinds and (kinds[key[0]] == "CUT") == cut_label]
         if not group:
-            if label in ("segment", "via", "grid wire", "grid via"):
+            if label in ("segment", "via", "wire", "via array", "grid wire", "grid via"):
                 fail(f"{net} {label}: nothing rated")
-            elif label == "pad strap" and ports:
-                print(f"NOTE {net} pad strap: {ports} port shapes but no resistor lies on them alone")
             elif label.startswith("pad ring") and rail_pieces:
                 print(f"NOTE {net} {label}: no resistor of the current file lies on the pad ring's rails")
             continue
@@ -626,8 +633,162 @@ def judge(net, wires, vias):
             print(f"PASS {line}")
         else:
             fail(line)
+        if label == "pin":
+            print(f"NOTE {net} worst pin: the solver joins every shape of a cell's supply pin to one node, so"
+                  " the current file puts the cell's whole current on the one finger nearest the via stack")
     for key, count in sorted(over.items(), key=lambda item: order.index(item[0][0])):
         fail(f"{net}: {count} {key[1]} items on {key[0]} over the derated limit")
+
+    judge_pad_straps(net, db_net, wires, via_list, via_current)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
+
+
+# Find the strap that joins each core supply pad of the net to its ring side, as flow/pdn.tcl
+# draws it: a wire of the net that lies over the pad and over a ring side of the same net
+def find_pad_straps(net, db_net):
+    core = block.getCoreArea()
+    rings = []
+    others = []
+    for swire in db_net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                continue
+            shape = (box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            (rings if box.getWireShapeType() == "RING" else others).append(shape)
+    straps = []
+    for inst in block.getInsts():
+        pin = SUPPLY_PADS.get(inst.getMaster().getName())
+        iterm = inst.findITerm(pin) if pin else None
+        if iterm is None or iterm.getNet() is None or iterm.getNet().getName() != net:
+            continue
+        pad = inst.getBBox()
+        pad_box = (pad.xMin(), pad.yMin(), pad.xMax(), pad.yMax())
+        found = []
+        for shape in others:
+            sides = [side for side in rings if overlaps(shape[1:], side[1:])]
+            if sides and overlaps(shape[1:], pad_box):
+                found.append((shape, sides))
+        if len(found) != 1:
+            fail(f"{net} pad strap of {inst.getName()}: {len(found)} wires join the pad to the ring, where one strap is drawn")
+            continue
+        (layer, *box), sides = found[0]
+
+        # Take the feed point in the middle of the strap's stretch over the pad, as
+        # flow/power_sources.py does for the sign-off, and the edge of the ring side facing the pad
+        axis = 0 if pad.xMax() <= core.xMin() or pad.xMin() >= core.xMax() else 1
+        inward = pad_box[axis + 2] <= (core.xMin(), core.yMin())[axis]
+        feed = (max(box[axis], pad_box[axis]) + min(box[axis + 2], pad_box[axis + 2])) / 2
+        edge = min(side[1 + axis] for side in sides) if inward else max(side[3 + axis] for side in sides)
+        straps.append({"pad": inst.getName(), "layer": layer, "box": box, "sides": sides, "axis": axis,
+                       "feed": feed, "edge": edge, "width": box[3 - axis] - box[1 - axis]})
+    return straps
+
+
+def solved_current(net):
+    powers = {}
+    volts = 0.0
+    for name in nets:
+        path = os.path.join(arguments.netdir, f"{name}.log")
+        if not os.path.isfile(path):
+            continue
+        with open(path) as handle:
+            for line in handle:
+                power = re.match(r"\s*Total power\s*:\s*(\S+)\s*W\s*$", line)
+                supply = re.match(r"\s*Supply voltage\s*:\s*(\S+)\s*V\s*$", line)
+                try:
+                    if power:
+                        powers[name] = float(power.group(1))
+                    elif supply:
+                        volts = max(volts, float(supply.group(1)))
+                except ValueError:
+                    pass
+    if net not in powers or volts <= 0:
+        return None, None, None
+    return powers[net] / volts, powers[net], volts
+
+
+# Judge the strap of each core supply pad between the feed point and the ring, with the current
+# that crosses it there, and the via array that joins it to the ring
+def judge_pad_straps(net, db_net, wires, via_list, via_current):
+    straps = find_pad_straps(net, db_net)
+    if not straps:
+        fail(f"{net} pad straps: no core supply pad of the net is joined to its ring")
+        return
+    print(f"em_report: {net}: straps of {len(straps)} core supply pads, judged from the feed point to the ring")
+    array_current = {number: (cut, current) for (cut, number), current in via_current.items()}
+    total = 0.0
+    for strap in straps:
+        layer, box, axis = strap["layer"], strap["box"], strap["axis"]
+        low, high = sorted((strap["feed"], strap["edge"]))
+
+        # Collect the resistors that lie on the strap
+        spans = []
+        for name, *points, amps in wires:
+            if name != layer:
+                continue
+            x0, y0, x1, y1 = (round(value * units) for value in points)
+            if all(box[0] - 1 <= x <= box[2] + 1 and box[1] - 1 <= y <= box[3] + 1 for x, y in ((x0, y0), (x1, y1))):
+                start, end = sorted(((x0, y0)[axis], (x1, y1)[axis]))
+                spans.append((start, end, amps))
+
+        # Sum the current across the strap at every place between two nodes, and keep the largest
+        stops = sorted({low, high} | {value for span in spans for value in span[:2] if low < value < high})
+        best = (0.0, None)
+        for first, second in zip(stops, stops[1:]):
+            cut_at = (first + second) / 2
+            crossing = sum(amps for start, end, amps in spans if start < cut_at < end)
+            if best[1] is None or crossing > best[0]:
+                best = (crossing, cut_at)
+        current, cut_at = best
+        pad = strap["pad"]
+        if cut_at is None or current < arguments.floor:
+            fail(f"{net} pad strap of {pad}: no current crosses its {layer} strap between the feed point and the ring")
+            continue
+        total += current
+        middle = (box[1 - axis] + box[3 - axis]) / 2
+        where = place(cut_at, middle, cut_at, middle) if axis == 0 else place(middle, cut_at, middle, cut_at)
+        density = current * 1e3 / um(strap["width"])
+        share = density / limits[layer]
+        text = (f"{net} pad strap of {pad}: {share:.1%} of the derated limit on {layer} at {where} um,"
+                f" {density:.4f} of {limits[layer]:.4f} mA/um, {current * 1e3:.4f} mA over {um(strap['width']):.3f} um")
+
+        # Add the via array that joins the strap to a ring side on the other layer. The grid's own
+        # arrays where a strap of the grid meets the ring can overlap the pad strap's edge, so only an
+        # array inside the pad strap counts.
+        for number, entry in enumerate(via_list):
+            inside = (entry[0] + 1, entry[1] + 1, entry[2] - 1, entry[3] - 1)
+            if number not in array_current or not contains(box, inside):
+                continue
+            if not any(side[0] != layer and overlaps(inside, side[1:]) for side in strap["sides"]):
+                continue
+            cut, via_amps = array_current[number]
+            per_cut = via_amps * 1e3 / entry[4]
+            share = max(share, per_cut / limits[cut])
+            text += (f", and {per_cut / limits[cut]:.1%} in its {cut} array onto the ring,"
+                     f" {per_cut:.4f} of {limits[cut]:.4f} mA/cut, {via_amps * 1e3:.4f} mA over {entry[4]} cuts")
+        if share <= 1:
+            print(f"PASS {text}")
+        else:
+            fail(text)
+
+    # Check that the straps carry the whole rail, so that no feed point lies off its strap
+    expected, power, volts = solved_current(net)
+    if expected is None:
+        fail(f"{net} pad straps: no total power or supply voltage in the solver's logs in {arguments.netdir}")
+        return
+    line = (f"{net} pad straps: {len(straps)} straps carry {total * 1e3:.4f} mA, against the"
+            f" {expected * 1e3:.4f} mA of the solver's {power * 1e3:.1f} mW at {volts:.2f} V")
+    if abs(total - expected) <= TOTAL_TOLERANCE * expected:
+        print(f"PASS {line}")
+    else:
+        fail(line)
 
 
 # Judge each rail
