@@ -394,17 +394,26 @@ check-antenna-strict-fault:
 	  echo "check-antenna-strict-fault: unprotected gate caught"; \
 	fi
 
+# A copy of the database with one pad strap drawn 1 um wide must fail on that pad's strap line
+EM_NARROW_PAD := g_pad_core_supply[4].u_pad_vdd
 check-em-fault ir-map-fault:
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LOGS) $(OUT)/em_fault
 	@if $(OPENROAD_PYTHON) scripts/em_report.py tests/power/corrupt > $(LOGS)/em_corrupt.log 2>&1; then \
 	  echo "check-em-fault: a corrupt current file was not caught"; exit 1; fi
 	@if $(OPENROAD_PYTHON) scripts/em_report.py $(SIGNOFF_IR) --database $(OUT)/final.odb --limit-scale 0.001 > $(LOGS)/em_tight.log 2>&1; then \
 	  echo "check-em-fault: a tightened limit was not caught"; exit 1; fi
+	@$(OPENROAD_PYTHON) tests/power/narrow_strap.py $(OUT)/final.odb $(OUT)/em_fault/narrow_strap.odb '$(EM_NARROW_PAD)' 1.0 \
+	  2>&1 | grep "^narrow_strap"
+	@if $(OPENROAD_PYTHON) scripts/em_report.py $(SIGNOFF_IR) --database $(OUT)/em_fault/narrow_strap.odb > $(LOGS)/em_narrow.log 2>&1; then \
+	  echo "check-em-fault: a pad strap drawn 1 um wide was not caught"; exit 1; fi
+	@grep -F 'FAIL VDD pad strap of $(subst [,\[,$(subst ],\],$(EM_NARROW_PAD))):' $(LOGS)/em_narrow.log || \
+	  { echo "check-em-fault: the report failed without a failing line for the strap of $(EM_NARROW_PAD)"; exit 1; }
+	@rm -f $(OUT)/em_fault/narrow_strap.odb
 	@if python3 scripts/ir_map.py tests/power/corrupt $(LOGS)/ir_map_corrupt.png > $(LOGS)/ir_corrupt.log 2>&1; then \
 	  echo "ir-map-fault: a corrupt voltage file was not caught"; exit 1; fi
 	@if python3 scripts/ir_map.py $(SIGNOFF_IR) $(LOGS)/ir_map_tight.png --drop-limit 0.001 > $(LOGS)/ir_tight.log 2>&1; then \
 	  echo "ir-map-fault: a tightened drop limit was not caught"; exit 1; fi
-	@echo "check-em-fault, ir-map-fault: corrupt inputs and tightened limits caught"
+	@echo "check-em-fault, ir-map-fault: corrupt inputs, tightened limits and a narrow pad strap caught"
 
 # Scan shift and memory BIST on the final netlist
 check-scan-final: $(OUT)/final.odb
