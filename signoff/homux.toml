@@ -14,6 +14,14 @@ gds = "build/$flow/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# Clock cell models
+# Simulate the clock gate with the project's latch model, because the sign-off's model of the kit
+# cell took about half of each bench run's time in Verilator. It latches GATE OR SCE while CLK is
+# low and gives GCLK = CLK AND latch, as the kit's cell does, and the file's buffer is the kit's
+# function as well.
+[sim]
+models = ["tests/clock_cells.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
