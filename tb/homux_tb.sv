@@ -1253,12 +1253,14 @@ module homux_tb;
     check_all();
 
     // Justify both heads with their members checked
+    // The add bus justifies both heads in its first frame after the enable, and their bytes around H3 are
+    // checked on the line about 55 us after that frame starts, inside the second line frame.
     justified[0] = u_source.slot_justifications[0];
     justified[1] = u_source.slot_justifications[1];
     u_source.justify_enable = 1'b1;
     u_source.justify_countdown[0] = 0;
     u_source.justify_countdown[1] = 0;
-    wait_frames(3);
+    wait_frames(2);
     if (u_source.slot_justifications[0] == justified[0] || u_source.slot_justifications[1] == justified[1]) begin
       fail("heads 0 and 1 did not justify on the add bus");
     end
@@ -1387,12 +1389,13 @@ module homux_tb;
     end
 
     // The add pointers lapse in upstream path AIS, so nothing is written and every head waits in FILL
+    // The lapse follows the third AIS pointer, which the add bus sends in the third frame after the request.
     $display("%t: upstream path AIS on every slot", $time);
     for (int slot = 0; slot < SLOTS; slot++) begin
       u_source.ais_request[slot] = 1'b1;
       u_source.drop_j1[slot] = 1'b0;
     end
-    wait_frames(5);
+    wait_frames(4);
     spi_transfer(1'b1, REG_SLOT_STATE, SLOTS);
     for (int slot = 0; slot < SLOTS; slot++) begin
       check_equal($sformatf("SLOT_STATE[%0d] in path AIS", slot), spi_buffer[slot] & 8'h03, 1);
