@@ -180,10 +180,14 @@ Open beyond the rows of `signoff/pending`:
   31,000 (runs/cell_count.rst for the breakdown of r25). Utilization is 50.3% at placement,
   and the repair rounds add cells; r25 reached 55% after repair, above the 52% that fixed the
   die, and the final figure of r38 was not read.
-- The bench's runs took 181 s in all in r38 against sign-off's 40 s aim (runs/bench_time.rst),
-  after late_tx grew by 385 us of chip time. About 45% of the simulation time is in the clock
-  gate model, and the runs need about 20 ms of chip time in all. CI itself took 13.1 minutes
-  in a rehearsal of d0d1fa1 from a fresh clone with an empty HOME, within the 20 aimed at.
+- The bench's runs took 181 s in all in r38 against sign-off's 40 s aim. The sign-off now
+  simulates the clock gate with the project's latch model in tests/clock_cells.sv, compared with
+  the kit's cell model, and two runs are a frame shorter. Back to back on a loaded machine the
+  runs took 80 to 84 s against 137 to 143 s before, so the aim is still missed
+  (runs/bench_time.rst). The runs need 20.5 ms of chip time in all. The sign-off's help names
+  `[sim] models` for the project's own cells, delay lines and oscillators, so gate simulation of
+  the clock gate rests on the project's comparison. CI itself took 13.1 minutes in a rehearsal
+  of d0d1fa1 from a fresh clone with an empty HOME, within the 20 aimed at.
 - The worst VSS pin in r38's EM report carries 91.5% of the derated limit, 0.0833 mA in the
   Metal1 VSS pin of the core clock buffer `clkbuf_6_55__f_core_clk_in_regs`. It passes, but the
   worst pin has moved between runs (97.0% in r31, 44.3% at an SRAM pin in r36, 91.5% here), and
