@@ -217,7 +217,9 @@ of a frame, once every 9,720 words. An idle word has ``line_data`` and
 starts, and never inside a frame.
 
 ``line_clk`` is ``tx_clk`` forwarded to its pad. It runs whenever ``tx_clk``
-runs, in reset too.
+runs, in reset too, and stops with it. When a stopped ``tx_clk`` returns, the
+line goes on from the word where it stopped, so the frame that was in progress
+keeps its 9,720 words.
 
 Resets
 ======
@@ -260,6 +262,11 @@ datapaths. The registers and the SPI slave are reset by ``rst_n`` alone.
      - As in CORE_RESET
      - Served
      - Every slot re-centres after the run
+   * - ``tx_clk`` stopped, no reset
+     - Taken and stored
+     - Stands with ``line_clk``, then goes on from the word where it stopped
+     - Served, STATUS unchanged
+     - From release 1.2, every head whose fill passes 120 re-centres
 
 After a reset ends, the ports behave as follows.
 
@@ -279,6 +286,31 @@ After a reset ends, the ports behave as follows.
   alone.
 * **SPI.** ``spi_cs_n`` must be high when ``rst_n`` rises, and the first
   transfer may start 100 ns later. The soft resets do not affect the SPI port.
+
+Stopped transmit clock
+----------------------
+
+The serializer may stop ``tx_clk`` without a reset. The transmit domain then
+stands still out of reset, TX_IN_RESET stays 0, and the core stops reading the
+elastic stores once the gearbox is full, while the add bus is still taken and
+stored at 6.26 bytes per us for every STS-1.
+
+From release 1.2 (ECO 1) a head whose fill rises above 120 entries during the
+stop is sent back to RECENTRE at once, so that its SLOT_STATE reads 0, and a
+head that was in ACQ or LOCK sets OVERFILL in ALARM. From a centred store this
+happens about 9.1 us into the stop. When ``tx_clk`` returns, each such head and
+its members send path AIS from the first byte after the stop, re-centre, and
+re-lock with one NDF within 8 frames, as after TX_RESET. No entry that was
+overwritten during the stop is sent as data, however long the stop. A stop
+during which every fill stays at or below 120 leaves the traffic as it was,
+with no path AIS and no NDF. The fills are then high, so the heads decrement,
+at most once in four frames each, until they are back inside FILL_HIGH.
+
+In release 1.1 the fill is judged only when a head is visited. A stop of more
+than about 11.5 us lets the write pointers pass the read pointers, and every
+head then sends overwritten entries as data without path AIS or NDF. On a
+release 1.1 part, hold TX_RESET from the moment the serializer loses lock
+until ``tx_clk`` runs again.
 
 SPI port
 ========
@@ -365,8 +397,8 @@ read-only registers are ignored.
    * - 0x0001
      - VERSION
      - RO
-     - 0x01
-     - Design version
+     - 0x02
+     - Design version, 0x01 in releases 1.0 and 1.1
    * - 0x0002
      - CONTROL
      - RW
@@ -402,6 +434,11 @@ read-only registers are ignored.
      - RO
      - 0
      - Add word parity errors, least significant byte first
+   * - 0x000B
+     - ALARM
+     - RW1C
+     - 0x00
+     - Sticky alarms, from release 1.2
    * - 0x0040 + s
      - MAP[s]
      - RW
@@ -491,6 +528,27 @@ STATUS
 BIST_FAIL_LO and BIST_FAIL_HI are cleared when a run starts, and a set bit
 names a macro that failed.
 
+ALARM
+-----
+
+ALARM exists from release 1.2 on, and reads 0x00 in release 1.1. Its bits are
+set by the chip, stay set, and are cleared by writing 1 to them. Writing 0
+changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - OVERFILL
+     - The fill of a head in ACQ or LOCK rose above 120 entries, and the head
+       was sent back to RECENTRE. A stopped ``tx_clk`` is the usual cause.
+       It is not set while a reset, a BIST run or a map change is in
+       progress, nor by a head that is still filling after a re-centre.
+
 Fill thresholds
 ---------------
 
@@ -533,7 +591,8 @@ with its old and new heads, once the add domain has acknowledged.
      - Meaning
    * - 0
      - RECENTRE
-     - Waiting to re-centre, path AIS sent
+     - Waiting to re-centre, path AIS sent. From release 1.2 a head also
+       waits here while ``tx_clk`` is stopped with its fill above 120.
    * - 1
      - FILL
      - Store filling after a re-centre, path AIS sent. A head stays here
@@ -584,7 +643,11 @@ Where requests meet
        reliable. Read it while ADD_IN_RESET is 0.
    * - A write and a read of one SRAM address
      - Cannot happen. The safe band stops reads of a slot 8 entries before
-       its read pointer could meet the write pointer.
+       its read pointer could meet the write pointer. From release 1.2 this
+       holds through a stopped ``tx_clk`` of any length, because the top of
+       the band is checked in every core cycle. In release 1.1 a stop of
+       more than about 11.5 us lets the write pointer pass the read pointer,
+       and the overwritten entries are read as data after the stop.
    * - Two writes, or two reads, in one macro in one cycle
      - Cannot happen. The slot mapping places the four slots of an add word
        and the three slots of a core cycle in different macros.
@@ -597,6 +660,21 @@ Where requests meet
    * - A soft reset during traffic
      - The domain enters reset at once, inside a word or a frame. The table of
        resets above gives what each port then does.
+   * - ``tx_clk`` stops during traffic, without a reset
+     - The line stands and goes on where it stopped. From release 1.2 every
+       head whose fill passes 120 re-centres and re-locks with one NDF, and
+       a head that was reading sets OVERFILL.
+   * - TX_RESET while ``tx_clk`` is stopped
+     - The transmit domain enters reset at once, and leaves it only on
+       ``tx_clk`` edges after the bit is cleared. TX_IN_RESET reads 1 until
+       then. Every slot re-centres after the release. The time in reset does
+       not set OVERFILL, but a fill that passed 120 before the reset began
+       has set it.
+   * - ADD_RESET or CORE_RESET while ``tx_clk`` is stopped
+     - As in traffic. Every slot re-centres once both the reset has ended
+       and ``tx_clk`` runs again.
+   * - An overfill in the cycle of a write of 1 to OVERFILL
+     - The bit stays set.
    * - An SPI transfer while ``rst_n`` is low
      - Ignored. ``spi_miso`` stays 0.
    * - An SPI transfer during a soft reset or a BIST run

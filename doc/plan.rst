@@ -61,7 +61,8 @@ hands the bytes to the gearbox.
    * - ``es_lane`` (3)
      - core
      - Synchronized write pointers, read pointers and fill for the 16 slots of
-       one read lane, read address, 4:1 read multiplexer
+       one read lane, read address, 4:1 read multiplexer, and from release
+       1.2 the check of every fill against the top of the safe band
    * - ``ptr_gen``
      - core
      - Pointer state of every head, justification, hold-off, NDF, concatenation
@@ -205,6 +206,42 @@ empty when ``frame_gen`` starts and a frame is 38,880 bytes (9,720 words).
 
 The outcome at the ports of each reset, and of requests that meet during one,
 is listed in the HOMUX Interface, section Resets.
+
+Stopped transmit clock
+----------------------
+
+``tx_clk`` comes from the serializer, which can stop it without a reset, for
+example while it regains lock. The transmit domain then stands still out of
+reset, and the core sees only a gearbox that takes no more words. Once the 58
+bytes of credit are used, ``frame_gen`` issues nothing and holds its position
+inside the frame, so no slot is visited or read, while the add side writes on
+at 6.26 bytes per us into every store. When ``tx_clk`` returns, the line goes
+on from the word where it stopped.
+
+From release 1.2 (ECO 1) each read lane compares the fill of each of its 16
+slots with the top of the safe band in every core cycle, whatever the frame
+position. A head in FILL, ACQ or LOCK whose fill is above 120 returns to
+RECENTRE in the next cycle, with its adjustment set to AIS, so the head and its
+members send path AIS and read nothing from then on. In the cycle of the
+head's own visit the visit decides alone, so that a re-centre made there is
+kept. The state holds however far the fill moves during the stop, and the head
+re-centres at its first visit after ``tx_clk`` returns and re-locks with one
+NDF, as after any re-centre. A head in ACQ or LOCK that passes the band also
+sets OVERFILL in the ALARM register of the HOMUX Interface, unless a reset or
+a map change is in progress.
+
+Each head is checked in every core cycle, so the check needs one cycle per
+slot. The write pointer crosses as a Gray code and steps by one entry, at most
+once per add column (154 ns), so the fill stays at 121 to 127 for about 1.1 us
+before it can wrap, which is about 126 core cycles. From a centred store, 64
+entries, the fill passes 120 about 9.1 us after the stop. A stop that keeps
+every fill at or below 120 changes nothing, and the data goes on without path
+AIS or NDF. While reads stop, no entry is overwritten before the fill reaches
+128, so nothing that was overwritten is read.
+
+Release 1.1, whose RTL stays unchanged, checks the fill at visits alone. After a stop of more than about 11.5 us the write pointers have passed
+the read pointers, the seven-bit fill reads inside the band again, and every
+head sends overwritten entries as data without path AIS.
 
 Frame structure
 ===============
@@ -533,11 +570,14 @@ head in every decision.
        AIS).
 
 After reset every head is in RECENTRE. A head in ACQ or LOCK whose fill at a
-visit is below 8 or above 120 is re-centred at once and goes to FILL. This
-safe band stops reads of a slot before the two SRAM ports can meet on one
-address. A re-centre replaces the adjustment chosen at the measurement with
-AIS. A head also returns to RECENTRE when the map changes it, after an add
-reset, and when the gearbox becomes ready after a core or transmit restart.
+visit is below 8 is re-centred at once and goes to FILL. A head whose fill is
+above 120 in any core cycle returns to RECENTRE in the next cycle and
+re-centres at its next visit (see Stopped transmit clock). Release 1.1 instead
+re-centres a head in ACQ or LOCK whose fill at a visit is above 120. This safe
+band stops reads of a slot before the two SRAM ports can meet on one address.
+A re-centre replaces the adjustment chosen at the measurement with AIS. A head
+also returns to RECENTRE when the map changes it, after an add reset, and when
+the gearbox becomes ready after a core or transmit restart.
 
 Justification
 -------------
@@ -632,6 +672,8 @@ pointer as it stands after the frame's own adjustment.
      - 3 frames
    * - Safe band for reads
      - Fill 8 to 120
+   * - Top of the band checked
+     - In every core cycle (release 1.2), at visits (release 1.1)
    * - Fill before reads resume
      - 64
    * - J1 windows for a pointer jump
@@ -996,7 +1038,9 @@ re-centres to 64 entries, about 10 us of wander each way. Reads stop when the
 fill leaves the band of 8 to 120, which keeps 8 entries, about 1.2 us, between
 the two ports at either end. When reads stop altogether in a reset, the SPE
 data rate of 6.26 bytes per us fills a centred store in about 10 us, which is
-why every slot re-centres after a reset.
+why every slot re-centres after a reset. A ``tx_clk`` that stops without a
+reset stops reads in the same way, and release 1.2 watches the top of the band
+in every cycle for that case.
 
 Gearbox depth and credit
 ------------------------
@@ -1164,6 +1208,14 @@ in the HOMUX Design Review. That review found a stale add pointer decoded agains
 a new value sent without NDF, and commit dfca52c lets the pointer lapse in path
 AIS and takes a justification only after three frames without an adjustment or
 NDF, because the bench's new cases failed without it (run r33).
+
+ECO 1, released as 1.2, makes a stopped ``tx_clk`` end in a re-centre. Its
+reason is a bench trial in which a 20 us stop made every head send
+overwritten entries as data (run record Bench time, section Transmit clock
+stopped in traffic). It changes ``es_lane``, ``ptr_gen``, ``spi_regs`` and
+``homux_core`` and the bench through a patch in eco/, which ``make eco1-src``
+applies to a copy, so that the frozen RTL still builds release 1.1. The layout
+change is an ECO on release 1.1's routed database.
 
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test. You name that reason in the commit message and in the run record
