@@ -35,6 +35,7 @@ TX_START_BYTES = 32
 ADD_PERIOD = 3
 CORE_PERIOD = 2
 TX_PERIOD = 3
+UNITS_PER_US = 233.28
 
 # Odd parity over byte, J1 marker and stored parity bit
 PARITY_OK = [bin(entry).count("1") & 1 == 1 for entry in range(1024)]
@@ -63,16 +64,25 @@ class Homux:
     nominal clocks. There are no synchronizer delays and no read pipeline:
     the core sees a write pointer as soon as the add word that moved it is
     taken, and each line byte is decided in the cycle that reads it.
+
+    watch_band selects the rule of release 1.2 (ECO 1), which watches the top
+    of the safe band in every cycle. Without it the model follows release
+    1.1, which judged the fill at visits alone.
     """
 
     def __init__(self, add_frames, map_entries=None, fill_low=FILL_LOW_RESET,
-                 fill_high=FILL_HIGH_RESET, counter_width=16, add_phase=1, tx_phase=0):
+                 fill_high=FILL_HIGH_RESET, counter_width=16, add_phase=1, tx_phase=0,
+                 watch_band=True):
         self.add_frames = iter(add_frames)
         self.heads = member_heads(map_entries) if map_entries else list(range(SLOTS))
         self.fill_low = fill_low
         self.fill_high = fill_high
         self.counter_width = counter_width
         self.recentre_hold = False
+        self.watch_band = watch_band
+
+        # ALARM register
+        self.overfill = False
 
         # Ideal schedule
         self.add_time = add_phase
@@ -82,6 +92,7 @@ class Homux:
         self.issued_bytes = 0
         self.consumed_bytes = 0
         self.tx_started = False
+        self.tx_stop = None
         self.frame_start_cycles = []
 
         # Add side
@@ -153,6 +164,12 @@ class Homux:
     def fill(self, head):
         return (self.wptr[head] - self.rptr[head]) % STORE_DEPTH
 
+    def stop_tx(self, microseconds, after_us=0.0):
+        """Stop tx_clk for a time, without a reset, from after_us on. The
+        gearbox fills, the core stops issuing, and the add side writes on."""
+        start = self.core_time + round(after_us * UNITS_PER_US)
+        self.tx_stop = (start, start + round(microseconds * UNITS_PER_US))
+
     # Schedule
 
     def next_frame(self):
@@ -163,6 +180,9 @@ class Homux:
                 self._add_word()
                 self.add_time += ADD_PERIOD
             while self.tx_time <= self.core_time:
+                if self.tx_stop and self.tx_stop[0] <= self.tx_time < self.tx_stop[1]:
+                    self.tx_time = self.tx_stop[1]
+                    continue
                 self._tx_edge()
                 self.tx_time += TX_PERIOD
             done = self._core_cycle()
@@ -205,7 +225,21 @@ class Homux:
             wptr = self.wptr
             for head in self.wrote:
                 wptr[head] = (wptr[head] + 1) % STORE_DEPTH
+            if self.watch_band:
+                self._watch_band(self.wrote)
             self.wrote = []
+
+    def _watch_band(self, heads):
+        # Only a write pointer step raises a fill, so a check at each step
+        # sees what a check in every core cycle sees
+        for head in heads:
+            fill = self.fill(head)
+            if fill > SAFE_HIGH and self.state[head] != RECENTRE:
+                if self.state[head] in (ACQ, LOCK) and not self.recentre_hold:
+                    self.overfill = True
+                self.state[head] = RECENTRE
+                self.adjust[head] = AIS
+                self.events.append((self.frame_count, head, "overfill", fill))
 
     def _add_bytes(self, word, row, col, m, error):
         data = self.add_frame.data

@@ -11,7 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import make_cases
 from add_source import AddSource, Tributary, independent_sts1s
 from homux_model import (
-    Homux, FILL, LOCK, FILL_LOW_RESET, FILL_HIGH_RESET, line_words,
+    Homux, FILL, LOCK, FILL_LOW_RESET, FILL_HIGH_RESET, SAFE_HIGH, line_words,
 )
 from line_receiver import LineReceiver
 from sonet import (
@@ -445,6 +445,102 @@ def test_recentre_after_measurement_sends_ais():
     assert sorted(event[1] for event in recentres) == list(range(SLOTS))
     assert sum(model.increments) == 0 and sum(model.decrements) == 0
     assert not frames_with(receiver, 0, {INC, DEC}, SETTLED)
+
+
+# Stopped transmit clock
+
+# Bytes per us that a store takes within the SPE columns
+STORE_RATE = 6.48
+
+
+def stop_in_traffic(stop_us, watch_band=True, recentre_first=False):
+    """Lock an STS-3c, an STS-12c and 36 STS-1s, stop tx_clk without a reset
+    and run seven frames more. Return the source, model, receiver, groups and
+    the first frame after the stop. A stop_us of None stops until every fill
+    is two entries below the top of the safe band. With recentre_first every
+    head re-centres and the stop starts 2 us later, while the heads fill."""
+    sts3c = sts3c_slots(0)
+    sts12c = sts12c_slots(4)
+    entries = concatenation_map([sts3c, sts12c])
+    concatenated = set(sts3c) | set(sts12c)
+    groups = [sts3c, sts12c] + [[slot] for slot in range(SLOTS) if slot not in concatenated]
+    tributaries = [Tributary(sts3c, pointer=500, seed=131), Tributary(sts12c, pointer=60, seed=132)]
+    tributaries += [Tributary(group, pointer=11 * group[0], seed=140 + group[0]) for group in groups[2:]]
+    source = AddSource(tributaries)
+    model = Homux(source, entries, watch_band=watch_band)
+    receiver = LineReceiver(entries)
+    run(model, receiver, SETTLED + 1)
+    assert all(state == LOCK for state in model.slot_states())
+
+    heads = [group[0] for group in groups]
+    fullest = max(model.fill(head) for head in heads)
+    if stop_us is None:
+        stop_us = (SAFE_HIGH - 2 - fullest) / STORE_RATE
+    print(f"  tx_clk stops for {stop_us:.1f} us at fill {min(model.fill(head) for head in heads)} to {fullest}")
+    if recentre_first:
+        model.recentre(heads)
+        model.stop_tx(stop_us, after_us=2.0)
+    else:
+        model.stop_tx(stop_us)
+    first = len(receiver.reports)
+    run(model, receiver, 7)
+    return source, model, receiver, groups, first
+
+
+def test_tx_stop_inside_band_keeps_data():
+    print("tx_clk stopped until every fill is just inside the safe band")
+    source, model, receiver, groups, first = stop_in_traffic(None)
+
+    assert not [event for event in model.events if event[2] in ("overfill", "recentre")]
+    assert not model.overfill
+    assert all(state == LOCK for state in model.slot_states())
+    for group in groups:
+        head = group[0]
+        assert frames_with(receiver, head, {AIS, NDF}, first) == []
+        assert len(receiver.segments[head]) == 1
+        check_group(source, receiver, group, 0)
+
+
+@pytest.mark.parametrize("stop_us, recentre_first", [
+    (9.3, False), (20.0, False), (41.0, False), (1000.0, False), (20.0, True),
+])
+def test_tx_stop_past_band_recentres(stop_us, recentre_first):
+    print(f"tx_clk stopped for {stop_us} us{' during a re-centre' if recentre_first else ''}")
+    source, model, receiver, groups, first = stop_in_traffic(stop_us, recentre_first=recentre_first)
+
+    overfilled = sorted(event[1] for event in model.events if event[2] == "overfill")
+    print(f"  {len(overfilled)} heads overfilled, at fill {sorted(set(event[3] for event in model.events if event[2] == 'overfill'))}")
+    assert overfilled == sorted(group[0] for group in groups)
+
+    # Expect OVERFILL from reading heads only, not from heads still filling
+    assert model.overfill == (not recentre_first)
+    assert all(state == LOCK for state in model.slot_states())
+
+    # Expect path AIS, one new data flag and no byte that was written over
+    for group in groups:
+        head = group[0]
+        assert frames_with(receiver, head, {AIS}, first)
+        assert len(frames_with(receiver, head, {NDF}, first)) == 1
+        assert len(receiver.segments[head]) == 2
+        check_group(source, receiver, group, 0, fill_tail=True)
+        check_group(source, receiver, group, 1)
+
+
+@pytest.mark.parametrize("stop_us", [20.0, 41.0])
+def test_tx_stop_past_wrap_release_1_1(stop_us):
+    print(f"tx_clk stopped for {stop_us} us under the rule of release 1.1")
+    source, model, receiver, groups, first = stop_in_traffic(stop_us, watch_band=False)
+
+    assert not [event for event in model.events if event[2] in ("overfill", "recentre")]
+    overrun = 0
+    for group in groups:
+        assert len(receiver.segments[group[0]]) == 1
+        try:
+            check_group(source, receiver, group, 0)
+        except AssertionError:
+            overrun += 1
+    print(f"  {overrun} of {len(groups)} heads sent bytes that were written over")
+    assert overrun == len(groups)
 
 
 # Add bus parity
