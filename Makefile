@@ -442,3 +442,17 @@ ci:
 
 clean:
 	rm -rf $(OUT)
+
+# ECO 1: its patch applied to a copy of the RTL, bench and bench data (eco/README.rst)
+ECO1_SRC := build/eco1/src
+ECO1_BENCH_CONFIG := build/eco1/homux_eco1_bench.toml
+.PHONY: eco1-src
+eco1-src: $(ECO1_SRC)/design.json
+
+$(ECO1_SRC)/design.json: eco/eco1.patch eco/copy_design.py design.json $(wildcard rtl/*.sv tb/*.sv tests/cases/*)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/tests
+	cp -r rtl tb $(ECO1_SRC)/
+	cp -r tests/cases $(ECO1_SRC)/tests/
+	patch -p1 -d $(ECO1_SRC) --forward --no-backup-if-mismatch < eco/eco1.patch
+	python3 eco/copy_design.py design.json $(ECO1_SRC) --bench-config $(ECO1_BENCH_CONFIG)

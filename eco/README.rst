@@ -1,0 +1,128 @@
+=====
+ECO 1
+=====
+
+ECO 1 makes a ``tx_clk`` that stops without a reset end in a re-centre of
+every head, and it is released as 1.2. The HOMUX Specification, section
+Stopped transmit clock, gives the rule, and the HOMUX Interface gives what you
+see at the ports and in the ALARM register.
+
+Release 1.1's RTL and bench stay in rtl/ and tb/ as they were built, so that
+make still rebuilds its database. The RTL and bench change of ECO 1 is
+eco1.patch, a unified diff against those folders, and make applies it to a
+copy.
+
+Applying the patch
+==================
+
+``make eco1-src`` copies rtl/, tb/ and tests/cases/ to build/eco1/src/,
+applies eco1.patch there with ``patch -p1``, and writes two files with
+copy_design.py:
+
+* build/eco1/src/design.json, the frozen design.json with every RTL, bench
+  and bench data path moved into the copy, for a sign-off configuration of
+  the ECO to name;
+* build/eco1/homux_eco1_bench.toml, a configuration for the bench, coverage
+  and mutants of the copy with the limits of ``homux``.
+
+The target runs again whenever the patch, the script or a frozen source
+changes. It fails if the patch does not apply.
+
+To check the copy, run from the project's root::
+
+   make eco1-src
+   signoff run build/eco1/homux_eco1_bench.toml --only design,bench --out build/eco1/bench
+   signoff run build/eco1/homux_eco1_bench.toml --only mutants --out build/eco1/mutants
+   signoff run build/eco1/homux_eco1_bench.toml --only coverage --out build/eco1/coverage
+
+To change the ECO, edit a copy of the patched files and write the patch again
+from two folders, ``a`` with the frozen rtl/ and tb/ and ``b`` with the
+changed ones::
+
+   diff -ruN a b | sed -E '/^(---|\+\+\+) /s/\t.*$//' > eco/eco1.patch
+
+The ``sed`` drops the file times, so that the patch changes only with its
+content.
+
+What the patch changes
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Change
+   * - rtl/es_lane.sv
+     - ``fill_over``, one bit per slot of the lane, set while the slot is a
+       head and its fill is above 120. It compares the fill that the lane
+       already computes for every slot, in every core cycle.
+   * - rtl/ptr_gen.sv
+     - ``fill_over`` of a head restarts it to RECENTRE with path AIS, except
+       in the cycle of its own visit. The visit checks only the bottom of the
+       band. ``overfill`` reports a head in ACQ or LOCK above the band, from
+       the cycle after ``gb_ready`` rises.
+   * - rtl/spi_regs.sv
+     - ALARM at 0x000B, with OVERFILL in bit 0, set one cycle after
+       ``overfill`` unless an add reset or a map transfer is in progress, and
+       cleared by a write of 1. VERSION reads 0x02.
+   * - rtl/homux_core.sv
+     - Wiring of ``fill_over`` and ``overfill``.
+   * - tb/homux_tb.sv
+     - The checks below.
+
+The change adds two flip-flops, both in ``spi_regs``, and 48 comparators of
+seven bits with their gating.
+
+Bench checks
+============
+
+The bench keeps its twelve runs and every check. late_tx keeps its 9.3 us stop
+as it was and then stops ``tx_clk`` three more times, each after the heads
+have re-locked. It now ends at about 1.71 ms of chip time instead of 823 us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Run
+     - Check
+     - On release 1.1's RTL
+   * - late_tx
+     - ALARM reads 0 after ``tx_clk`` starts late, and 1 after the 9.3 us
+       stop until a write of 1 clears it.
+     - ALARM reads 0 after the stop.
+   * - late_tx
+     - A 20 us stop, restarted with 138 to 247 bytes of each head between
+       the add bus and the line. During the stop ALARM reads 1 and
+       SLOT_STATE of slots 0 to 2 reads 0. Every head sends path AIS within
+       2 us of the restart, no byte before that is wrong, and every head
+       re-locks within 8 frames with exactly one NDF.
+     - SLOT_STATE reads 3 during the stop, and 0.2 us after the restart
+       every head sends bytes that were written over.
+   * - late_tx
+     - The same for a stop restarted at 320 to 375 bytes, more than two
+       wraps of the seven-bit fill, about 41 us.
+     - As for the 20 us stop.
+   * - late_tx
+     - A stop restarted once the largest count reaches 118, failing above
+       119, so that every fill stays at or below 120. The checks stay strict,
+       so any path AIS, NDF or wrong byte fails, and ALARM reads 0 after it.
+     - Passes, as it must. With the top of the band at 110 in a scratch copy
+       of the patched RTL, every head sent path AIS and ALARM read 1.
+   * - tx_reset
+     - ALARM reads 0 after the four transmit resets.
+     - Passes. It failed on an earlier form of the patch that reported
+       overfills in the cycle when ``gb_ready`` rises, and one that reported
+       heads in FILL.
+   * - add_reset
+     - ALARM reads 0 after the add reset.
+     - Passes. It did not fail with the add reset and map qualifiers taken
+       out of ``spi_regs``, so those stand untested by the bench.
+   * - spi
+     - VERSION reads 0x02, and ALARM reads 0 after ``rst_n``.
+     - VERSION reads 0x01.
+
+Because a failing run ends 20 us after its first error, each late_tx stop was
+tried on release 1.1's RTL in a scratch copy of the patched bench with the
+checks before it taken out.
