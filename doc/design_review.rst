@@ -372,6 +372,50 @@ the model. The bench was not run for these cases.
        indication.
      - None
 
+Cases found in writing ECO 1
+============================
+
+These cases came up while ECO 1 was written and simulated, before its review.
+Each was confirmed in a simulation of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 37
+     - ADD_RESET in traffic sets the write pointers to 0, but the heads stay
+       in LOCK until the map is sent again after the release. Each reads on
+       until its fill, now taken against the reset write pointer, falls below
+       8, and the entries after the last one written before the reset hold
+       data 128 entries old. With the reset 10 us later than in the add_reset
+       run, in a scratch copy of the bench on release 1.1's RTL, every head
+       sent such bytes as data under a normal pointer from 10 us into the
+       reset, 13 of them on slot 0. Other phases give up to about 57 bytes. Release 1.2 does the
+       same, and also when ``tx_clk`` returns from a stop while an add reset
+       that began in the stop is still held.
+     - Serious
+     - No fix in release 1.2, whose change is limited to the stopped
+       ``tx_clk``. Holding every head in RECENTRE while the add domain is in
+       reset would remove it.
+     - None. The add_reset run relaxes its data checks during the reset.
+   * - 38
+     - A transmit reset in mid-column leaves the read flags of the heads
+       already read in that column set. After the restart each such head
+       re-centres at its visit, and its read pointer then steps once more at
+       the column end, one entry past the write pointer, so its fill reads
+       127 or 0. Release 1.1 re-centres the head again one or two columns
+       later. An ALARM that counted heads in FILL was set in the tx_reset
+       run.
+     - Minor
+     - OVERFILL counts heads in ACQ and LOCK only. The second re-centre is
+       left as it is, because it only delays the re-lock by a few columns.
+     - ``+test=tx_reset``, which reads ALARM as 0 after its four resets
+
 Layout and sign-off rows on run r17
 ===================================
 
