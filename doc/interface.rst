@@ -546,8 +546,8 @@ changes nothing.
      - OVERFILL
      - The fill of a head in ACQ or LOCK rose above 120 entries, and the head
        was sent back to RECENTRE. A stopped ``tx_clk`` is the usual cause.
-       It is not set while a reset, a BIST run or a map change is in
-       progress, nor by a head that is still filling after a re-centre.
+       It is not set while a reset or a BIST run is in progress, nor by a
+       head that is still filling after a re-centre.
 
 Fill thresholds
 ---------------

@@ -220,15 +220,17 @@ on from the word where it stopped.
 
 From release 1.2 (ECO 1) each read lane compares the fill of each of its 16
 slots with the top of the safe band in every core cycle, whatever the frame
-position. A head in FILL, ACQ or LOCK whose fill is above 120 returns to
-RECENTRE in the next cycle, with its adjustment set to AIS, so the head and its
-members send path AIS and read nothing from then on. In the cycle of the
-head's own visit the visit decides alone, so that a re-centre made there is
-kept. The state holds however far the fill moves during the stop, and the head
-re-centres at its first visit after ``tx_clk`` returns and re-locks with one
-NDF, as after any re-centre. A head in ACQ or LOCK that passes the band also
-sets OVERFILL in the ALARM register of the HOMUX Interface, unless a reset or
-a map change is in progress.
+position. A head whose fill is above 120 returns to RECENTRE in the next
+cycle, whatever its state, with its adjustment set to AIS, so the head and its
+members send path AIS and read nothing from then on. The state holds however
+far the fill moves during the stop. The head re-centres at its first visit
+after ``tx_clk`` returns. If its fill still read above 120 in the cycle of that
+visit, the head stays in RECENTRE and re-centres once more at its next visit,
+one column later. It then re-locks with one NDF, as after any re-centre. A
+member's own fill means nothing, and its flag changes nothing, because the
+state of a member always stands in RECENTRE. A head in ACQ or LOCK that passes
+the band also sets OVERFILL in the ALARM register of the HOMUX Interface,
+unless a reset is in progress.
 
 Each head is checked in every core cycle, so the check needs one cycle per
 slot. The write pointer crosses as a Gray code and steps by one entry, at most

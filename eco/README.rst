@@ -54,25 +54,26 @@ What the patch changes
    * - File
      - Change
    * - rtl/es_lane.sv
-     - ``fill_over``, one bit per slot of the lane, set while the slot is a
-       head and its fill is above 120. It compares the fill that the lane
-       already computes for every slot, in every core cycle.
+     - ``fill_over``, one bit per slot of the lane, set while the slot's fill
+       is above 120. It compares the fill that the lane already computes for
+       every slot, in every core cycle.
    * - rtl/ptr_gen.sv
-     - ``fill_over`` of a head restarts it to RECENTRE with path AIS, except
-       in the cycle of its own visit. The visit checks only the bottom of the
-       band. ``overfill`` reports a head in ACQ or LOCK above the band, from
-       the cycle after ``gb_ready`` rises.
+     - ``fill_over`` of a slot restarts its state to RECENTRE with path AIS.
+       The visit checks only the bottom of the band. ``overfill`` reports a
+       head in ACQ or LOCK above the band, from the cycle after ``gb_ready``
+       rises.
    * - rtl/spi_regs.sv
      - ALARM at 0x000B, with OVERFILL in bit 0, set one cycle after
-       ``overfill`` unless an add reset or a map transfer is in progress, and
-       cleared by a write of 1. VERSION reads 0x02.
+       ``overfill`` unless the add domain is in reset, and cleared by a write
+       of 1. VERSION reads 0x02.
    * - rtl/homux_core.sv
      - Wiring of ``fill_over`` and ``overfill``.
    * - tb/homux_tb.sv
      - The checks below.
 
 The change adds two flip-flops, both in ``spi_regs``, and 48 comparators of
-seven bits with their gating.
+seven bits with the OR into each head's restart and the report of reading
+heads.
 
 Bench checks
 ============
@@ -116,9 +117,15 @@ have re-locked. It now ends at about 1.71 ms of chip time instead of 823 us.
        overfills in the cycle when ``gb_ready`` rises, and one that reported
        heads in FILL.
    * - add_reset
-     - ALARM reads 0 after the add reset.
-     - Passes. It did not fail with the add reset and map qualifiers taken
-       out of ``spi_regs``, so those stand untested by the bench.
+     - The add reset is written when slot 0's read pointer, taken as the
+       bytes stored less those not yet on the line, stands at 115 to 117
+       modulo 128, so that it takes effect 1 to 7 entries past a multiple of
+       128 and the fill against the reset write pointers reads above the
+       band. Slot 0 must send path AIS within 4 us of the write, and ALARM
+       reads 0 after the reset.
+     - Passes. With the add reset qualifier taken out of ``spi_regs`` ALARM
+       read 1, and with the reset written at phase 60 slot 0 did not send
+       path AIS within 4 us.
    * - spi
      - VERSION reads 0x02, and ALARM reads 0 after ``rst_n``.
      - VERSION reads 0x01.

@@ -18,15 +18,16 @@ diff -ruN a/rtl/es_lane.sv b/rtl/es_lane.sv
    logic [15:0][6:0] wptr_sync_gray;
    logic [15:0][6:0] wptr_sync;
    logic [15:0]      lane_member;
-@@ -88,6 +91,13 @@
+@@ -88,6 +91,14 @@
      end
    end
  
-+  // Flag every head whose fill is above the safe band
++  // Flag every slot whose fill is above the safe band
 +  // This runs in every cycle, whether or not the frame moves. A stopped tx_clk stops the visits
 +  // while the add side writes on, and a fill that passed 127 would read as inside the band again.
++  // A member's flag is harmless, because a member's own state always waits in RECENTRE.
 +  for (genvar n = 0; n < 16; n++) begin : g_over
-+    assign fill_over[n] = ~lane_member[n] & (slot_fill[n] > SAFE_HIGH);
++    assign fill_over[n] = slot_fill[n] > SAFE_HIGH;
 +  end
 +
    // Select by j and let issue choose last, to keep issue off the select lines
@@ -119,15 +120,7 @@ diff -ruN a/rtl/ptr_gen.sv b/rtl/ptr_gen.sv
    localparam logic [6:0] RESUME_FILL = 7'd64;
  
    // Per-head state
-@@ -66,6 +67,7 @@
-   logic [47:0]       head_visit;
-   logic [47:0]       head_event;
-   logic [47:0]       head_restart;
-+  logic [47:0]       head_overfill;
- 
-   // Position in F
-   logic              is_h1;
-@@ -125,7 +127,7 @@
+@@ -125,7 +126,7 @@
      logic             visit_pointer_j1;
      logic [1:0]       visit_miss;
      logic             visit_reads;
@@ -136,7 +129,7 @@ diff -ruN a/rtl/ptr_gen.sv b/rtl/ptr_gen.sv
      logic             recentre;
      logic [1:0]       next_state;
      logic [9:0]       next_pointer;
-@@ -196,10 +198,11 @@
+@@ -196,10 +197,11 @@
      assign visit_pointer_j1 = lane_pointer_j1[j];
      assign visit_miss = lane_miss[j];
  
@@ -151,19 +144,16 @@ diff -ruN a/rtl/ptr_gen.sv b/rtl/ptr_gen.sv
      assign fg_recentre[g] = recentre;
  
      // Take the head's state for a member, and path AIS for a head that re-centres now
-@@ -443,7 +446,10 @@
+@@ -443,7 +445,7 @@
  
      assign head_visit[h] = g_lane[G].visit & j == 4'(N);
      assign head_event[h] = g_lane[G].event_valid & g_lane[G].event_select[N];
 -    assign head_restart[h] = recentre_req[h] | gb_rise;
-+    // Send a head above the safe band back to RECENTRE, except in its own visit, which may be
-+    // re-centring it already and must not be undone.
-+    assign head_overfill[h] = fill_over[h] & ~head_visit[h];
-+    assign head_restart[h] = recentre_req[h] | gb_rise | head_overfill[h];
++    assign head_restart[h] = recentre_req[h] | gb_rise | fill_over[h];
  
      // Update the state and adjustment
      clock_gate u_status_gate (
-@@ -526,6 +532,19 @@
+@@ -526,6 +528,19 @@
      assign head_miss[h] = miss_q;
    end
  
@@ -211,10 +201,10 @@ diff -ruN a/rtl/spi_regs.sv b/rtl/spi_regs.sv
    end
  
 +  // Keep an overfill until a write of 1 clears it
-+  // An add reset makes fills meaningless up to a cycle before add_in_reset rises, because the write
-+  // pointers and the add reset state cross in separate synchronizers. The event therefore waits one
-+  // cycle and is dropped under add_in_reset, or under hold_q, which covers the map transfer after
-+  // the reset and every map change. A new overfill in the cycle of a clearing write wins.
++  // An add reset sets the write pointers to 0, which makes fills meaningless, and the pointers and
++  // the add reset state cross in separate synchronizers that may differ by a cycle. The event
++  // therefore waits one cycle and is dropped under add_in_reset. A new overfill in the cycle of a
++  // clearing write wins.
 +  logic overfill_seen_q;
 +  logic overfill_q;
 +
@@ -224,7 +214,7 @@ diff -ruN a/rtl/spi_regs.sv b/rtl/spi_regs.sv
 +      overfill_q      <= 1'b0;
 +    end else begin
 +      overfill_seen_q <= overfill;
-+      if (overfill_seen_q && !hold_q && !add_in_reset) begin
++      if (overfill_seen_q && !add_in_reset) begin
 +        overfill_q <= 1'b1;
 +      end else if (write_stb && (addr_q == ADDR_ALARM) && rx_byte[0]) begin
 +        overfill_q <= 1'b0;
@@ -264,7 +254,54 @@ diff -ruN a/tb/homux_tb.sv b/tb/homux_tb.sv
  
    // Pads
    logic        core_clk = 1'b0;
-@@ -691,6 +694,7 @@
+@@ -668,7 +671,13 @@
+     check_pointer_counters(0, 11, 1);
+   endtask
+ 
++  localparam int ADD_RESET_PHASE = 116;
++
+   task automatic run_add_reset();
++    int      read_phase;
++    realtime start;
++    realtime drained;
++
+     // Start every pointer between 552 and 557, where an add side that kept its valid flag through the
+     // reset would take the first pointer after it for an increment from 0
+     for (int slot = 0; slot < SLOTS; slot++) begin
+@@ -678,8 +687,32 @@
+     wait_ready(8);
+     check_all();
+ 
++    // Start the reset when slot 0's read pointer will stand 1 to 7 entries past a multiple of 128
++    // The write pointers restart at 0 in the reset, so the fill of such a head reads above the band, and
++    // it must re-centre without setting OVERFILL. The bytes stored less those not yet on the line give
++    // the read pointer, and the reset takes effect about 16 entries after the write to CONTROL starts.
+     relax_all(1'b1);
++    do begin
++      wait_us(0.1);
++      read_phase = (u_source.stored_since_ndf[0] - backlog(0)) % STORE_DEPTH;
++    end while (read_phase < ADD_RESET_PHASE - 1 || read_phase > ADD_RESET_PHASE + 1);
++    $display("%t: add reset with slot 0's read pointer at %0d modulo 128", $time, read_phase);
++
++    // Time the switch of slot 0 to path AIS
++    u_checker.drain_allowed[0] = 1'b1;
++    start = $realtime;
++    drained = 0.0;
++    fork
++      begin
++        wait (u_checker.state[0] == 1);
++        drained = $realtime;
++      end
++    join_none
+     domain_reset(CONTROL_ADD_RESET, 15.0, "add");
++    u_checker.drain_allowed[0] = 1'b0;
++    if (drained == 0.0 || drained - start > 4000.0) begin
++      fail("slot 0 did not send path AIS within 4 us of the write of ADD_RESET");
++    end
+     arm_relock();
+ 
+     // Justify every head while the add side acquires its pointers again, one third in each of the next three
+@@ -691,6 +724,7 @@
      wait_ready(ADD_RELOCK_FRAMES);
      check_all();
      expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS after the add reset");
@@ -272,7 +309,7 @@ diff -ruN a/tb/homux_tb.sv b/tb/homux_tb.sv
      wait_frames(1);
    endtask
  
-@@ -728,6 +732,7 @@
+@@ -728,6 +762,7 @@
      arm_relock();
      wait_ready(8);
      check_all();
@@ -280,7 +317,7 @@ diff -ruN a/tb/homux_tb.sv b/tb/homux_tb.sv
      wait_frames(1);
    endtask
  
-@@ -761,8 +766,18 @@
+@@ -761,8 +796,18 @@
      wait_ready(8);
      check_all();
      expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS with every clock running");
@@ -300,7 +337,7 @@ diff -ruN a/tb/homux_tb.sv b/tb/homux_tb.sv
    endtask
  
    // Count a head's bytes sent on the add bus and not yet seen on the line
-@@ -793,7 +808,17 @@
+@@ -793,7 +838,17 @@
    localparam int STALL_FEWEST = SAFE_HIGH + 3;
    localparam int STALL_MOST = SAFE_HIGH + 6;
  
@@ -319,7 +356,16 @@ diff -ruN a/tb/homux_tb.sv b/tb/homux_tb.sv
      realtime stop;
      realtime restart;
      int      ndf_before [SLOTS];
-@@ -818,18 +843,33 @@
+@@ -810,7 +865,7 @@
+     end
+     arm_relock();
+ 
+-    // Stop tx_clk at the start of a line frame
++    // Stop tx_clk
+     backlog_range();
+     $display("%t: tx_clk stops in traffic, %0d to %0d bytes between the add bus and the line", $time,
+              backlog_fewest, backlog_most);
+@@ -818,18 +873,33 @@
      stop = $realtime;
      expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS while tx_clk is stopped in traffic");
  
@@ -359,7 +405,7 @@ diff -ruN a/tb/homux_tb.sv b/tb/homux_tb.sv
      end
  
      // Check that every head stops its data at once and sends path AIS
-@@ -863,7 +903,38 @@
+@@ -863,7 +933,38 @@
        end
      end
      check_pointer_counters(0, SLOTS - 1, 16);
@@ -399,7 +445,7 @@ diff -ruN a/tb/homux_tb.sv b/tb/homux_tb.sv
    endtask
  
    // Wait until the fullest (or the emptiest) slot has taken a number of parity errors
-@@ -1083,7 +1154,7 @@
+@@ -1083,7 +1184,7 @@
      $display("%t: register access", $time);
      spi_transfer(1'b1, REG_ID, 8);
      check_equal("ID", spi_buffer[0], 8'h48);
@@ -408,7 +454,7 @@ diff -ruN a/tb/homux_tb.sv b/tb/homux_tb.sv
      check_equal("CONTROL", spi_buffer[2], 8'h00);
      check_equal("BIST_FAIL_LO", spi_buffer[4], 8'h00);
      check_equal("BIST_FAIL_HI", spi_buffer[5], 8'h00);
-@@ -1109,6 +1180,7 @@
+@@ -1109,6 +1210,7 @@
      spi_write(15'h7FFF, 8'hA5);
      expect_register(15'h7FFF, 8'hFF, 8'h00, "unused address 0x7FFF");
      expect_register(REG_COUNT + 15'd3, 8'hFF, 8'h00, "counter byte 3");
