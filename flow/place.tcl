@@ -130,8 +130,7 @@ foreach inst [$block getInsts] {
 }
 puts "place: $buffers buffers on $nets nets that reach SRAMs in more than one macro row"
 
-# Keep the mouths of the channels between the macro rows clear of logic. Global routing
-# overflowed there, at both ends of a channel, once the SRAM fan-out buffers joined the channels.
+# Collect the macro rows, lowest first
 set macro_rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -141,6 +140,7 @@ foreach inst [$block getInsts] {
 }
 set bottoms [lsort -integer [dict keys $macro_rows]]
 set mouth [expr {int($channel_mouth * 1000)}]
+set mouth_boxes {}
 for {set row 1} {$row < [llength $bottoms]} {incr row} {
   set lower [dict get $macro_rows [lindex $bottoms [expr {$row - 1}]]]
   set top [lindex $bottoms $row]
@@ -148,12 +148,208 @@ for {set row 1} {$row < [llength $bottoms]} {incr row} {
   set west [tcl::mathfunc::min {*}[lmap macro $lower {lindex $macro 0}]]
   set east [tcl::mathfunc::max {*}[lmap macro $lower {lindex $macro 1}]]
   foreach {x1 x2} [list [expr {$west - $mouth}] [expr {$west + $mouth}] [expr {$east - $mouth}] [expr {$east + $mouth}]] {
-    [odb::dbBlockage_create $block $x1 $bottom $x2 $top] setSoft
+    lappend mouth_boxes [list $x1 $bottom $x2 $top]
   }
 }
-puts "place: soft blockages over the mouths of [expr {[llength $bottoms] - 1}] channels"
 
-# Place for timing against the slow corner
-global_placement -timing_driven -density $place_density
+# Sort the add side into boxes of the west field. Each add pointer slot shares a box with its
+# write slot, whose pointer advance its increment and decrement registers enable. The write map,
+# lane and w1 registers select among all 48 write pointers and drive the channels, so they sit
+# between the slots and the lowest macro row. The H1 delay line stands in the west strip.
+proc add_side_box {name} {
+  set name [string map {\\ ""} $name]
+  if {[regexp {^u_core\.u_(add_pointer|es_write)\.g_slot\[(\d+)\]\.} $name -> unit slot]} {
+    return slot_$slot
+  }
+  if {[regexp {^u_core\.u_add_pointer\.(h1_delay|u_h1_gate)} $name]} {
+    return h1
+  }
+  if {[regexp {^u_core\.u_es_write\.} $name] && ![regexp {\.g_row\[} $name]} {
+    return map
+  }
+  return ""
+}
+set members [dict create]
+set box_of [dict create]
+foreach inst [$block getInsts] {
+  set box [add_side_box [$inst getName]]
+  if {$box ne ""} {
+    dict lappend members $box $inst
+    dict set box_of [$inst getName] $box
+  }
+}
+
+# Let each synthesized gate whose loads all lie in one box join it, a few levels back
+for {set pass 0} {$pass < 4} {incr pass} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $box_of [$inst getName]] || ![string match _* [$inst getName]]} {
+      continue
+    }
+    set boxes {}
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        incr loads
+        set load_name [[$load getInst] getName]
+        if {[dict exists $box_of $load_name]} {
+          lappend boxes [dict get $box_of $load_name]
+        } else {
+          lappend boxes ""
+        }
+      }
+    }
+    set boxes [lsort -unique $boxes]
+    if {$loads > 0 && [llength $boxes] == 1 && [lindex $boxes 0] ne ""} {
+      dict lappend members [lindex $boxes 0] $inst
+      dict set box_of [$inst getName] [lindex $boxes 0]
+      incr joined
+    }
+  }
+  puts "place: pass $pass joined $joined gates to the add side boxes"
+}
+
+# Size each box from its cell area at the field's fill. The field is 320 um wide, with a 20 um
+# column at the core edge left free for the add input registers. At 300 um and a fill of 0.60
+# the boxes reached 8.6 um below the core (r37).
+set field_margin 20.0
+set field_width 320.0
+set field_fill 0.60
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+  }
+  return $area
+}
+set core [$block getCoreArea]
+set field_west [expr {[$core xMin] + int($field_margin * 1000)}]
+set field_east [expr {[$core xMin] + int($field_width * 1000)}]
+set field_top [expr {[lindex $bottoms 0] - int($macro_halo * 1000)}]
+set strip_east [expr {[tcl::mathfunc::min {*}[lmap macro [dict get $macro_rows [lindex $bottoms 0]] {lindex $macro 0}]] - int($macro_halo * 1000)}]
+set boxes [dict create]
+
+# Place the H1 box in the strip beside the lowest macro row
+set height [expr {int([cell_area [dict get $members h1]] / $field_fill / (($strip_east - $field_west) / 1000.0) * 1000)}]
+dict set boxes h1 [list $field_west $field_top $strip_east [expr {$field_top + $height}]]
+
+# Stack the map box and then the slot pairs down the field
+set width_um [expr {($field_east - $field_west) / 1000.0}]
+set height [expr {int([cell_area [dict get $members map]] / $field_fill / $width_um * 1000)}]
+dict set boxes map [list $field_west [expr {$field_top - $height}] $field_east $field_top]
+set top [expr {$field_top - $height}]
+set middle [expr {($field_west + $field_east) / 2}]
+for {set pair 0} {$pair < 24} {incr pair} {
+  set even slot_[expr {2 * $pair}]
+  set odd slot_[expr {2 * $pair + 1}]
+  set area [expr {max([cell_area [dict get $members $even]], [cell_area [dict get $members $odd]])}]
+  set height [expr {int($area / $field_fill / ($width_um / 2.0) * 1000)}]
+  dict set boxes $even [list $field_west [expr {$top - $height}] $middle $top]
+  dict set boxes $odd [list $middle [expr {$top - $height}] $field_east $top]
+  set top [expr {$top - $height}]
+}
+if {$top < [$core yMin]} {
+  error "place: the add side boxes reach [expr {([$core yMin] - $top) / 1000.0}] um below the core"
+}
+puts "place: west field from [expr {($field_top - [$core yMin]) / 1000.0}] down to [expr {($top - [$core yMin]) / 1000.0}] um"
+
+# Fence each box for global placement
+set regions {}
+dict for {name box} $boxes {
+  set region [odb::dbRegion_create $block add_side_$name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region add_side_$name]
+  foreach inst [dict get $members $name] {
+    $group addInst $inst
+  }
+  lappend regions $region
+  puts [format "place: box %s, %d cells, %.0f um2 in %.1f by %.1f um" $name [llength [dict get $members $name]] \
+    [cell_area [dict get $members $name]] [expr {([lindex $box 2] - [lindex $box 0]) / 1000.0}] \
+    [expr {([lindex $box 3] - [lindex $box 1]) / 1000.0}]]
+}
+
+# Hold each add input register beside its pad, one row inside the scan-in gate that stitching
+# puts at the pad's inner edge. Left free, the placer pulled them up to 1,460 um towards the
+# capture logic, off their short branch of the add tree (r27).
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set held {}
+set held_nets {}
+foreach pad [$block getInsts] {
+  if {![[$pad getMaster] isPad] || ![regexp {add_(data|j1|fp|par)} [$pad getName]]} {
+    continue
+  }
+  set pad_pin [$pad findITerm p2c]
+  lassign [$pad_pin getAvgXY] found pad_x pad_y
+  foreach iterm [[$pad_pin getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] ne "D" || ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max($pad_x, [$core xMin]), [$core xMax] - 10000 - $width)}]
+    set y [expr {min(max($pad_y, [$core yMin]), [$core yMax] - 10000)}]
+    if {$pad_y > [$core yMax]} {
+      set y [expr {$y - $row_height}]
+    } else {
+      set y [expr {$y - 2 * $row_height}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    lappend held_nets [$pad_pin getNet]
+  }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+puts "place: [llength $held] add input registers held beside their pads"
+
+# Keep the wide reset and enable nets from the placer's buffering, which stops on the add reset
+# across the fences (RSZ-2008). Design repair buffers them after the fences are lifted.
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 200 && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend wide_nets $net
+  }
+}
+puts "place: [llength $wide_nets] nets of over 200 pins kept from the placer's buffering"
+
+# Place for timing against the slow corner. The bounded penalty step lets the fenced boxes
+# converge, where the stock step diverged (r27).
+global_placement -timing_driven -density $place_density -max_phi_coef 1.02
+
+# Lift the fences and free the input registers for legalization
+foreach region $regions {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach net [concat $held_nets $wide_nets] {
+  $net setDoNotTouch 0
+}
+
+# Keep the mouths of the channels between the macro rows clear of logic from here on. Global
+# routing overflowed there, at both ends of a channel, once the SRAM fan-out buffers joined the
+# channels. The blockages follow global placement, because the placer counts them as fixed area
+# inside every fence, which left each fence no free area (r27), and an empty fence in their place
+# stops the placer at its first step (GPL-0304).
+foreach box $mouth_boxes {
+  [odb::dbBlockage_create $block {*}$box] setSoft
+}
+puts "place: soft blockages over the mouths of [expr {[llength $bottoms] - 1}] channels"
 
 write_db $out/5_1_global.odb
