@@ -25,101 +25,62 @@ foreach {cell port} [concat $tie_high $tie_low] {
   repair_tie_fanout -separation 2.0 $library/$cell/$port
 }
 
-# Build the three trees from their pads
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
-
-# Find the add input registers, whose D pins hang on the add pads
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set add_pad [$block findInst u_pad_add_clk]
-set add_root_net [[$add_pad findITerm p2c] getNet]
-set registers {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isPad] || ![regexp {add_(data|j1|fp|par)} [$inst getName]]} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm p2c] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-      lappend registers [$iterm getInst]
+
+# Hang a group of clock pins on a branch of their own: a root buffer on the given net at the
+# given place, and a leaf buffer at the centre of each run of pins, in the given order. The pins'
+# old nets are returned.
+proc clock_branch {name parent_net root_x root_y pins group_size} {
+  set block [ord::get_db_block]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::branch_root_buffer] ${name}_root]
+  [$root findITerm A] connect $parent_net
+  set branch_net [odb::dbNet_create $block $name]
+  $branch_net setSigType CLOCK
+  [$root findITerm X] connect $branch_net
+  $root setLocation $root_x $root_y
+  $root setPlacementStatus PLACED
+  set emptied {}
+  set group 0
+  for {set first 0} {$first < [llength $pins]} {incr first $group_size} {
+    set members [lrange $pins $first [expr {$first + $group_size - 1}]]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::branch_leaf_buffer] ${name}_leaf_$group]
+    [$leaf findITerm A] connect $branch_net
+    set leaf_net [odb::dbNet_create $block ${name}_$group]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm X] connect $leaf_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lappend emptied [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
     }
+    $leaf setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $leaf setPlacementStatus PLACED
+    puts "cts: $name leaf $group drives [llength $members] pins"
+    incr group
   }
+  return $emptied
 }
-puts "cts: [llength $registers] add input registers"
+set branch_root_buffer $add_branch_root
+set branch_leaf_buffer $add_branch_buffer
+set line_branch_group 5
+set line_delay_cell sg13g2_dlygate4sd3_1
+set line_delay_stages 1
 
-# Order them along the west and north edges, away from the add clock pad in the north-west corner
-set ordered {}
-foreach inst $registers {
-  lassign [$inst getLocation] x y
-  lappend ordered [list [expr {($x - [$core xMin]) - ([$core yMax] - $y)}] $inst]
-}
-set ordered [lsort -integer -index 0 $ordered]
-
-# Place the branch root at the pad's inner edge
-set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $add_branch_root] add_clk_branch_root]
-[$branch_root findITerm A] connect $add_root_net
-set branch_net [odb::dbNet_create $block add_clk_branch]
-$branch_net setSigType CLOCK
-[$branch_root findITerm X] connect $branch_net
-lassign [[$add_pad findITerm p2c] getAvgXY] found pad_x pad_y
-set root_x [expr {min(max($pad_x, [$core xMin]), [$core xMax] - 20000)}]
-set root_y [expr {min(max($pad_y, [$core yMin]), [$core yMax] - 20000)}]
-$branch_root setLocation $root_x $root_y
-$branch_root setPlacementStatus PLACED
-
-# Move each group onto its own leaf buffer at the group's centre
-set emptied {}
-set group 0
-for {set first 0} {$first < [llength $ordered]} {incr first $add_branch_group} {
-  set members [lrange $ordered $first [expr {$first + $add_branch_group - 1}]]
-  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $add_branch_buffer] add_clk_branch_leaf_$group]
-  [$leaf findITerm A] connect $branch_net
-  set leaf_net [odb::dbNet_create $block add_clk_branch_$group]
-  $leaf_net setSigType CLOCK
-  [$leaf findITerm X] connect $leaf_net
-  set sum_x 0
-  set sum_y 0
-  foreach member $members {
-    set inst [lindex $member 1]
-    set clock_pin [$inst findITerm CLK]
-    lappend emptied [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $leaf_net
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $leaf setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-  $leaf setPlacementStatus PLACED
-  puts "cts: add branch leaf $group drives [llength $members] registers"
-  incr group
+# Keep a place inside the core, clear of its top and east edges
+proc inside_core {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [expr {min(max($x, [$core xMin]), [$core xMax] - 20000)}] [expr {min(max($y, [$core yMin]), [$core yMax] - 20000)}]]
 }
 
-# Remove tree buffers that the move left without loads
-set removed 0
-foreach net [lsort -unique $emptied] {
-  set loads [llength [$net getITerms]]
-  if {$loads > 1} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getType] eq "CORE" && [$iterm isOutputSignal]} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-  odb::dbNet_destroy $net
-}
-puts "cts: removed $removed tree buffers left without loads"
-
-# End each listed trunk at a root buffer on the pad's inner edge. The tree builder puts its root
-# at the middle of the sinks, over a millimetre from the add pad. The add input branch hangs on
-# the root buffer too, so that the trunk ends at one pin: with the branch root on the pad net
-# beside it, the router joined the two buffers' pins with 2.1 um of default-width Metal2 (r23,
-# r25).
+# End each listed trunk at a root buffer on the pad's inner edge, before the trees are built, so
+# that the builder leaves the trunk alone. The tree builder put its own root at the middle of the
+# sinks, over a millimetre from the add pad.
 set trunk_root [[ord::get_db] findMaster $cts_root_buffer]
 foreach clock $trunk_root_clocks {
   set pad_pin [[$block findInst u_pad_$clock] findITerm p2c]
@@ -139,11 +100,217 @@ foreach clock $trunk_root_clocks {
   [$root findITerm A] connect $pad_net
   [$root findITerm X] connect $root_net
   lassign [$pad_pin getAvgXY] found pad_x pad_y
-  $root setLocation [expr {min(max($pad_x, [$core xMin]), [$core xMax] - 20000)}] \
-    [expr {min(max($pad_y, [$core yMin]), [$core yMax] - 20000)}]
+  $root setLocation {*}[inside_core $pad_x $pad_y]
   $root setPlacementStatus PLACED
   puts "cts: $clock trunk ends at a root buffer by its pad, driving $moved loads"
 }
+
+# Find the add input registers, whose D pins hang on the add pads
+set add_pad [$block findInst u_pad_add_clk]
+set add_trunk [$block findNet add_clk_trunk]
+set registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isPad] || ![regexp {add_(data|j1|fp|par)} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm p2c] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+}
+puts "cts: [llength $registers] add input registers"
+
+# Hang them on a short branch of the trunk root, in groups along the west and north edges away
+# from the add clock pad in the north-west corner. The 1.0 ns minimum input delay then needs
+# little hold padding.
+set ordered {}
+foreach inst $registers {
+  lassign [$inst getLocation] x y
+  lappend ordered [list [expr {($x - [$core xMin]) - ([$core yMax] - $y)}] [$inst findITerm CLK]]
+}
+set ordered [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 1}]
+lassign [[$add_pad findITerm p2c] getAvgXY] found pad_x pad_y
+clock_branch add_clk_branch $add_trunk {*}[inside_core $pad_x $pad_y] $ordered $add_branch_group
+
+# Sort the rest of the add trunk's loads into zones: the field below the lowest channel, each
+# channel up to the middle of the macro row above it, the band above the top row, and the
+# strips west and east of the rows. Each zone gets a tap buffer in the west strip, which the
+# trunk reaches from the pad without crossing a macro row, and the builder then grows one tree
+# from each tap inside its zone. A leaf net of one tree across two macro rows took the add clock
+# to 3.66 ns at global route, since only Metal5 is free over the macros (r28).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend macro_boxes [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]
+  }
+}
+set macro_west [tcl::mathfunc::min {*}[lmap {x1 y1 x2 y2} $macro_boxes {set x1}]]
+set macro_east [tcl::mathfunc::max {*}[lmap {x1 y1 x2 y2} $macro_boxes {set x2}]]
+set row_bottoms [lsort -integer -unique [lmap {x1 y1 x2 y2} $macro_boxes {set y1}]]
+set row_height [expr {[lindex $macro_boxes 3] - [lindex $macro_boxes 1]}]
+set halo [expr {int($macro_halo * 1000)}]
+set channel [expr {int(90.0 * 1000)}]
+set field_top [expr {[lindex $row_bottoms 0] - $channel}]
+proc add_zone {x y} {
+  if {$y >= $::field_top && $x < $::macro_west - $::halo} {
+    return west
+  }
+  if {$y >= $::field_top && $x > $::macro_east + $::halo} {
+    return east
+  }
+  if {$y < $::field_top} {
+    return field
+  }
+  set row 0
+  foreach bottom $::row_bottoms {
+    if {$y < $bottom + $::row_height / 2} {
+      return channel_$row
+    }
+    incr row
+  }
+  return north
+}
+set zones [dict create]
+foreach iterm [$add_trunk getITerms] {
+  if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "add_clk_branch_root"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  dict lappend zones [add_zone $x $y] $iterm
+}
+
+# Stand each tap in the west strip at its zone's height: a channel's tap at the channel's middle,
+# the others at the mean height of their sinks
+set tap_master [[ord::get_db] findMaster $cts_root_buffer]
+set tap_x [expr {([$core xMin] + $macro_west - $halo) / 2}]
+set clock_roots {}
+set taps {}
+dict for {zone pins} $zones {
+  if {[regexp {^channel_(\d+)$} $zone -> row]} {
+    set tap_y [expr {[lindex $row_bottoms $row] - $channel / 2}]
+  } else {
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_y $y
+    }
+    set tap_y [expr {$sum_y / [llength $pins]}]
+  }
+  set tap [odb::dbInst_create $block $tap_master add_clk_tap_$zone]
+  set tap_net [odb::dbNet_create $block add_clk_zone_$zone]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $add_trunk
+  [$tap findITerm X] connect $tap_net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  $tap setLocation $tap_x $tap_y
+  $tap setPlacementStatus PLACED
+  lappend taps $tap [list $tap_x $tap_y]
+  lappend clock_roots [$tap_net getName]
+  puts [format "cts: add_clk zone %s, %d sinks on a tap at (%.0f, %.0f) um" $zone [llength $pins] \
+    [expr {($tap_x - [$core xMin]) / 1000.0}] [expr {($tap_y - [$core yMin]) / 1000.0}]]
+}
+
+# List the trees to build: the core and transmit pads, the add taps, and every clock gate's
+# output, since the builder grows no tree behind a gate that the list leaves out
+foreach clock {core_clk tx_clk} {
+  lappend clock_roots [[[[$block findInst u_pad_$clock] findITerm p2c] getNet] getName]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend clock_roots [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "cts: [llength $clock_roots] clock roots"
+
+# Build the trees
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets \
+  -clk_nets [join $clock_roots " "]
+
+# Put the taps back, since the builder moves a root's driver to the middle of its sinks
+foreach {tap place} $taps {
+  $tap setLocation {*}$place
+  $tap setPlacementStatus PLACED
+}
+
+# Hang the forwarded clock's driver and the line launch registers on one branch of the transmit
+# pad, so that a change of the transmit tree moves the line data and line_clk together. In r37
+# the transmit tree became 0.75 ns shorter than the forwarded clock's path, and the line bus
+# missed hold by 0.145 ns at the fast corner. The output pad rises about 0.43 ns slower than it
+# falls at the fast corner, so the registers hang behind a delay cell and a leaf level, to reach
+# their pads after line_clk reaches its own.
+set tx_pad [$block findInst u_pad_tx_clk]
+set tx_net [[$tx_pad findITerm p2c] getNet]
+lassign [[$tx_pad findITerm p2c] getAvgXY] found pad_x pad_y
+lassign [inside_core $pad_x $pad_y] root_x root_y
+set line_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] line_clk_root]
+set line_root_net [odb::dbNet_create $block line_clk_root]
+$line_root_net setSigType CLOCK
+[$line_root findITerm A] connect $tx_net
+[$line_root findITerm X] connect $line_root_net
+$line_root setLocation $root_x $root_y
+$line_root setPlacementStatus PLACED
+set forward_pin [[$block findInst u_core.u_line_out.u_clock_forward.u_buf] findITerm A]
+set emptied [list [$forward_pin getNet]]
+$forward_pin disconnect
+$forward_pin connect $line_root_net
+
+# Delay the registers' side by a fixed chain beside the root
+set delay_net $line_root_net
+for {set stage 0} {$stage < $line_delay_stages} {incr stage} {
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $line_delay_cell] line_clk_delay_$stage]
+  [$delay findITerm A] connect $delay_net
+  set delay_net [odb::dbNet_create $block line_clk_delay_$stage]
+  $delay_net setSigType CLOCK
+  [$delay findITerm X] connect $delay_net
+  $delay setLocation $root_x $root_y
+  $delay setPlacementStatus PLACED
+}
+
+# Group the registers along the south and east edges, away from the south-east corner
+set line_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core\.u_line_out\..*_reg$} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend line_pins [list [expr {($y - [$core yMin]) - ([$core xMax] - $x)}] [$inst findITerm CLK]]
+  }
+}
+set line_pins [lmap entry [lsort -integer -index 0 $line_pins] {lindex $entry 1}]
+set emptied [concat $emptied [clock_branch line_clk_branch $delay_net $root_x $root_y $line_pins $line_branch_group]]
+puts "cts: [llength $line_pins] line launch registers behind $line_delay_stages $line_delay_cell, line_clk ahead of them"
+
+# Remove tree buffers that the move left without loads, up the tree
+set removed 0
+while {[llength $emptied] > 0} {
+  set next {}
+  foreach net [lsort -unique $emptied] {
+    set loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]] ? [continue] : $iterm}
+    }]
+    if {[llength $loads] > 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+      } elseif {[[$inst getMaster] getType] eq "CORE" && [$iterm isOutputSignal]} {
+        lappend next [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+  set emptied $next
+}
+puts "cts: removed $removed tree buffers left without loads"
 
 # Give each trunk, from its pad to the first buffer level, twice the default width and spacing
 create_ndr -name $trunk_rule -width {*2} -spacing {*2}
@@ -246,7 +413,7 @@ while {[llength $pending] > 0} {
       }
     }
   }
-  if {$driver eq "" || [string match add_clk_branch* [$net getName]] || [string match *_clk_trunk [$net getName]]} {
+  if {$driver eq "" || [regexp {^(add_clk_branch|line_clk_|add_clk_zone_)} [$net getName]] || [string match *_clk_trunk [$net getName]]} {
     continue
   }
 
@@ -315,10 +482,12 @@ report_stage 6_1_tree
 # SRAM read clock no later than its read register (Clocking), since the read path leaves about
 # 1.79 ns for wire and setup at the slow corner (SRAM read path). The tree builder balances the
 # macro pins with the registers, and r36's final database clocked g_ram[10] 88 ps after its
-# earliest read register. Where an SRAM's clock is not ahead by the margin, its clock pins move
-# up one tree level, onto the input net of the buffer that drives them, as long as that net
-# stays within the fanout limit.
-set sram_clock_margin 0.15
+# earliest read register. Each clock pin that is not ahead by the margin moves up one tree
+# level, onto the input net of the buffer that drives it, as long as that net stays within the
+# fanout limit, in up to three passes. The margin covers the 0.46 ns that g_ram[6]'s read clock
+# lost against its registers from these placement estimates to global route (r41). Each pin
+# moves on its own, because pins of one SRAM can hang on different nets.
+set sram_clock_margin 0.5
 set sram_clock_pins {B_CLK A_BIST_CLK B_BIST_CLK}
 proc pin_arrival {name} {
   set value [get_property [get_pins [string map {\\ "" [ ? ] ?} $name]] arrival_max_rise]
@@ -327,15 +496,13 @@ proc pin_arrival {name} {
   }
   return $value
 }
-set sram_moves 0
-set srams {}
+
+# Find the earliest read register of each SRAM
+set earliest [dict create]
 foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getName] eq $sram_master} {
-    lappend srams [$macro getName]
+  if {[[$macro getMaster] getName] ne $sram_master} {
+    continue
   }
-}
-foreach inst [lsort $srams] {
-  set macro [$block findInst $inst]
   set readers {}
   foreach iterm [$macro getITerms] {
     if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
@@ -347,70 +514,67 @@ foreach inst [lsort $srams] {
       }
     }
   }
-  set earliest ""
+  set first ""
   foreach pin [lsort -unique $readers] {
     set value [pin_arrival $pin]
-    if {$value ne "" && ($earliest eq "" || $value < $earliest)} {
-      set earliest $value
+    if {$value ne "" && ($first eq "" || $value < $first)} {
+      set first $value
     }
   }
-  if {$earliest eq ""} {
-    puts "cts: $inst has no timed read register"
+  if {$first eq ""} {
+    puts "cts: [$macro getName] has no timed read register"
     continue
   }
-  for {set level 0} {$level < 3} {incr level} {
-    set late 0
-    foreach name $sram_clock_pins {
-      set value [pin_arrival $inst/$name]
-      if {$value eq "" || $value > $earliest - $sram_clock_margin} {
-        set late 1
-      }
-    }
-    set clock_net [[$macro findITerm B_CLK] getNet]
-    puts [format "cts: %s read clock %s ns, earliest read register %.3f ns" $inst \
-      [pin_arrival $inst/B_CLK] $earliest]
-    if {!$late} {
-      break
-    }
-    set driver ""
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
-      puts "cts: $inst read clock not moved, its net has no buffer driver"
-      break
-    }
-    set parent [[$driver findITerm A] getNet]
-    set moving {}
+  dict set earliest [$macro getName] $first
+}
+
+# Move late pins up the tree
+set sram_moves 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set moved 0
+  foreach inst [lsort [dict keys $earliest]] {
+    set macro [$block findInst $inst]
+    set first [dict get $earliest $inst]
     foreach name $sram_clock_pins {
       set iterm [$macro findITerm $name]
-      if {[$iterm getNet] eq $clock_net} {
-        lappend moving $iterm
+      set clock_net [$iterm getNet]
+      set value [pin_arrival $inst/$name]
+      if {$clock_net eq "NULL" || ($value ne "" && $value <= $first - $sram_clock_margin)} {
+        continue
       }
-    }
-    # A buffer left without loads goes, and its input pin with it
-    set emptied [expr {[llength [$clock_net getITerms]] - 1 == [llength $moving]}]
-    set loads [expr {[llength [$parent getITerms]] - 1 - $emptied + [llength $moving]}]
-    if {$loads > $cts_cluster_size} {
-      puts "cts: $inst read clock not moved, [$parent getName] would drive $loads loads"
-      break
-    }
-    foreach iterm $moving {
+      set driver ""
+      foreach net_iterm [$clock_net getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+          set driver [$net_iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+        puts "cts: $inst/$name not moved, its net has no buffer driver"
+        continue
+      }
+      set parent [[$driver findITerm A] getNet]
+      set emptied [expr {[llength [$clock_net getITerms]] == 2}]
+      set loads [expr {[llength [$parent getITerms]] - $emptied}]
+      if {$loads > $cts_cluster_size} {
+        puts "cts: $inst/$name not moved, [$parent getName] would drive $loads loads"
+        continue
+      }
       $iterm disconnect
       $iterm connect $parent
+      incr moved
+      puts [format "cts: %s/%s at %s ns, earliest read register %.3f ns, moved from %s to %s" $inst $name \
+        $value $first [$clock_net getName] [$parent getName]]
+      if {$emptied} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $clock_net
+      }
     }
-    incr sram_moves
-    puts "cts: $inst read clock pins moved from [$clock_net getName] to [$parent getName]"
-    if {$emptied} {
-      set driver_name [$driver getName]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $clock_net
-      puts "cts: removed $driver_name, left without loads"
-    }
-    estimate_parasitics -placement
   }
+  incr sram_moves $moved
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
 }
 puts "cts: $sram_moves SRAM read clock moves"
 
@@ -419,6 +583,12 @@ puts "cts: $sram_moves SRAM read clock moves"
 set line_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_core.u_line_out.*_reg] -filter "direction == output"]]
 set line_nets [concat $line_nets [get_nets -of_objects [get_pins {g_pad_line_data*/c2p u_pad_line_fp/c2p}]]]
 set_dont_touch $line_nets
+
+# Time the line outputs in no repair session. With two corners loaded the forwarded clock takes
+# its latency from the other corner, so these paths read -1.5 ns here and repair_timing spun on
+# them for over 20 minutes at global route. They are judged with one corner loaded instead
+# (port timing), and the clock structure alone sets their margins.
+set_false_path -to [get_ports {line_data* line_fp}]
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
