@@ -446,6 +446,12 @@ set line_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_core.u_li
 set line_nets [concat $line_nets [get_nets -of_objects [get_pins {g_pad_line_data*/c2p u_pad_line_fp/c2p}]]]
 set_dont_touch $line_nets
 
+# Time the line outputs in no functional repair. With two corners loaded the forwarded clock
+# takes its latency from the other corner; these paths are judged with one corner loaded instead.
+if {$mode eq "func"} {
+  set_false_path -to [get_ports {line_data* line_fp}]
+}
+
 # Keep the clock trunks and the cells on them as routed. A repair that resized a trunk's first
 # buffer had the double-width trunk rerouted, which then failed to reach its pad pin, and the
 # router stopped with a connectivity error on core_clk_in.

@@ -93,6 +93,12 @@ set line_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_core.u_li
 set line_nets [concat $line_nets [get_nets -of_objects [get_pins {g_pad_line_data*/c2p u_pad_line_fp/c2p}]]]
 set_dont_touch $line_nets
 
+# Time the line outputs in no repair session. With two corners loaded the forwarded clock takes
+# its latency from the other corner, so these paths read -1.5 ns here and repair_timing spun on
+# them for over 20 minutes at global route. They are judged with one corner loaded instead
+# (port timing), and the clock structure alone sets their margins.
+set_false_path -to [get_ports {line_data* line_fp}]
+
 # Repair slew and capacitance on the routed parasitics
 set_max_transition $flow_max_slew [current_design]
 repair_design
