@@ -9,15 +9,31 @@ set corner $::env(CORNER)
 foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
-read_db $out/final.odb
+set source [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : "final.odb"}]
+read_db $out/$source
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $out/final_$corner.spef
+
+# Read the corner's extracted parasitics for the final database, and estimate them on an
+# earlier stage's routes or placement
+if {$source eq "final.odb"} {
+  read_spef $out/final_$corner.spef
+} elseif {[grt::have_routes]} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -global_routing
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Report the worst setup and hold margin of each bus at its pads. The SPI output has a
 # maximum delay alone.
-set report [open $out/reports/port_timing_$corner.txt w]
+set name port_timing_$corner.txt
+if {$source ne "final.odb"} {
+  set name port_timing_[file rootname $source]_$corner.txt
+}
+set report [open $out/reports/$name w]
 foreach {bus direction patterns checks} {
   add input {add_data* add_j1 add_fp add_par} {setup max hold min}
   line output {line_data* line_fp} {setup max hold min}

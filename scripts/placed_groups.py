@@ -121,6 +121,41 @@ if image:
     for key, points in groups.items():
         for x, y in points:
             paint(x, y, colours[key[0]])
+
+    # Draw the add clock tree from its pad, each net as straight lines from driver to loads
+    def location(iterm):
+        found, x, y = iterm.getAvgXY()
+        return x / 1000.0 - x0, y / 1000.0 - y0
+
+    def draw_line(a, b, colour):
+        steps = int(max(abs(b[0] - a[0]), abs(b[1] - a[1])) * scale) + 1
+        for step in range(steps + 1):
+            paint(a[0] + (b[0] - a[0]) * step / steps, a[1] + (b[1] - a[1]) * step / steps, colour, 0)
+
+    pending = [block.findInst("u_pad_add_clk").findITerm("p2c").getNet()]
+    seen = set()
+    tree_nets = 0
+    while pending:
+        net = pending.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        tree_nets += 1
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            continue
+        start = location(drivers[0])
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            draw_line(start, location(iterm), (0, 0, 0))
+            inst = iterm.getInst()
+            if not re.match(r"sg13g2_(buf|inv|slgcp)_", inst.getMaster().getName()):
+                continue
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    pending.append(output.getNet())
+    print(f"image: add clock tree drawn, {tree_nets} nets")
     raw = b"".join(b"\x00" + bytes(v for pixel in line for v in pixel) for line in pixels)
 
     def chunk(tag, data):
