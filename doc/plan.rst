@@ -814,7 +814,12 @@ The data flow runs from the north-west corner to the south-east corner.
      - Content
    * - West strip
      - x 0 to 150, full height
-     - ``add_capture``, ``add_pointer``, add frame counter, write pointers
+     - Add input registers beside their pads, H1 delay line beside row 2,
+       add clock taps
+   * - West field
+     - x 20 to 320, y 127 to 1,080
+     - Each ``add_pointer`` slot with its ``es_write`` slot, in pairs of
+       boxes 150 um wide, and the write map, lane and w1 registers at the top
    * - Macro row 0
      - x 150 to 1,821, y 1,710
      - Macros 0 to 3 (lane 0)
@@ -834,6 +839,14 @@ The data flow runs from the north-west corner to the south-east corner.
      - x 150 to 2,090, y 0 to 1,000
      - ``ptr_gen``, ``frame_gen``, counters, SPI, BIST, gearbox in the
        south-east corner
+
+The west field is fenced during global placement only. Each box is sized
+from its cell area at a fill of 0.60, and a synthesized gate joins a box when
+all its loads lie there. An add pointer slot shares its box with its write
+slot, because its increment and decrement registers enable that write
+pointer. The write map selects among all 48 write pointers and drives the
+channels, so it sits between the slots and the lowest macro row. Spread over
+the logic field, an add pointer slot reached 1.5 mm and the add tree 4.0 ns.
 
 Each macro is 402.61 by 219.77 um and is placed R0, four to a row, 20 um
 apart, in rising order from west to east. The SRAM pins are all on the lower
@@ -872,6 +885,19 @@ buffer level is routed at twice the default width and spacing.
 
 ``line_clk`` is ``tx_clk`` through ``clock_forward`` (``sg13g2_buf_8``) to its
 output pad.
+
+The add trunk ends at a root buffer beside the add clock pad. The root drives
+the add input branch and one tap for each zone of the add side: the field
+below the lowest channel, each channel, and the west strip. The taps stand in
+the west strip, so that no add clock net crosses a macro row, where only
+Metal5 is free.
+
+The forwarded clock's driver hangs on a root buffer beside the transmit pad.
+The line launching flip-flops hang on the same root behind one
+``sg13g2_dlygate4sd3_1`` and a leaf level, so a change of the tree above the
+root moves the line data and ``line_clk`` together. The delay is there
+because the output pad rises about 0.43 ns slower than it falls at the fast
+corner, and the line data must reach its pad no earlier than ``line_clk``.
 
 Power
 =====
