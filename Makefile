@@ -147,16 +147,30 @@ define eco_round
 	  flow/clock_slew_typ.tcl > $(LOGS)/$(2)_clock_slew.out 2>&1 || (tail -5 $(LOGS)/$(2)_clock_slew.out; false)
 	@grep "^clock_slew_typ:" $(LOGS)/$(2)_clock_slew.log
 	@echo "eco $(2): func repair"
-	ROUND=$(3) STAGE=$(2) MODE=func SOURCE_DB=$(1).odb SPEF=$(1).spef CLOCK_LIST=$(REPORTS)/$(2)_clock_slew.txt \
+	ROUND=$(3) $(4) STAGE=$(2) MODE=func SOURCE_DB=$(1).odb SPEF=$(1).spef CLOCK_LIST=$(REPORTS)/$(2)_clock_slew.txt \
 	  $(OPENROAD) -log $(LOGS)/$(2)_func.log flow/eco.tcl > $(LOGS)/$(2)_func.out 2>&1 || (tail -5 $(LOGS)/$(2)_func.out; false)
 	@head -6 $(REPORTS)/$(2)_func_before_timing.txt
 	@echo "eco $(2): shift hold repair"
-	ROUND=$(3) STAGE=$(2) MODE=shift SOURCE_DB=$(2)_func.odb SPEF=$(1).spef $(OPENROAD) -log $(LOGS)/$(2)_shift.log flow/eco.tcl > /dev/null
+	ROUND=$(3) $(if $(4),REPAIR=hold) STAGE=$(2) MODE=shift SOURCE_DB=$(2)_func.odb SPEF=$(1).spef $(OPENROAD) -log $(LOGS)/$(2)_shift.log flow/eco.tcl > /dev/null
 	@echo "eco $(2): routing and antennas"
 	STAGE=$(2) $(OPENROAD_ROUTE) -log $(LOGS)/$(2)_route.log flow/eco_route.tcl > $(LOGS)/$(2)_route.out
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/$(2)_route.log | tail -3
 endef
 
+# ECO_ROUNDS=2 runs the timed rounds of r39 in place of the four default rounds: a setup round
+# and a hold round, whose repairs time the nets that they make on their incremental global
+# routes. On r38's detailed route they ended with every mode and corner met, but with one net
+# over the fanout limit and one at its capacitance limit, so they are not yet the default.
+ECO_ROUNDS ?= 4
+ifeq ($(ECO_ROUNDS),2)
+ECO_DB := 8_eco2.odb
+eco: $(OUT)/8_eco2.odb
+$(OUT)/8_eco.odb: $(OUT)/8_route.odb $(STAMPS)/eco.md5
+	$(call eco_round,8_route,8_eco,1,REPAIR=setup)
+$(OUT)/8_eco2.odb: $(OUT)/8_eco.odb $(STAMPS)/eco.md5
+	$(call eco_round,8_eco,8_eco2,2,REPAIR=hold)
+else
+ECO_DB := 8_eco4.odb
 eco: $(OUT)/8_eco4.odb
 $(OUT)/8_eco.odb: $(OUT)/8_route.odb $(STAMPS)/eco.md5
 	$(call eco_round,8_route,8_eco,1)
@@ -166,10 +180,12 @@ $(OUT)/8_eco3.odb: $(OUT)/8_eco2.odb $(STAMPS)/eco.md5
 	$(call eco_round,8_eco2,8_eco3,3)
 $(OUT)/8_eco4.odb: $(OUT)/8_eco3.odb $(STAMPS)/eco.md5
 	$(call eco_round,8_eco3,8_eco4,4)
+endif
+export ECO_DB
 
 # Final database, netlist, DEF and parasitics, then routed timing in each mode and corner
 final: $(OUT)/final.odb
-$(OUT)/final.odb: $(OUT)/8_eco4.odb $(STAMPS)/final.md5
+$(OUT)/final.odb: $(OUT)/$(ECO_DB) $(STAMPS)/final.md5
 	@echo "final: views and extraction"
 	$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl > /dev/null
 	@for mode in func shift; do for corner in slow fast; do \

@@ -25,11 +25,29 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Read the routed wires' parasitics of each corner
+# Two timed rounds (ECO_ROUNDS=2 in make) in place of the four default rounds
+set timed_rounds [expr {[info exists ::env(REPAIR)]}]
+
+# Estimate every net from its global route in the timed rounds, then read the routed wires'
+# parasitics of each corner over the estimates. A net that the repair makes or changes has no
+# extracted wire and keeps the estimate from its incremental global route. With the extraction
+# alone, r38's new nets were timed with no wire at all, and a buf_1 that its second round saw at
+# 0.36 ns took 3.10 ns on its 4.3 mm route after the reroute (r39).
+if {$timed_rounds} {
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
 set spef_base [file rootname $out/$::env(SPEF)]
 read_spef -corner slow ${spef_base}_slow.spef
 read_spef -corner fast ${spef_base}_fast.spef
 report_stage ${stage}_${mode}_before
+
+# Load the rows into the placer, which legalizes each buffer that the repair inserts on global
+# route parasitics and stops on a floating-point fault without them
+if {$timed_rounds} {
+  check_placement
+}
 
 # Tell whether a net reaches a pad
 proc on_pad_net {net} {
@@ -440,8 +458,10 @@ foreach inst [$block getInsts] {
 
 # Repair on the extracted wires. The line outputs stay untouched, since they are judged in
 # one-corner sessions.
-remove_fillers
-global_route -start_incremental
+if {!$timed_rounds} {
+  remove_fillers
+  global_route -start_incremental
+}
 set line_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_core.u_line_out.*_reg] -filter "direction == output"]]
 set line_nets [concat $line_nets [get_nets -of_objects [get_pins {g_pad_line_data*/c2p u_pad_line_fp/c2p}]]]
 set_dont_touch $line_nets
@@ -463,7 +483,16 @@ set_dont_touch $trunk_cells
 # With both in the first round, and with pin swaps, that round took the wires off 6,375 nets and
 # the incremental global route had not finished after half an hour, where 2,706 nets took a
 # few minutes. Pin swaps gain little on these paths and cost a reroute of every swapped net.
-if {$mode eq "func" && $::env(ROUND) < $eco_hold_round} {
+# The timed setup round repairs to a wider margin, since a reroute still costs the nets that it
+# touches up to 12% of their length. With the setup margin, its reroute took an add_clk endpoint
+# that the round had left met to -0.109 ns (r39).
+set round_setup_margin [expr {$timed_rounds ? 0.15 : $setup_margin}]
+if {$timed_rounds} {
+  set setup_round [expr {$::env(REPAIR) eq "setup"}]
+} else {
+  set setup_round [expr {$::env(ROUND) < $eco_hold_round}]
+}
+if {$mode eq "func" && $setup_round} {
   if {$::env(ROUND) > 1} {
     remove_spare_hold_buffers
   } else {
@@ -479,12 +508,27 @@ if {$mode eq "func" && $::env(ROUND) < $eco_hold_round} {
   if {$::env(ROUND) > 1} {
     strengthen_drivers
   }
-  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_pin_swap
+  repair_timing -setup -setup_margin $round_setup_margin -max_utilization $repair_utilization -skip_pin_swap
+} elseif {$mode eq "func" && $timed_rounds} {
+  # Buffer the nets that the first round's antenna diodes took past the fanout limit: six nets
+  # had 9 to 13 loads against 8 (r39)
+  repair_design
+
+  # Repair the setup that the first reroute left before the hold repair, keeping its buffers
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_pin_swap \
+    -skip_buffer_removal
 }
 if {$mode eq "func"} {
   repair_capacitance
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+
+# Repair setup again in the timed setup round, keeping the hold buffers. Its hold repair put
+# delay cells on shared segments of the add paths and left 42 of them at up to -0.40 ns (r39).
+if {$mode eq "func" && $timed_rounds && $setup_round} {
+  repair_timing -setup -setup_margin $round_setup_margin -max_utilization $repair_utilization -skip_pin_swap \
+    -skip_buffer_removal
+}
 unset_dont_touch $line_nets
 unset_dont_touch $trunk_nets
 unset_dont_touch $trunk_cells

@@ -7,7 +7,7 @@ set out $::env(OUT)
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $out/8_eco4.odb
+read_db $out/$::env(ECO_DB)
 
 # Check the routed database
 check_placement -verbose
