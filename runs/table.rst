@@ -458,3 +458,23 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.195 (placed)
      - 48,444 synthesized
      - 50.3%
+   * - r39_eco_reroute
+     - two timed repair rounds on r38's detailed route; cause of the reroute losses; behind ECO_ROUNDS=2; see runs/r39_eco_reroute.rst
+     - met (routed, every mode and corner, setup 0.13)
+     - 0.00
+     - met (routed, 0.04)
+     - 0 (r38's route)
+     - not run
+     - not reported
+     - not counted
+     - not reported
+   * - r41_west_field_flow
+     - the west field in main's flow, to global route; see runs/r41_west_field_flow.rst
+     - core_clk -0.034 (placed, ideal clocks)
+     - -0.13
+     - met at global route after repair
+     - 0
+     - not run
+     - 2.255 (placed)
+     - 48,444 synthesized
+     - 51.7%
