@@ -416,6 +416,113 @@ Each was confirmed in a simulation of the bench.
        left as it is, because it only delays the re-lock by a few columns.
      - ``+test=tx_reset``, which reads ALARM as 0 after its four resets
 
+Review of ECO 1
+===============
+
+ECO 1 was reviewed against the requirements by working cases through the HOMUX Specification
+(sections Stopped transmit clock, Pointers and fill, Pointer generator, Elastic store depth and
+Reset of one domain), the HOMUX Interface (sections Stopped transmit clock, Where requests meet
+and ALARM) and the patched ``es_lane``, ``ptr_gen`` and ``spi_regs``. The review had no part in
+writing the ECO. Cases 39 to 41 were confirmed on commit 542e50f in a scratch copy of the patched
+bench with seed 1, which added probes of the fills and pointer states and is not kept. A frame
+position is that of ``frame_gen`` in the core, as row, column and step j.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 39
+     - ``tx_clk`` stopped with the core at row 0, column 88 and restarted 8.58 us later, when the
+       highest fill of any head had reached 118, so no fill passed 120 during the stop. The core
+       then read columns 88 and 89 and passed the three overhead columns of row 1 while the add
+       side wrote its columns 52 to 57. The first fills reached 121 at row 1, column 2, 0.77 us
+       after the restart, and all 48 within 3 us. Every head sent path AIS, and OVERFILL was set.
+       A restart at 117 sent 30 heads past 120. At 116 the fills peaked at 120, and a frame later
+       slots 3 and 29 passed 120 after an upstream decrement, while the hold-off of their last NDF
+       kept them from decrementing. Restarts at 115 and 114 re-centred no head in the two frames
+       watched.
+       Both documents say, in their sections Stopped transmit clock, that a stop which keeps
+       every fill at or below 120 changes nothing. ``+test=late_tx`` restarts its stop inside
+       the band at counts of up to 118, and passes at its own frame phase.
+     - Minor
+     - No RTL change, because the outcome is a safe re-centre. The documents should give the
+       margin. In these runs the overhead columns of a row and the heads already read in a column
+       raised a fill by up to 4 entries within a microsecond of the restart, and an upstream
+       decrement added one more before the head could decrement. The claim should be made for
+       fills of 115 or less, the most that kept every head locked here, and the stop inside the
+       band of ``+test=late_tx`` should restart with that margin.
+     - None yet
+   * - 40
+     - ``tx_clk`` stopped for 20 us with the core held at row 3, column 1, step 12, where heads 36 to
+       47 had sent H1 (0x62) but not H2. Every head went to RECENTRE during the stop, and after
+       the restart those twelve sent H2 as 0xFF behind a normal H1. The line carried the pointer
+       word 0x62FF (767), which the pointer rules of the HOMUX Specification read as a decrement
+       for slots 37, 38, 42 and 47, as an increment for slots 43 and 46, and as an invalid value
+       for the rest. With FILL_HIGH at 10 for one measurement and the stop at row 3, column 2,
+       step 12, heads 36 to 47 sent a decrement in H1 and H2 and then 0xFF in H3, and their
+       decrement counters stayed at 0 against one decrement on the line. Release 1.1 does the
+       same for a stop of 9.1 to 11.5 us.
+     - Minor
+     - The payload is all ones either way, and each head re-locks with one NDF. Take a head's
+       row 3 bytes from one decision: once its H1 has gone out, send H2 from the same
+       adjustment, count that adjustment, and send all ones from H3 on. Otherwise the HOMUX
+       Interface, section Stopped transmit clock, should state the case.
+     - None yet
+   * - 41
+     - ``tx_clk`` stopped with the core held at row 0, column 4, step 15, after slots 0 to 2 had
+       been read in that column. Slots 3 to 5 were flagged when their write pointer less read
+       pointer reached 121, but slots 0 to 2 only at 122, 0.15 us later. The fill of each lane's
+       first slot in step 15 already leaves out the step that the column end will take, and
+       ``fill_over`` compares that fill. The HOMUX Specification flags a head whose write
+       pointer less read pointer is above 120, whatever the step.
+     - Minor
+     - No data is at risk, because slots 0 to 2 hold 121 unread entries when flagged, as does a
+       head not yet read in its column. Compare the fill without that step in ``fill_over``, or
+       state the exception in the specification.
+     - None yet
+
+These cases showed no fault. They were simulated in the same scratch copy, each with the
+bench's strict checks and exactly one NDF per head in the re-lock:
+
+* Stops of 11.5 us and 1 ms, with the increment, decrement and NDF counters of every head
+  matched against the line.
+* ADD_RESET, CORE_RESET and TX_RESET, each written 4 us into a 30 us stop, before any fill
+  passed 120 (ALARM 0), and 12 us into a 40 us stop, with every head already in RECENTRE
+  (ALARM 1). Each reset was held 10 us and released during the stop.
+* ``tx_clk`` restarted within one of its periods of the rise of ``add_rst_n`` or ``core_rst_n``
+  after an ADD_RESET or CORE_RESET written during a stop.
+* A second stop 2 us after the restart of a 20 us stop, with every head in FILL. A second stop
+  of 20 us sent every head back to RECENTRE, and one of 12 us left them in FILL. ALARM read 1
+  from the first stop.
+* An STS-3c on slot 4 and an STS-12c on slot 8 provisioned in service. In 250 us of traffic
+  the members' own fills passed 120 169 times (member 9 at 121 while head 8 read 66) with no
+  re-centre and ALARM at 0. A 20 us stop at row 5, column 40 then re-centred every head with its
+  members, and every head's counters matched the line.
+
+Sign-off's bench check of the patched copy, run for this review, passed 17 of 17 items in 97 s,
+with the stops of 9.3, 20 and 41.1 us in ``+test=late_tx``.
+
+These were worked through without simulation. A head flagged at a fill of 121 reads at most once
+more, in the cycle of the flag, with 7 entries to spare, and only a visit takes it out of
+RECENTRE, so no wrap of the fill during a stop can start its reads again. A member reads only
+while its head is in ACQ or LOCK. OVERFILL is set one cycle after the report and the set wins
+over a clearing write, so an overfill in the cycle of the write or the cycle before stays set.
+The write pointers and the add reset state cross in two-flop synchronizers that can differ by a
+cycle, which that one cycle covers, and a head whose fill reads above the band against the reset
+write pointers has already returned to RECENTRE when the add reset ends. A transmit reset cannot
+end while ``tx_clk`` is stopped. The only path found by which an overwritten or stale entry
+still reaches the line as data is case 37, an add reset held past the restart.
+
+Not examined: the layout change of ECO 1 and its sign-off configuration, the timing of the new
+comparators on the routed database, the reference model's changes, coverage and mutants of the
+patched bench, and gate simulation. The one-cycle skew between the write pointer and add reset
+synchronizers was taken from the RTL and not checked against routed delays.
+
 Layout and sign-off rows on run r17
 ===================================
 
