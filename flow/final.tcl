@@ -9,6 +9,21 @@ foreach lib $slow_libs {
 }
 read_db $out/$::env(ECO_DB)
 
+# Rename each cell that shares its name with a net. The netlist writer then declares a wire and
+# a cell of one name, which Yosys refuses: the tree stage named the line clock's root buffer and
+# delay cell after their output nets, and r42's sign-off stopped on them.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+    puts "final: cell $name renamed ${name}_cell, apart from its net"
+    incr renamed
+  }
+}
+puts "final: $renamed cells renamed apart from their nets"
+
 # Check the routed database
 check_placement -verbose
 report_design_area
