@@ -478,3 +478,23 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.255 (placed)
      - 48,444 synthesized
      - 51.7%
+   * - r40_fallback_rebuild
+     - make signoff of 00aca9d (before the west field) from a fresh clone; sign-off stopped during DRC; see runs/r40_fallback_rebuild.rst
+     - met (routed, every mode and corner)
+     - 0.00
+     - met (routed)
+     - 0
+     - not finished
+     - 2.195 (placed)
+     - 48,444 synthesized
+     - 50.3%
+   * - r42_release_run
+     - make signoff of 50de344 from a fresh clone; flow to GDS and views; sign-off stopped on a cell named as its net; see runs/r42_release_run.rst
+     - met (routed, every mode and corner)
+     - 0.00
+     - met (routed)
+     - 0
+     - not run
+     - 2.463 (final)
+     - 48,444 synthesized
+     - 51.7% placed, 57% final
