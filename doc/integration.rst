@@ -73,13 +73,13 @@ Board timing
 ============
 
 The port timing of the HOMUX Interface holds under these board conditions,
-and the release database meets it with the margins below. A margin is how
+and the release 1.1 database meets it with the margins below. A margin is how
 far a signal at the pad may move beyond the interface's window before HOMUX
 misses, at the worse corner of the two (slow for setup, fast for hold). They
 come from the final database and each corner's extracted parasitics, timed one
-corner at a time (``make port-timing``, release run r25).
+corner at a time (``make port-timing`` on the final database of r42).
 
-.. list-table:: Port margins on the release database
+.. list-table:: Port margins on the release 1.1 database
    :header-rows: 1
    :widths: 28 36 18 18
 
@@ -89,17 +89,21 @@ corner at a time (``make port-timing``, release run r25).
      - Hold margin
    * - ``add_data``, ``add_j1``, ``add_fp``, ``add_par``
      - Valid 1.0 to 5.8 ns after ``add_clk`` rises at its pad
-     - 2.319 ns
-     - 1.219 ns
+     - 2.686 ns
+     - 1.229 ns
    * - ``line_data``, ``line_fp``
      - Changes no earlier than ``line_clk`` rises, stable 8.4 ns before the
        next rise
-     - 1.999 ns
-     - 0.076 ns
+     - 1.587 ns
+     - 0.127 ns
    * - ``spi_miso``
      - At most 10 ns from its register to the pad
-     - 5.576 ns
+     - 4.663 ns
      -
+
+The line launch registers and the driver of ``line_clk`` hang on one branch
+of the transmit clock, with the registers behind a fixed delay, so their
+relation does not move with the rest of the transmit tree.
 
 The line bus has little hold margin at the fast corner, so route
 ``line_clk`` and the line bus with matched lengths, as the serializer section
@@ -255,8 +259,10 @@ new pointer with NDF, which the NDF counter of each head counts once.
 Known limits
 ============
 
-Release 1.0 is not signed off. These limits of the release database are
-open, each with its row in the project's pending list (``signoff/pending``):
+Release 1.1 is not signed off yet. Its database (r42, commit 50de344) meets
+every timing, clock insertion and port target above, but its sign-off stopped
+on a netlist fault in two cell names, which the final stage now renames
+(r43). These limits are open:
 
 .. list-table::
    :header-rows: 1
@@ -265,16 +271,19 @@ open, each with its row in the project's pending list (``signoff/pending``):
    * - Limit
      - Release database
      - Effect on the card
-   * - Capacitance at SRAM read data outputs
-     - Four outputs load up to 82.21 fF against the SRAM's 64 fF limit, and
-       one buffer 334.3 fF against 300, at the slow corner
-     - None measured. Setup and hold are met with these loads, but the SRAM
-       outputs run outside their characterised range.
-   * - Add clock insertion
-     - 3.637 ns from the ``add_clk`` pad against 3.5
-     - None. The add bus margins above include it.
-   * - Add clock trunk
-     - 2.1 um of the trunk at the default width, between its root buffers'
-       pins
+   * - Stopped ``tx_clk``
+     - A ``tx_clk`` that stops without a reset for longer than about 11.5 us
+       overruns every elastic store without an alarm, and written-over bytes
+       leave as data once the clock returns. ECO 1 (release 1.2) fixes it and
+       is not yet built.
+     - Reset the transmit domain (``TX_RESET``) when the serializer loses
+       lock, or hold ``tx_clk`` running.
+   * - Add reset in traffic
+     - A soft add reset in traffic can send up to about 57 old bytes as data
+       on each head before it re-centres (case 37 of the HOMUX Design Review).
+     - Expect corrupted payload for about one frame after an add reset.
+   * - SRAM read clock slew
+     - Two SRAM read clock pins slew at up to 344 ps at the typical corner,
+       against 130 ps aimed at by the flow. Every register clock pin is
+       within the sign-off limit of 150 ps.
      - None measured.
-
