@@ -8,22 +8,23 @@ frame to the transmit clock, and a 32-bit SDR line bus with a forwarded clock dr
 serializer at 2,488.32 Mb/s. An SPI port gives access to the concatenation map, the fill
 thresholds, the pointer and parity counters, and the memory BIST.
 
-![Routed HOMUX layout with seal ring and fill](doc/images/homux_routed_r38.png)
+![Routed HOMUX layout with seal ring and fill](doc/images/homux_routed_r42.png)
 
 ## Status
 
-HOMUX is **not signed off yet**. Release 1.1 is to be the build of one commit, rebuilt by
-`make signoff` from a fresh clone with an empty build folder. Its run, r42, builds commit 50de344
-and was still running when this was written.
+HOMUX is **not signed off**. Release 1.1 was to be the build of one commit, rebuilt by `make
+signoff` from a fresh clone with an empty build folder. That run, r42, built commit 50de344 to
+the GDS and the views and met every timing, clock insertion and port target on its final
+database, with the add clock at 2.150 ns against 3.5 (runs/r42_release_run.rst). Its sign-off
+stopped on the final netlist, where two clock cells of the transmit branch share their names
+with their nets. The final stage now renames them (63a9183), and r43 runs that stage and the
+whole sign-off on r42's repaired database, as a trial, since its build spans two commits.
 
 The flow of 50de344 puts the add side into a west field below the macro rows, gives the add
 clock one tap per zone in the west strip, and hangs the line launch registers and the forwarded
-clock's driver on one branch of the transmit pad (runs/r41_west_field_flow.rst). At global route
-it brings the add clock from r38's 3.733 ns to 2.389 ns, with no overflow and setup met. The
-latest finished sign-off, r38 (runs/r38_make_signoff.rst), gave SIGNOFF PASS with a build that
-moved between commits, and failed the project's own add insertion limit at 4.005 ns. The picture
-above is r38's GDS. r40 rebuilds main as it stood before the west field (00aca9d) from a fresh
-clone, as the fallback for release 1.1.
+clock's driver on one branch of the transmit pad (runs/r41_west_field_flow.rst). The picture
+above is r42's GDS, drawn by flow/image.py. r40 rebuilt main as it stood before the west field;
+its sign-off passed 26 checks and was stopped during DRC (runs/r40_fallback_rebuild.rst).
 
 Open items beyond the release run:
 
@@ -51,11 +52,11 @@ extracted capacitance by 1.12 and 0.88 at the slow and fast corners, as the sign
 | Line rate | 2,488.32 Mb/s | 2,488.3 Mb/s | r38 (d0d1fa1), goal `bench_line_mbps` |
 | Setup, slow corner, 5% OCV, extracted | >= 0 | met, worst 0.162 ns | r38 (d0d1fa1) |
 | Hold, all corners and both modes | >= 0 | met, worst 0.051 ns | r38 (d0d1fa1) |
-| Port budgets and skew at port registers | pass | pass in r38 (d0d1fa1); r25's add bus margins 2.319 ns setup and 1.219 ns hold, line bus 1.999 and 0.076 ns; r41 at global route: add 2.787 and 1.132 ns, line 0.943 and 0.437 ns | r25, r41 (e4cc207), `make port-timing` |
+| Port budgets and skew at port registers | pass | pass in r38 (d0d1fa1); margins on r42's final database: add bus 2.686 ns setup and 1.229 ns hold, line bus 1.587 and 0.127 ns (r25: 2.319 and 1.219, 1.999 and 0.076) | r42 (50de344), `make port-timing` |
 | Clock-pin slew at the typical corner | <= 150 ps | pass (128.8 ps worst by the flow's check in the fourth repair round) | r38 (d0d1fa1) |
 | Slew, capacitance and fanout, all corners | within Liberty's | pass (r36 failed at four `A_BIST_DIN` pins of `g_ram[9]`, 0.7675 ns against 0.5952) | r38 (d0d1fa1) |
-| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.711, tx 1.686, add 4.005 ns (fails) in r38; with the west field at global route (estimated wires) add 2.389, core 2.677, tx 1.961 ns, every SRAM read clock 0.47 ns or more ahead | r38 (d0d1fa1), r41 (e4cc207), `scripts/clock_insertion.py` |
-| Transmit insertion to the line launching flops | <= 3.0 ns | 1.686 ns | r38 (d0d1fa1) |
+| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.836, add 2.150, tx 1.538 ns; every SRAM read clock ahead of its read registers (r38: add 4.005 ns, failed) | r42 (50de344), `scripts/clock_insertion.py` |
+| Transmit insertion to the line launching flops | <= 3.0 ns | 1.538 ns | r42 (50de344) |
 | Clock trunks at twice width and spacing | on routed nets | pass, `add_clk_in` 0.0 um narrower than the rule | r38 (d0d1fa1), `scripts/check_trunks.py` |
 | Routing on Metal1 to Metal5, no open, short or marker | pass | pass | r38 (d0d1fa1) |
 | Antennas | none | none by the sign-off; none (0 markers on every rule) by the kit's deck without credit for a diode off the gate's own connection | r38 (d0d1fa1), `make check-antenna-strict` |
@@ -67,7 +68,7 @@ extracted capacitance by 1.12 and 0.88 at the slow and fast corners, as the sign
 | Memory BIST on all 12 SRAMs, final netlist | pass | pass | r38 (d0d1fa1), `make check-bist-final` |
 | Scan shift through every chain, final netlist | pass | 32 chains, 10,862 flops | r38 (d0d1fa1), `make check-scan-final` |
 | Read pipeline depth | 5 core cycles | 5 on every lane | r38 (d0d1fa1), `make check-pipeline` |
-| Core utilization, placed design | <= 52% | 50.3% in r38; 51.7% with the west field (2,800 um die) | r38 (d0d1fa1), r41 (e4cc207), `make check-floorplan` |
+| Core utilization, placed design | <= 52% | 51.7% placed, 57% after repair (2,800 um die) | r42 (50de344), `make check-floorplan`, `report_design_area` |
 | Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 48,444 synthesized cells | r38 (d0d1fa1), runs/cell_count.rst |
 | Bench coverage | 90% lines and branches | pass | r38 (d0d1fa1) |
 | Bench mutants | 85% / 70% caught | pass | r38 (d0d1fa1) |
