@@ -481,3 +481,80 @@ $(ECO1_SRC)/design.json: eco/eco1.patch eco/copy_design.py design.json $(wildcar
 	cp -r tests/cases $(ECO1_SRC)/tests/
 	patch -p1 -d $(ECO1_SRC) --forward --no-backup-if-mismatch < eco/eco1.patch
 	python3 eco/copy_design.py design.json $(ECO1_SRC) --bench-config $(ECO1_BENCH_CONFIG)
+
+# ECO 1 layout: the patched RTL synthesized with the flow's script, its changed logic brought into
+# release 1.1's final database, routed, and written out with the flow's final and GDS steps
+ECO1 := build/eco1
+ECO1_START := build/flow
+ECO1_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1_SRC)/design.json'))['files']))")
+ECO1_ENV := OUT=$(ECO1) START_DB=$(ECO1_START)/final.odb START_SYNTH=$(ECO1_START)/1_synth.v \
+  START_CHAINS=$(ECO1_START)/reports/scan_chains.txt START_SPEF=$(ECO1_START)/final.spef
+.PHONY: eco1-synth eco1-layout eco1-route eco1-final eco1-gds eco1-checks eco1-signoff
+
+eco1-synth: $(ECO1)/1_synth.v
+$(ECO1)/1_synth.v: $(ECO1_SRC)/design.json flow/synth.tcl flow/settings.tcl
+	@mkdir -p $(ECO1)/logs $(ECO1)/reports
+	@echo "eco1-synth: yosys on the patched copy"
+	OUT=$(ECO1) RTL_FILES="$(ECO1_RTL)" yosys -q -l $(ECO1)/logs/1_synth.log -c flow/synth.tcl
+	@python3 flow/count_cells.py $(ECO1)/reports/synth_stat.txt | tee $(ECO1)/reports/synth_cells.txt
+
+# The changed logic as new cells and nets on the start database, then setup and hold repair of
+# its paths in each mode
+eco1-layout: $(ECO1)/eco1_shift.odb
+$(ECO1)/eco1_shift.odb: $(ECO1)/1_synth.v $(ECO1_START)/final.odb eco/eco1_layout.py eco/eco1_repair.tcl
+	@echo "eco1-layout: changed logic into $(ECO1_START)/final.odb"
+	$(ECO1_ENV) TARGET_DB=$(ECO1)/eco1_edit.odb $(OPENROAD_PYTHON) eco/eco1_layout.py > $(ECO1)/logs/eco1_layout.log 2>&1 \
+	  || (tail -20 $(ECO1)/logs/eco1_layout.log; false)
+	@grep "^eco1:" $(ECO1)/logs/eco1_layout.log
+	@echo "eco1-layout: func repair"
+	$(ECO1_ENV) MODE=func SOURCE_DB=eco1_edit.odb $(OPENROAD) -log $(ECO1)/logs/eco1_func.log eco/eco1_repair.tcl > /dev/null
+	@echo "eco1-layout: shift hold repair"
+	$(ECO1_ENV) MODE=shift SOURCE_DB=eco1_func.odb $(OPENROAD) -log $(ECO1)/logs/eco1_shift.log eco/eco1_repair.tcl > /dev/null
+	@grep -h "^eco1" $(ECO1)/logs/eco1_func.log $(ECO1)/logs/eco1_shift.log
+
+# Detailed routing, antennas and fill cells by the flow's script
+eco1-route: $(ECO1)/eco1.odb
+$(ECO1)/eco1.odb: $(ECO1)/eco1_shift.odb
+	@echo "eco1-route: detailed routing"
+	OUT=$(ECO1) STAGE=eco1 $(OPENROAD_ROUTE) -log $(ECO1)/logs/eco1_route.log flow/eco_route.tcl > /dev/null
+	@grep -E "DRT-0199|ANT-0002" $(ECO1)/logs/eco1_route.log | tail -3
+
+# Final database, netlist, DEF and parasitics, and routed timing, by the flow's scripts
+eco1-final: $(ECO1)/final.odb
+$(ECO1)/final.odb: $(ECO1)/eco1.odb
+	@echo "eco1-final: views and extraction"
+	OUT=$(ECO1) ECO_DB=eco1.odb $(OPENROAD) -log $(ECO1)/logs/9_final.log flow/final.tcl > /dev/null
+	@for mode in func shift; do for corner in slow fast; do \
+	  echo "eco1-final: $$mode timing at $$corner"; \
+	  OUT=$(ECO1) MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(ECO1)/logs/9_timing_$${mode}_$$corner.log flow/final_timing.tcl > /dev/null; \
+	  grep -E "WNS" $(ECO1)/reports/final_$${mode}_$$corner.txt; \
+	done; done
+
+# GDS with seal ring and fill, as the flow's gds target makes it
+eco1-gds: $(ECO1)/final.gds
+$(ECO1)/final.gds: $(ECO1)/final.odb
+	@echo "eco1-gds: merging the cells' layouts"
+	klayout -zz -r flow/gds.py -rd source=$(ECO1)/final.def -rd target=$(ECO1)/merged.gds \
+	  > $(ECO1)/logs/10_1_merge.log 2>&1 || (tail -20 $(ECO1)/logs/10_1_merge.log; false)
+	@echo "eco1-gds: seal ring"
+	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	  -rd input=$(ECO1)/merged.gds -rd output=$(ECO1)/sealed.gds > $(ECO1)/logs/10_2_sealring.log 2>&1
+	@echo "eco1-gds: Activ, GatPoly, Metal1 and row metal fill"
+	klayout -zz -r flow/fill.py -rd source=$(ECO1)/sealed.gds -rd target=$(ECO1)/front_fill.gds \
+	  > $(ECO1)/logs/10_3_front_fill.log 2>&1 || (tail -20 $(ECO1)/logs/10_3_front_fill.log; false)
+	@grep -E "fill sites|after fill|% fill over" $(ECO1)/logs/10_3_front_fill.log
+	@echo "eco1-gds: metal fill"
+	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ \
+	  $(ECO1)/front_fill.gds > $(ECO1)/logs/10_4_metal_fill.log 2>&1
+
+# Scan shift through every chain, the new flops' chain included, and memory BIST on the ECO's netlist
+eco1-checks: $(ECO1)/final.odb
+	python3 scripts/scan_shift.py $(ECO1)/final.odb $(ECO1)/reports/scan_chains.txt --out $(ECO1)/scan
+	python3 scripts/netlist_bist.py $(ECO1)/final.odb --out $(ECO1)/netlist_bist
+
+# The ECO's sign-off and its own checks. Each runs, and the target fails if either failed.
+eco1-signoff: $(ECO1)/final.gds
+	@status=0; \
+	signoff run signoff/homux_eco1.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k eco1-checks || status=1; \
+	exit $$status
