@@ -452,6 +452,7 @@ signoff: $(OUT)/final.gds $(OUT)/views/homux_fast.lib
 	wait $$checks || status=1; \
 	cat $(LOGS)/layout_checks.log; \
 	$(MAKE) -k $(SUPPLY_CHECKS) || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 signoff-ci:
@@ -501,13 +502,15 @@ $(ECO1)/1_synth.v: $(ECO1_SRC)/design.json flow/synth.tcl flow/settings.tcl
 # The changed logic as new cells and nets on the start database, then setup and hold repair of
 # its paths in each mode
 eco1-layout: $(ECO1)/eco1_shift.odb
-$(ECO1)/eco1_shift.odb: $(ECO1)/1_synth.v $(ECO1_START)/final.odb eco/eco1_layout.py eco/eco1_repair.tcl
+$(ECO1)/eco1_shift.odb: $(ECO1)/1_synth.v $(ECO1_START)/final.odb eco/eco1_layout.py eco/eco1_grt.tcl eco/eco1_repair.tcl
 	@echo "eco1-layout: changed logic into $(ECO1_START)/final.odb"
 	$(ECO1_ENV) TARGET_DB=$(ECO1)/eco1_edit.odb $(OPENROAD_PYTHON) eco/eco1_layout.py > $(ECO1)/logs/eco1_layout.log 2>&1 \
 	  || (tail -20 $(ECO1)/logs/eco1_layout.log; false)
 	@grep "^eco1:" $(ECO1)/logs/eco1_layout.log
+	@echo "eco1-layout: global route"
+	OUT=$(ECO1) SOURCE_DB=eco1_edit.odb TARGET_DB=eco1_grt.odb $(OPENROAD) -log $(ECO1)/logs/eco1_grt.log eco/eco1_grt.tcl > /dev/null
 	@echo "eco1-layout: func repair"
-	$(ECO1_ENV) MODE=func SOURCE_DB=eco1_edit.odb $(OPENROAD) -log $(ECO1)/logs/eco1_func.log eco/eco1_repair.tcl > /dev/null
+	$(ECO1_ENV) MODE=func SOURCE_DB=eco1_grt.odb $(OPENROAD) -log $(ECO1)/logs/eco1_func.log eco/eco1_repair.tcl > /dev/null
 	@echo "eco1-layout: shift hold repair"
 	$(ECO1_ENV) MODE=shift SOURCE_DB=eco1_func.odb $(OPENROAD) -log $(ECO1)/logs/eco1_shift.log eco/eco1_repair.tcl > /dev/null
 	@grep -h "^eco1" $(ECO1)/logs/eco1_func.log $(ECO1)/logs/eco1_shift.log

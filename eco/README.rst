@@ -133,3 +133,49 @@ have re-locked. It now ends at about 1.71 ms of chip time instead of 823 us.
 Because a failing run ends 20 us after its first error, each late_tx stop was
 tried on release 1.1's RTL in a scratch copy of the patched bench with the
 checks before it taken out.
+
+Layout change
+=============
+
+The layout change is a script on release 1.1's final database, build/flow/final.odb. The
+frozen flow stays as it is, and the ECO's files go to build/eco1/:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - What it does
+   * - ``make eco1-synth``
+     - flow/synth.tcl on the patched copy, into build/eco1/1_synth.v.
+   * - ``make eco1-layout``
+     - eco1_layout.py changes the start database, and eco1_repair.tcl repairs the failing
+       setup and hold paths in the ``func`` and ``shift`` modes.
+   * - ``make eco1-route``
+     - flow/eco_route.tcl: detailed routing, antennas and fill cells.
+   * - ``make eco1-final``, ``eco1-gds``
+     - flow/final.tcl and the flow's timing, then the GDS steps of ``make gds``, on build/eco1.
+   * - ``make eco1-checks``
+     - The scan shift through every chain and the memory BIST on the ECO's netlist.
+   * - ``make eco1-signoff``
+     - signoff/homux_eco1.toml, then ``eco1-checks``. ``make signoff`` runs it after the
+       design's own sign-off.
+
+eco1_layout.py finds the changed logic by proof, not by name. Synthesis of the patched RTL maps
+unchanged logic another way in many places, so the script puts both netlists into one network
+whose inputs are the registers, pads and macros by name, and ABC's ``fraig`` merges the nodes
+that it proves equal. An input of a register, clock gate, macro or pad whose logic did not merge
+with its start's is changed. Its new logic is copied from the patched netlist into the database
+as new cells and nets, down to gates that the start already has, and the gates left without
+loads are removed. Registers keep their names. One that synthesis merged under another name is
+matched to its start's by its inputs.
+
+The two ALARM flops become scan flops on the core_clk chain whose link passes nearest to them,
+never between a synchronizer's two stages, and build/eco1/reports/scan_chains.txt gives the new
+order. Their clock comes from the nearest leaf net of the core tree with fewer than eight sinks.
+The new cells are placed at the mean of the pins that they join, the fill cells around them are
+cleared, and they are legalized with every other cell locked.
+
+The global route runs afresh over the whole design, because the incremental route of these nets
+did not end in 25 minutes (runs/eco1_layout_dev.rst). The detailed router keeps the wires of
+every net that the script did not touch.

@@ -1,6 +1,5 @@
 # ECO 1 layout change
 
-import math
 import os
 import re
 import sys
@@ -841,13 +840,9 @@ for name in sorted(touched):
     if net is not None and net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
         rerouted += 1
-# Route every net globally afresh. The incremental global route of these nets had not finished
-# after 25 minutes, where the whole design takes about one. The detailed router keeps the wires of
-# every net that still has them.
-tcl(f"global_route -congestion_report_file {out}/reports/eco1_congestion.rpt")
 tcl("global_connect")
 tcl("check_placement -verbose")
-progress(f"wires removed from {rerouted} nets, {len(touched)} nets touched, global route done")
+progress(f"wires removed from {rerouted} nets, {len(touched)} nets touched")
 
 with open(f"{out}/reports/eco1_changes.txt", "w") as report:
     report.write(f"changed inputs\t{len(changed)}\n")
@@ -858,19 +853,6 @@ with open(f"{out}/reports/eco1_changes.txt", "w") as report:
     report.write(f"removed cells\t{len(removed_cells)}\t{' '.join(removed_cells)}\n")
     report.write(f"touched nets\t{len(touched)}\n")
     report.write(f"scan chain\t{chain_index}\n")
-
-# Time the change on the start's parasitics, with global routes for the nets that it made
-tcl("set ::clock_tree_built 1")
-tcl("read_sdc constraints/func.sdc")
-tcl("set_propagated_clock [all_clocks]")
-tcl("source $platform_dir/setRC.tcl")
-tcl("estimate_parasitics -global_routing")
-base = start_spef[:-len(".spef")]
-tcl(f"read_spef -corner slow {base}_slow.spef")
-tcl(f"read_spef -corner fast {base}_fast.spef")
-tcl(f"report_checks -path_delay max -through [get_cells eco1_*] -format end -group_path_count 20 > {out}/reports/eco1_new_paths.txt")
-tcl("report_worst_slack -max -digits 3")
-tcl("report_worst_slack -min -digits 3")
 
 design.writeDb(target_db)
 progress(f"wrote {target_db}")
