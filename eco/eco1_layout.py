@@ -50,7 +50,7 @@ progress(f"read {start_db}, {len(block.getInsts())} instances")
 tcl("set_routing_layers -signal $signal_layers -clock $clock_layers")
 tcl("foreach {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }")
 
-SEQUENTIAL = ("sg13g2_df", "sg13g2_sdf", "sg13g2_dl", "sg13g2_slgcp", "sg13g2_lgcp", "sg13g2_sighold")
+SEQUENTIAL = ("sg13g2_df", "sg13g2_sdf", "sg13g2_dlh", "sg13g2_dll", "sg13g2_slgcp", "sg13g2_lgcp", "sg13g2_sighold")
 TIES = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
 MAX_FANOUT = 8
 
