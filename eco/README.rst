@@ -149,8 +149,9 @@ frozen flow stays as it is, and the ECO's files go to build/eco1/:
    * - ``make eco1-synth``
      - flow/synth.tcl on the patched copy, into build/eco1/1_synth.v.
    * - ``make eco1-layout``
-     - eco1_layout.py changes the start database, and eco1_repair.tcl repairs the failing
-       setup and hold paths in the ``func`` and ``shift`` modes.
+     - eco1_layout.py changes the start database, eco1_grt.tcl routes its nets globally, and
+       eco1_repair.tcl repairs the failing setup and hold paths in the ``func`` and ``shift``
+       modes.
    * - ``make eco1-route``
      - flow/eco_route.tcl: detailed routing, antennas and fill cells.
    * - ``make eco1-final``, ``eco1-gds``
@@ -176,6 +177,7 @@ order. Their clock comes from the nearest leaf net of the core tree with fewer t
 The new cells are placed at the mean of the pins that they join, the fill cells around them are
 cleared, and they are legalized with every other cell locked.
 
-The global route runs afresh over the whole design, because the incremental route of these nets
-did not end in 25 minutes (runs/eco1_layout_dev.rst). The detailed router keeps the wires of
-every net that the script did not touch.
+eco1_grt.tcl routes globally every net that has no wires, with Metal2 and Metal3 derated less
+than in the flow, because the incremental route of these nets did not end in 25 minutes and the
+flow's derating left a few routing cells over their capacity (runs/eco1_layout_dev.rst). The
+detailed router keeps the wires of every net that the script did not touch.
