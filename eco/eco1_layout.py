@@ -2,6 +2,7 @@
 
 import os
 import re
+import subprocess
 import sys
 import time
 from collections import defaultdict
@@ -151,7 +152,7 @@ class Netlist:
 
 
 # Give every net a number for its structure back to registers, pads and macros. The numbering is
-# shared, so equal numbers in the two netlists mean equal logic.
+# common to both netlists, so equal numbers mean equal logic.
 structures = {}
 
 
@@ -398,7 +399,6 @@ with open(blif, "w") as handle:
     handle.write(".end\n")
 progress(f"wrote {blif}, {len(outputs)} nets of both netlists over {len(leaves_used)} registers, pads and macros")
 
-import subprocess
 merged = f"{out}/eco1_miter_fraig.blif"
 result = subprocess.run(["yosys-abc", "-c", f"read_blif {blif}; strash; fraig -C 1000; write_blif {merged}"],
                         capture_output=True, text=True)
@@ -552,7 +552,6 @@ for name in added:
 
 # Place each new cell at the mean of the pins that it joins, a few rounds over
 position = {}
-fixed_position = {}
 
 
 def fixed_place(net):
@@ -683,7 +682,6 @@ for name in new_gates:
 
 # Move each changed input onto its new logic, and note what it leaves
 left = []
-functional_scan_outputs = 0
 for name, pin in changed:
     inst = new_insts.get(name) or find_inst(name)
     if inst is None:
