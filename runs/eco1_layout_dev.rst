@@ -4,7 +4,8 @@ ECO 1 layout on a development database
 The layout change of ECO 1 was developed on r39's final database (commit 00aca9d, whose RTL is
 release 1.1's), because release 1.1's own database was still being built. Every figure below
 comes from r39, and none of them is release 1.1's. The change reached a globally routed
-database. Detailed routing, the final views, the GDS and routed timing did not run.
+database. Detailed routing was stopped in its 1st iteration, and the final views, the GDS and
+routed timing did not run.
 
 Finding the change
 ------------------
@@ -98,7 +99,20 @@ loads:
 The script had classed ``sg13g2_dlygate4sd3_1`` as a latch by its name, so the sweep kept it. With
 that fixed, the sweep takes out 11 more cells (3,700 against 3,689), and the change, the checks
 above and the global route were run again. The second global route took 3 min 04 s and ended
-with no overflow. Its detailed route had only started when this record was written.
+with no overflow.
+
+flow/eco_route.tcl then ran on that database with six threads. Pin access took about 4.5
+minutes, and the 0th iteration ended in 11 min 12 s with 27,612 violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 27612.
+
+For comparison, r39's first repair round (2,706 changed nets) began its reroute at 4,570, and
+r39's first detailed route of the whole design at 22,239. The run was stopped in the 1st
+iteration, so it is not known whether the router closes these violations. The large count
+likely comes from the 4,052 new cells legalized into the gaps of a routed database, but that
+was not examined.
 
 Timing
 ------
@@ -114,8 +128,8 @@ What did not run
 ----------------
 
 - eco/eco1_repair.tcl in either mode.
-- Detailed routing (``make eco1-route``) on the corrected database, the final views, routed
-  timing, the GDS and the ECO's whole sign-off.
+- Detailed routing to its end (``make eco1-route``), the final views, routed timing, the GDS
+  and the ECO's whole sign-off.
 - Anything on release 1.1's database (r42).
 - ``make eco1-synth`` and ``make eco1-layout`` as targets. Their commands ran by hand with the same
   settings.
