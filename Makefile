@@ -452,7 +452,6 @@ signoff: $(OUT)/final.gds $(OUT)/views/homux_fast.lib
 	wait $$checks || status=1; \
 	cat $(LOGS)/layout_checks.log; \
 	$(MAKE) -k $(SUPPLY_CHECKS) || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 signoff-ci:

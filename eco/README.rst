@@ -159,8 +159,8 @@ frozen flow stays as it is, and the ECO's files go to build/eco1/:
    * - ``make eco1-checks``
      - The scan shift through every chain and the memory BIST on the ECO's netlist.
    * - ``make eco1-signoff``
-     - signoff/homux_eco1.toml, then ``eco1-checks``. ``make signoff`` runs it after the
-       design's own sign-off.
+     - signoff/homux_eco1.toml, then ``eco1-checks``. ``make signoff`` does not run it yet,
+       because the ECO's detailed route has not converged (runs/eco1_layout_dev.rst).
 
 eco1_layout.py finds the changed logic by proof, not by name. Synthesis of the patched RTL maps
 unchanged logic another way in many places, so the script puts both netlists into one network

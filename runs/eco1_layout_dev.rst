@@ -1,9 +1,9 @@
 ECO 1 layout on a development database
 ======================================
 
-The layout change of ECO 1 was developed on r39's final database (commit 00aca9d, whose RTL is
+The layout change of ECO 1 was developed on r40's final database (commit 00aca9d, whose RTL is
 release 1.1's), because release 1.1's own database was still being built. Every figure below
-comes from r39, and none of them is release 1.1's. The change reached a globally routed
+comes from r40, and none of them is release 1.1's. The change reached a globally routed
 database. Detailed routing was stopped in its 1st iteration, and the final views, the GDS and
 routed timing did not run.
 
@@ -11,16 +11,16 @@ Finding the change
 ------------------
 
 ``make eco1-src`` applied eco/eco1.patch, and flow/synth.tcl synthesized the copy into
-build/eco1/1_synth.v: 48,462 standard cells and 10,864 flip-flops, against r39's 48,362 and
+build/eco1/1_synth.v: 48,462 standard cells and 10,864 flip-flops, against r40's 48,362 and
 10,862.
 
 Synthesis of the patched RTL maps much unchanged logic another way. Compared by structure
 alone, 3,899 inputs of registers, clock gates, macros and pads differed, 1,344 of them in
 ``add_pointer``, which the patch does not touch. Even the core reset (``core_rst_n``) was an
-``a21o`` in r39 and an inverter after other gates in the copy. eco/eco1_layout.py therefore puts
+``a21o`` in r40 and an inverter after other gates in the copy. eco/eco1_layout.py therefore puts
 the logic of both netlists into one network over the registers, pads and macros by name, and
 ABC's ``fraig`` merges the nodes that it proves equal (40 s). Three lanes' ``r0_j`` registers,
-which synthesis merges, kept lane 2's name in r39 and ``u_ptr_gen.ev_j_q`` in the copy. The
+which synthesis merges, kept lane 2's name in r40 and ``u_ptr_gen.ev_j_q`` in the copy. The
 script matches them by their inputs first.
 
 .. list-table::
@@ -46,8 +46,8 @@ script matches them by their inputs first.
      - chain 20 (core_clk), 341 to 343 flops, between two ``g_active`` head registers
 
 The new logic is far more than the patch's 48 comparators and two flops. Every register of a
-head whose next state includes the new restart term is rebuilt down to gates that r39 has, and
-the patched synthesis maps those next states differently from r39. A smaller change would patch
+head whose next state includes the new restart term is rebuilt down to gates that r40 has, and
+the patched synthesis maps those next states differently from r40. A smaller change would patch
 only the restart nets, which the script does not attempt.
 
 Checks on the changed database
@@ -108,8 +108,8 @@ minutes, and the 0th iteration ended in 11 min 12 s with 27,612 violations:
 
    [INFO DRT-0199]   Number of violations = 27612.
 
-For comparison, r39's first repair round (2,706 changed nets) began its reroute at 4,570, and
-r39's first detailed route of the whole design at 22,239. The run was stopped in the 1st
+For comparison, r40's first repair round (2,706 changed nets) began its reroute at 4,570, and
+r40's first detailed route of the whole design at 22,239. The run was stopped in the 1st
 iteration, so it is not known whether the router closes these violations. The large count
 likely comes from the 4,052 new cells legalized into the gaps of a routed database, but that
 was not examined.
@@ -117,7 +117,7 @@ was not examined.
 Timing
 ------
 
-No routed timing exists. In a first version of the script, the change was timed on r39's SPEF
+No routed timing exists. In a first version of the script, the change was timed on r40's SPEF
 with the new nets unestimated (EST-0005 after the congested global route), and it read
 -0.387 ns setup and -2.437 ns hold. The paths through new cells that it listed had 0.44 ns or
 more. The hold figure is likely the hold delay cells that the sweep takes off the changed inputs,
