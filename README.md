@@ -29,8 +29,11 @@ its sign-off passed 26 checks and was stopped during DRC (runs/r40_fallback_rebu
 Open items beyond the release run:
 
 - ECO 1 (release 1.2), a stopped `tx_clk` that ends in a re-centre: its specification, model,
-  review (cases 37 to 41 of the HOMUX Design Review) and RTL and bench patch are in. Its layout
-  change and its sign-off configuration are not.
+  review (cases 37 to 41 of the HOMUX Design Review), RTL and bench patch, layout script and
+  sign-off configuration are in. On r40's database the changed netlist passed equivalence, the
+  frozen check, scan shift and BIST, but the change brought in 4,050 gates and its detailed route
+  was stopped at 27,612 violations (runs/eco1_layout_dev.rst). It has not run on release 1.1's
+  database, and `make signoff` leaves it out.
 - An add reset in traffic can send old bytes as data (case 37 of the HOMUX Design Review, found
   while writing ECO 1). It is in release 1.1's RTL as well, and no fix has been made.
 - The bench takes 80 to 84 s against sign-off's 40 s aim (runs/bench_time.rst).
@@ -87,7 +90,7 @@ extracted capacitance by 1.12 and 0.88 at the slow and fast corners, as the sign
 | `make check-clocks`, `check-trunks`, `check-scan-final`, `check-bist-final`, `check-em`, `ir-map`, `check-antenna-strict` | The own checks on the routed design, the sign-off run's current and voltage files, and the GDS (the kit's antenna deck without credit for a diode off the gate's own connection); each has a `-fault` target or case that must fail. |
 | `make pinout`, `check-pinout`, `port-timing` | The pinout table (HOMUX Pinout) from the pad table, its check against the routed database (with `check-pinout-fault`), and the setup and hold margins of the add, line and SPI buses at their pads. |
 | `signoff run signoff/homux.toml` | The sign-off. Only SIGNOFF PASS is signed off. `-D flow=NAME` judges a copy kept under `build/NAME`. |
-| `make eco1-src` | Applies ECO 1's RTL and bench patch (eco/) to a copy in `build/eco1/src`, for release 1.2. |
+| `make eco1-src`, `eco1-layout` to `eco1-signoff` | ECO 1 for release 1.2: its RTL and bench patch (eco/) applied to a copy in `build/eco1/src`, and its layout change on release 1.1's final database (eco/README.rst). |
 | `python3 -m pytest -q tests` | The reference model's tests. |
 
 Each flow stage saves a database in `build/flow/` and reruns only when the content of its
