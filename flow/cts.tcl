@@ -468,6 +468,89 @@ while {[llength $pending] > 0} {
 }
 puts "cts: split $split_nets clock nets with sinks beyond $clock_split_reach um, $split_buffers buffers"
 
+# Hold every clock net to the kit's fanout limit. With -clk_nets the builder puts no buffer on
+# tree levels shorter than the buffer distance, so the H1 gate's root drove 32 loads and four
+# level-2 buffers of the core register tree 16 each, which failed sign-off's fanout check (r43).
+# A net over the limit is halved along the wider side of its loads until each group fits, and
+# each group gets a buffer of the driver's size at its centre.
+proc split_group {loads} {
+  if {[llength $loads] <= $::cts_cluster_size} {
+    return [list $loads]
+  }
+  set xs [lmap entry $loads {lindex $entry 1}]
+  set ys [lmap entry $loads {lindex $entry 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
+}
+set fanout_nets 0
+set fanout_buffers 0
+set pending {}
+foreach clock $trunk_clocks {
+  lappend pending [[[$block findInst u_pad_$clock] findITerm p2c] getNet]
+}
+set visited {}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [regexp {^sg13g2_(buf|inv|slgcp|dlygate)} [[$inst getMaster] getName]]} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isPad] || [llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {![regexp {^sg13g2_buf_} [$master getName]]} {
+    set master [[ord::get_db] findMaster $clock_split_buffer]
+  }
+  incr fanout_nets
+  set groups [split_group $loads]
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $master clock_fanout_buffer_$fanout_buffers]
+    set group_net [odb::dbNet_create $block clock_fanout_$fanout_buffers]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry iterm x y
+      $iterm disconnect
+      $iterm connect $group_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr fanout_buffers
+  }
+
+  # Split the driver's own net again if its group buffers are still too many
+  if {[llength $groups] > $cts_cluster_size} {
+    dict unset visited [$net getName]
+    lappend pending $net
+  }
+}
+puts "cts: held $fanout_nets clock nets to $cts_cluster_size loads with $fanout_buffers buffers"
+
 # Legalize the new buffers
 detailed_placement
 
