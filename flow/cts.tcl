@@ -217,7 +217,11 @@ dict for {zone pins} $zones {
 # List the trees to build: the core and transmit pads, the add taps, and every clock gate's
 # output, since the builder grows no tree behind a gate that the list leaves out
 foreach clock {core_clk tx_clk} {
-  lappend clock_roots [[[[$block findInst u_pad_$clock] findITerm p2c] getNet] getName]
+  set root_net [$block findNet ${clock}_trunk]
+  if {$root_net eq "NULL"} {
+    set root_net [[[$block findInst u_pad_$clock] findITerm p2c] getNet]
+  }
+  lappend clock_roots [$root_net getName]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_cell && [[$inst findITerm GCLK] getNet] ne "NULL"} {
@@ -240,13 +244,13 @@ foreach {tap place} $taps {
 }
 
 # Hang the forwarded clock's driver and the line launch registers on one branch of the transmit
-# pad, so that a change of the transmit tree moves the line data and line_clk together. In r37
+# trunk's root, so that a change of the transmit tree moves the line data and line_clk together. In r37
 # the transmit tree became 0.75 ns shorter than the forwarded clock's path, and the line bus
 # missed hold by 0.145 ns at the fast corner. The output pad rises about 0.43 ns slower than it
 # falls at the fast corner, so the registers hang behind a delay cell and a leaf level, to reach
 # their pads after line_clk reaches its own.
 set tx_pad [$block findInst u_pad_tx_clk]
-set tx_net [[$tx_pad findITerm p2c] getNet]
+set tx_net [$block findNet tx_clk_trunk]
 lassign [[$tx_pad findITerm p2c] getAvgXY] found pad_x pad_y
 lassign [inside_core $pad_x $pad_y] root_x root_y
 set line_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] line_clk_root]

@@ -121,9 +121,11 @@ set clock_split_reach 100.0
 set clock_split_group 100.0
 set trunk_rule clock_trunk
 set trunk_clocks {core_clk add_clk tx_clk}
-# The add trunk ends at a root buffer on the add pad's inner edge. The core pad drives its short
-# trunk well enough, and a root buffer there added 0.23 ns to the core tree.
-set trunk_root_clocks {add_clk}
+# The add and transmit trunks end at a root buffer on the pad's inner edge. The core pad drives
+# its short trunk well enough, and a root buffer there added 0.23 ns to the core tree. With the
+# line branch's root on the transmit pad's net beside the tree's root, the router joined their
+# pins with 2.1 um of default-width wire (r43).
+set trunk_root_clocks {add_clk tx_clk}
 
 # Timing repair
 # Design repair holds every net to this slew at the slow corner, well inside the cells' limits.
