@@ -498,3 +498,23 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.463 (final)
      - 48,444 synthesized
      - 51.7% placed, 57% final
+   * - r43_final_rename
+     - r42's repaired database through main's final stage (63a9183), GDS, views and make signoff; a trial; see runs/r43_final_rename.rst
+     - met (routed, every mode and corner)
+     - 0.00
+     - met (routed)
+     - 0
+     - DRC_CELL
+     - 2.463 (final)
+     - 48,444 synthesized
+     - 51.7% placed, 57% final
+   * - r44_clock_fanout_trunk
+     - tree stage with the clock fanout step (r44) and the transmit trunk root (r45), to global route on r42's placement; see runs/r44_clock_fanout_trunk.rst
+     - met at global route after repair
+     - 0.00
+     - met at global route after repair
+     - 0
+     - not run
+     - not reported
+     - 48,444 synthesized
+     - 51.7% placed
