@@ -17,14 +17,18 @@ signoff` from a fresh clone with an empty build folder. That run, r42, built com
 the GDS and the views and met every timing, clock insertion and port target on its final
 database, with the add clock at 2.150 ns against 3.5 (runs/r42_release_run.rst). Its sign-off
 stopped on the final netlist, where two clock cells of the transmit branch share their names
-with their nets. The final stage now renames them (63a9183), and r43 runs that stage and the
-whole sign-off on r42's repaired database, as a trial, since its build spans two commits.
+with their nets. The final stage now renames them, and r43, a trial on r42's repaired database,
+ran the whole sign-off (runs/r43_final_rename.rst). It failed electrical on five clock nets
+over the fanout limit of 8, and the project's trunk check failed on 2.1 um of the transmit
+trunk. Both are fixed in the tree stage and judged at global route (r44 and r45,
+runs/r44_clock_fanout_trunk.rst), and both stand in `signoff/pending` until a routed build
+passes. The next release run is `make signoff` of main from a fresh clone.
 
-The flow of 50de344 puts the add side into a west field below the macro rows, gives the add
-clock one tap per zone in the west strip, and hangs the line launch registers and the forwarded
-clock's driver on one branch of the transmit pad (runs/r41_west_field_flow.rst). The picture
-above is r42's GDS, drawn by flow/image.py. r40 rebuilt main as it stood before the west field;
-its sign-off passed 26 checks and was stopped during DRC (runs/r40_fallback_rebuild.rst).
+The flow puts the add side into a west field below the macro rows, gives the add clock one tap
+per zone in the west strip, and hangs the line launch registers and the forwarded clock's driver
+on one branch of the transmit trunk (runs/r41_west_field_flow.rst). The picture above is r42's
+GDS, drawn by flow/image.py. r40 rebuilt main as it stood before the west field; its sign-off
+passed 26 checks and was stopped during DRC (runs/r40_fallback_rebuild.rst).
 
 Open items beyond the release run:
 
@@ -39,6 +43,9 @@ Open items beyond the release run:
 - The bench takes 80 to 84 s against sign-off's 40 s aim (runs/bench_time.rst).
 - The two timed repair rounds of r39 are behind `ECO_ROUNDS=2`, because they left one net over
   the fanout limit and one at its capacitance limit on r38's route.
+- The read-clock guard moves SRAM clock pins onto level-5 nets of the core tree, which slew at
+  up to 768 ps at the typical corner on r45's global routes, against the SRAM pins' 0.595 ns at
+  the slow corner (344 ps on r42's final database, which passed).
 - The worst real supply wire is a VDD rail at 57.0% beside the add clock's root buffers in the
   north-west corner, where the rails end at the core edge. A VDD strap at each core edge is
   proposed in runs/em_report.rst and has not been built.
