@@ -504,7 +504,7 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 0.00
      - met (routed)
      - 0
-     - DRC_CELL
+     - clean (sign-off DRC); SIGNOFF FAIL on electrical fanout
      - 2.463 (final)
      - 48,444 synthesized
      - 51.7% placed, 57% final
