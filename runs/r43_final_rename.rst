@@ -91,10 +91,10 @@ of the final netlist, the read pipeline depth, the four-state check, the floorpl
 strict antenna deck (0 markers on every rule), the EM report and the IR map at 1.25 times pass,
 and every fault case failed as it must. doc/images/homux_ir_map_r43.png is this run's IR map.
 
-The worst VDD wire fell from 57.0% to 35.5%. The add clock's root buffers, whose current had
-one way out along the rail in the north-west corner, now sit at the trunk root and the taps of
-the west strip, and the worst VDD wire is a rail in the east strip. The VDD strap at each core
-edge proposed in runs/em_report.rst was therefore not built.
+The worst VDD wire fell from 57.0% to 35.5% and moved from the rail beside the add clock's root
+buffers in the north-west corner to a rail at (1,826, 1,433) um, in the channel below the lowest
+macro row. Why the north-west rail carries less here was not examined, and the VDD strap at each
+core edge proposed in runs/em_report.rst was not built.
 
 What failed or went unchecked
 -----------------------------
