@@ -10,6 +10,8 @@ thresholds, the pointer and parity counters, and the memory BIST.
 
 ![Routed HOMUX layout with seal ring and fill](doc/images/homux_routed_r42.png)
 
+The IR map of r43 at 1.25 times the workload's power is doc/images/homux_ir_map_r43.png.
+
 ## Status
 
 HOMUX is **not signed off**. Release 1.1 was to be the build of one commit, rebuilt by `make
@@ -54,36 +56,36 @@ runs/history.rst keeps the history from release 1.0 (tag `v1.0`, commit a03464d)
 
 ## Targets and results
 
-Each figure names the run and commit that made it. The flow's own routed timing scales the
+Each figure names the run and commit that made it. r43 is the sign-off of r42's database (50de344) through main's final stage of 63a9183. The flow's own routed timing scales the
 extracted capacitance by 1.12 and 0.88 at the slow and fast corners, as the sign-off does.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Line rate | 2,488.32 Mb/s | 2,488.3 Mb/s | r38 (d0d1fa1), goal `bench_line_mbps` |
-| Setup, slow corner, 5% OCV, extracted | >= 0 | met, worst 0.162 ns | r38 (d0d1fa1) |
-| Hold, all corners and both modes | >= 0 | met, worst 0.051 ns | r38 (d0d1fa1) |
-| Port budgets and skew at port registers | pass | pass in r38 (d0d1fa1); margins on r42's final database: add bus 2.686 ns setup and 1.229 ns hold, line bus 1.587 and 0.127 ns (r25: 2.319 and 1.219, 1.999 and 0.076) | r42 (50de344), `make port-timing` |
-| Clock-pin slew at the typical corner | <= 150 ps | pass (128.8 ps worst by the flow's check in the fourth repair round) | r38 (d0d1fa1) |
-| Slew, capacitance and fanout, all corners | within Liberty's | pass (r36 failed at four `A_BIST_DIN` pins of `g_ram[9]`, 0.7675 ns against 0.5952) | r38 (d0d1fa1) |
+| Line rate | 2,488.32 Mb/s | 2,488.3 Mb/s | r43 (63a9183 on r42's database), goal `bench_line_mbps` |
+| Setup, slow corner, 5% OCV, extracted | >= 0 | met, worst 0.055 ns | r43 (63a9183 on r42's database) |
+| Hold, all corners and both modes | >= 0 | met, worst 0.052 ns | r43 |
+| Port budgets and skew at port registers | pass | pass in r43 (slack, clocks); margins on r42's final database: add bus 2.686 ns setup and 1.229 ns hold, line bus 1.587 and 0.127 ns (r25: 2.319 and 1.219, 1.999 and 0.076) | r42 (50de344), `make port-timing` |
+| Clock-pin slew at the typical corner | <= 150 ps | pass, 111.8 ps at the worst register clock pin; SRAM read clock pins up to 344 ps by the flow's check | r43, r42 |
+| Slew, capacitance and fanout, all corners | within Liberty's | fails: five clock nets over the fanout limit of 8 (32 and 16 loads); fixed in the tree stage (397dec2), judged at global route in r44, not routed; slew and capacitance pass | r43, r44 |
 | Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.836, add 2.150, tx 1.538 ns; every SRAM read clock ahead of its read registers (r38: add 4.005 ns, failed) | r42 (50de344), `scripts/clock_insertion.py` |
 | Transmit insertion to the line launching flops | <= 3.0 ns | 1.538 ns | r42 (50de344) |
-| Clock trunks at twice width and spacing | on routed nets | pass, `add_clk_in` 0.0 um narrower than the rule | r38 (d0d1fa1), `scripts/check_trunks.py` |
-| Routing on Metal1 to Metal5, no open, short or marker | pass | pass | r38 (d0d1fa1) |
-| Antennas | none | none by the sign-off; none (0 markers on every rule) by the kit's deck without credit for a diode off the gate's own connection | r38 (d0d1fa1), `make check-antenna-strict` |
-| Static IR drop at the workload's power | <= 1.6% per rail | VDD 0.246%, VSS 0.274% | r38 (d0d1fa1), sign-off `ir` |
-| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.308%, VSS 0.343% | r38 (d0d1fa1), `scripts/ir_map.py` |
-| Supply EM, 70% of half the LEF DC limit | < 100% | pass, worst VDD wire 57.0%, worst VSS wire 54.1%; worst VSS cell pin 91.5%, a solver artefact that lumps a cell's current on one finger (runs/em_report.rst); pad straps 6.0% to 8.4% | r38 (d0d1fa1), `scripts/em_report.py` of 5785d0e |
-| Power on the workload | reported | 98.0 mW | r38 (d0d1fa1) |
-| Bench run time | 40 s aimed at by sign-off | 80 to 84 s back to back on a loaded machine (181 s in r38) | runs/bench_time.rst (cd9470d) |
-| Memory BIST on all 12 SRAMs, final netlist | pass | pass | r38 (d0d1fa1), `make check-bist-final` |
-| Scan shift through every chain, final netlist | pass | 32 chains, 10,862 flops | r38 (d0d1fa1), `make check-scan-final` |
-| Read pipeline depth | 5 core cycles | 5 on every lane | r38 (d0d1fa1), `make check-pipeline` |
+| Clock trunks at twice width and spacing | on routed nets | core and add pass; `tx_clk_in` fails, 2.1 um narrower than the rule; fixed by a transmit trunk root (9275667), judged at global route in r45, not routed | r43, `scripts/check_trunks.py` |
+| Routing on Metal1 to Metal5, no open, short or marker | pass | pass | r43 |
+| Antennas | none | none by the sign-off; none (0 markers on every rule) by the kit's deck without credit for a diode off the gate's own connection | r43, `make check-antenna-strict` |
+| Static IR drop at the workload's power | <= 1.6% per rail | VDD 0.258%, VSS 0.279% | r43, sign-off `ir` |
+| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.322%, VSS 0.349% | r43, `scripts/ir_map.py` |
+| Supply EM, 70% of half the LEF DC limit | < 100% | pass, worst VDD wire 35.5%, worst VSS wire 44.8%, worst via 5.6%; worst cell pin 75.8%, a solver artefact that lumps a cell's current on one finger (runs/em_report.rst); pad straps 7.0% to 8.3% | r43, `scripts/em_report.py` |
+| Power on the workload | reported | 99.5 mW | r43 |
+| Bench run time | 40 s aimed at by sign-off | 94 s in r43; 80 to 84 s back to back on a loaded machine in runs/bench_time.rst (181 s in r38) | r43, cd9470d |
+| Memory BIST on all 12 SRAMs, final netlist | pass | pass | r43, `make check-bist-final` |
+| Scan shift through every chain, final netlist | pass | 32 chains, 10,862 flops | r43, `make check-scan-final` |
+| Read pipeline depth | 5 core cycles | 5 on every lane | r43, `make check-pipeline` |
 | Core utilization, placed design | <= 52% | 51.7% placed, 57% after repair (2,800 um die) | r42 (50de344), `make check-floorplan`, `report_design_area` |
-| Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 48,444 synthesized cells | r38 (d0d1fa1), runs/cell_count.rst |
-| Bench coverage | 90% lines and branches | pass | r38 (d0d1fa1) |
-| Bench mutants | 85% / 70% caught | pass | r38 (d0d1fa1) |
-| LVS with seal ring and fill | clean | clean | r38 (d0d1fa1) |
-| DRC with seal ring and fill | clean | clean | r38 (d0d1fa1) |
+| Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 48,444 synthesized cells | r43, runs/cell_count.rst |
+| Bench coverage | 90% lines and branches | pass | r43 |
+| Bench mutants | 85% / 70% caught | pass | r43 |
+| LVS with seal ring and fill | clean | clean | r43 |
+| DRC with seal ring and fill | clean | clean | r43 |
 
 ## Using the repository
 
