@@ -28,9 +28,9 @@ budget assumes that current enters at every one of them. The four IOVDD and
 four IOVSS pads supply the pad ring at the kit's I/O voltage. The HOMUX Pinout
 gives the number, edge and centre of every pad, the supply pads included.
 
-On the testbench's sustained workload, the sign-off puts the release
-database's power at 97.7 mW at the typical corner, the output pads included.
-The static IR drop at 1.25 times that power is 0.31% on VDD and 0.35% on VSS
+On the testbench's sustained workload, the sign-off puts release 1.1's
+database at 99.5 mW at the typical corner, the output pads included (r43).
+The static IR drop at 1.25 times that power is 0.32% on VDD and 0.35% on VSS
 with current entering at all ten core supply pads.
 
 Die and package
@@ -259,10 +259,10 @@ new pointer with NDF, which the NDF counter of each head counts once.
 Known limits
 ============
 
-Release 1.1 is not signed off yet. Its database (r42, commit 50de344) meets
-every timing, clock insertion and port target above, but its sign-off stopped
-on a netlist fault in two cell names, which the final stage now renames
-(r43). These limits are open:
+Release 1.1 is not signed off yet. Its database (r42, commit 50de344, with
+two cells renamed by the final stage in r43) meets every timing, clock
+insertion and port target above, and passes DRC and LVS. These limits are
+open:
 
 .. list-table::
    :header-rows: 1
@@ -286,4 +286,13 @@ on a netlist fault in two cell names, which the final stage now renames
      - Two SRAM read clock pins slew at up to 344 ps at the typical corner,
        against 130 ps aimed at by the flow. Every register clock pin is
        within the sign-off limit of 150 ps.
+     - None measured.
+   * - Clock fanout
+     - Five clock buffers drive 16 or 32 loads against the kit's limit of 8
+       (sign-off electrical)
+     - None measured. Setup, hold and clock slew at the registers are met
+       with these loads.
+   * - Transmit clock trunk
+     - 2.1 um of the trunk at the default width between two buffer pins,
+       against twice width and spacing
      - None measured.
