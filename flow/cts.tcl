@@ -573,8 +573,14 @@ report_stage 6_1_tree
 # level, onto the input net of the buffer that drives it, as long as that net stays within the
 # fanout limit, in up to three passes. The margin covers the 0.46 ns that g_ram[6]'s read clock
 # lost against its registers from these placement estimates to global route (r41). Each pin
-# moves on its own, because pins of one SRAM can hang on different nets.
+# moves on its own, because pins of one SRAM can hang on different nets. A pin moves only onto a
+# net whose driver lies within 350 um of it: on r45's global routes, moves of 455 and 631 um
+# onto level-5 nets gave 510 and 768 ps at the typical corner on g_ram[8] and g_ram[6] (the
+# pins' limit is 0.595 ns at the slow corner), where the same moves read 340 and 293 ps in r42,
+# since such a branch drags the net's route topology. Each of those pins was then 0.48 ns or
+# more ahead of its earliest read register on its leaf net already.
 set sram_clock_margin 0.5
+set sram_clock_reach 350.0
 set sram_clock_pins {B_CLK A_BIST_CLK B_BIST_CLK}
 proc pin_arrival {name} {
   set value [get_property [get_pins [string map {\\ "" [ ? ] ?} $name]] arrival_max_rise]
@@ -640,6 +646,23 @@ for {set pass 0} {$pass < 3} {incr pass} {
         continue
       }
       set parent [[$driver findITerm A] getNet]
+      set parent_driver ""
+      foreach net_iterm [$parent getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+          set parent_driver $net_iterm
+        }
+      }
+      if {$parent_driver eq ""} {
+        puts "cts: $inst/$name not moved, [$parent getName] has no cell driver"
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lassign [$parent_driver getAvgXY] found driver_x driver_y
+      set reach [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+      if {$reach > $sram_clock_reach} {
+        puts [format "cts: %s/%s not moved, the driver of %s is %.0f um away" $inst $name [$parent getName] $reach]
+        continue
+      }
       set emptied [expr {[llength [$clock_net getITerms]] == 2}]
       set loads [expr {[llength [$parent getITerms]] - $emptied}]
       if {$loads > $cts_cluster_size} {

@@ -23,8 +23,8 @@ with their nets. The final stage now renames them, and r43, a trial on r42's rep
 ran the whole sign-off (runs/r43_final_rename.rst). It failed electrical on five clock nets
 over the fanout limit of 8, and the project's trunk check failed on 2.1 um of the transmit
 trunk. Both are fixed in the tree stage and judged at global route (r44 and r45,
-runs/r44_clock_fanout_trunk.rst), and both stand in `signoff/pending` until a routed build
-passes. The next release run is `make signoff` of main from a fresh clone.
+runs/r44_clock_fanout_trunk.rst). `signoff/pending` is empty for the next release run, `make
+signoff` of main from a fresh clone, so that either miss fails it if it comes back.
 
 The flow puts the add side into a west field below the macro rows, gives the add clock one tap
 per zone in the west strip, and hangs the line launch registers and the forwarded clock's driver
@@ -45,9 +45,10 @@ Open items beyond the release run:
 - The bench takes 80 to 84 s against sign-off's 40 s aim (runs/bench_time.rst).
 - The two timed repair rounds of r39 are behind `ECO_ROUNDS=2`, because they left one net over
   the fanout limit and one at its capacitance limit on r38's route.
-- The read-clock guard moves SRAM clock pins onto level-5 nets of the core tree, which slew at
+- The read-clock guard moved SRAM clock pins onto level-5 nets of the core tree, which slewed at
   up to 768 ps at the typical corner on r45's global routes, against the SRAM pins' 0.595 ns at
-  the slow corner (344 ps on r42's final database, which passed).
+  the slow corner (344 ps on r42's final database, which passed). The guard now moves a pin only
+  onto a net whose driver is within 350 um of it; this has not been routed yet.
 - The worst real supply wire is a VDD rail at 57.0% beside the add clock's root buffers in the
   north-west corner, where the rails end at the core edge. A VDD strap at each core edge is
   proposed in runs/em_report.rst and has not been built.
