@@ -29,8 +29,8 @@ four IOVSS pads supply the pad ring at the kit's I/O voltage. The HOMUX Pinout
 gives the number, edge and centre of every pad, the supply pads included.
 
 On the testbench's sustained workload, the sign-off puts release 1.1's
-database at 99.5 mW at the typical corner, the output pads included (r43).
-The static IR drop at 1.25 times that power is 0.32% on VDD and 0.35% on VSS
+database at 99.76 mW at the typical corner, the output pads included (r46).
+The static IR drop at 1.25 times that power is 0.31% on VDD and 0.33% on VSS
 with current entering at all ten core supply pads.
 
 Die and package
@@ -77,7 +77,7 @@ and the release 1.1 database meets it with the margins below. A margin is how
 far a signal at the pad may move beyond the interface's window before HOMUX
 misses, at the worse corner of the two (slow for setup, fast for hold). They
 come from the final database and each corner's extracted parasitics, timed one
-corner at a time (``make port-timing`` on the final database of r42).
+corner at a time (``make port-timing`` on the final database of r46).
 
 .. list-table:: Port margins on the release 1.1 database
    :header-rows: 1
@@ -89,16 +89,16 @@ corner at a time (``make port-timing`` on the final database of r42).
      - Hold margin
    * - ``add_data``, ``add_j1``, ``add_fp``, ``add_par``
      - Valid 1.0 to 5.8 ns after ``add_clk`` rises at its pad
-     - 2.686 ns
-     - 1.229 ns
+     - 3.317 ns
+     - 1.232 ns
    * - ``line_data``, ``line_fp``
      - Changes no earlier than ``line_clk`` rises, stable 8.4 ns before the
        next rise
-     - 1.587 ns
-     - 0.127 ns
+     - 1.584 ns
+     - 0.130 ns
    * - ``spi_miso``
      - At most 10 ns from its register to the pad
-     - 4.663 ns
+     - 4.682 ns
      -
 
 The line launch registers and the driver of ``line_clk`` hang on one branch
@@ -259,10 +259,8 @@ new pointer with NDF, which the NDF counter of each head counts once.
 Known limits
 ============
 
-Release 1.1 is not signed off yet. Its database (r42, commit 50de344, with
-two cells renamed by the final stage in r43) meets every timing, clock
-insertion and port target above, and passes DRC and LVS. These limits are
-open:
+Release 1.1 (r46, commit 8b46160, tag ``v1.1``) is signed off. These limits
+stand in it:
 
 .. list-table::
    :header-rows: 1
@@ -282,17 +280,3 @@ open:
      - A soft add reset in traffic can send up to about 57 old bytes as data
        on each head before it re-centres (case 37 of the HOMUX Design Review).
      - Expect corrupted payload for about one frame after an add reset.
-   * - SRAM read clock slew
-     - Two SRAM read clock pins slew at up to 344 ps at the typical corner,
-       against 130 ps aimed at by the flow. Every register clock pin is
-       within the sign-off limit of 150 ps.
-     - None measured.
-   * - Clock fanout
-     - Five clock buffers drive 16 or 32 loads against the kit's limit of 8
-       (sign-off electrical)
-     - None measured. Setup, hold and clock slew at the registers are met
-       with these loads.
-   * - Transmit clock trunk
-     - 2.1 um of the trunk at the default width between two buffer pins,
-       against twice width and spacing
-     - None measured.

@@ -139,6 +139,18 @@ Open beyond the rows of ``signoff/pending``:
   an RTL change that needs its own review, and none was made. late_tx covers a stop of 9.3 us, which leaves
   every fill between 121 and 127.
 
+Release 1.1
+-----------
+
+Release 1.1 is r46 (runs/r46_release_run.rst), ``make signoff`` of 8b46160 from a fresh clone,
+tagged ``v1.1``: SIGNOFF PASS with ``--record`` and with ``--release``, and every own check
+passing. On the way there, r41 brought the west field into main's flow, r42 (50de344) built the
+first one-commit release candidate and stopped in sign-off on a cell named as its net, r43 ran
+the whole sign-off on r42's repaired database and failed on five clock nets over the fanout
+limit and a narrow transmit trunk, and r44 and r45 judged the fixes of both at global route.
+r46 added a reach limit to the SRAM read-clock guard, since r45's far moves had slewed at
+768 ps.
+
 Die size
 --------
 

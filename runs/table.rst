@@ -518,3 +518,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - not reported
      - 48,444 synthesized
      - 51.7% placed
+   * - r46_release_run
+     - release 1.1: make signoff of 8b46160 from a fresh clone, then --release on its build; see runs/r46_release_run.rst
+     - met (routed, every mode and corner)
+     - 0.00
+     - met (routed)
+     - 0
+     - clean (sign-off DRC); SIGNOFF PASS with --record and --release
+     - 2.465 (final)
+     - 48,444 synthesized
+     - 51.7% placed, 57% final

@@ -8,85 +8,66 @@ frame to the transmit clock, and a 32-bit SDR line bus with a forwarded clock dr
 serializer at 2,488.32 Mb/s. An SPI port gives access to the concatenation map, the fill
 thresholds, the pointer and parity counters, and the memory BIST.
 
-![Routed HOMUX layout with seal ring and fill](doc/images/homux_routed_r42.png)
+![Routed HOMUX layout with seal ring and fill](doc/images/homux_routed_r46.png)
 
-The IR map of r43 at 1.25 times the workload's power is doc/images/homux_ir_map_r43.png.
+The IR map of r46 at 1.25 times the workload's power is doc/images/homux_ir_map_r46.png.
 
 ## Status
 
-HOMUX is **not signed off**. Release 1.1 was to be the build of one commit, rebuilt by `make
-signoff` from a fresh clone with an empty build folder. That run, r42, built commit 50de344 to
-the GDS and the views and met every timing, clock insertion and port target on its final
-database, with the add clock at 2.150 ns against 3.5 (runs/r42_release_run.rst). Its sign-off
-stopped on the final netlist, where two clock cells of the transmit branch share their names
-with their nets. The final stage now renames them, and r43, a trial on r42's repaired database,
-ran the whole sign-off (runs/r43_final_rename.rst). It failed electrical on five clock nets
-over the fanout limit of 8, and the project's trunk check failed on 2.1 um of the transmit
-trunk. Both are fixed in the tree stage and judged at global route (r44 and r45,
-runs/r44_clock_fanout_trunk.rst). `signoff/pending` is empty for the next release run, `make
-signoff` of main from a fresh clone, so that either miss fails it if it comes back.
+Release 1.1 (tag `v1.1`, commit 8b46160) is **signed off**. Its build, r46, is `make signoff` of
+that commit from a fresh clone with an empty build folder: SIGNOFF PASS with `--record`, every
+own check and fault case passing, and `signoff run signoff/homux.toml --release` on the same
+build gave SIGNOFF PASS as well (runs/r46_release_run.rst). `signoff/pending` is empty.
 
-The flow puts the add side into a west field below the macro rows, gives the add clock one tap
-per zone in the west strip, and hangs the line launch registers and the forwarded clock's driver
-on one branch of the transmit trunk (runs/r41_west_field_flow.rst). The picture above is r42's
-GDS, drawn by flow/image.py. r40 rebuilt main as it stood before the west field; its sign-off
-passed 26 checks and was stopped during DRC (runs/r40_fallback_rebuild.rst).
-
-Open items beyond the release run:
+Open items:
 
 - ECO 1 (release 1.2), a stopped `tx_clk` that ends in a re-centre: its specification, model,
   review (cases 37 to 41 of the HOMUX Design Review), RTL and bench patch, layout script and
-  sign-off configuration are in. On r40's database the changed netlist passed equivalence, the
-  frozen check, scan shift and BIST, but the change brought in 4,050 gates and its detailed route
-  was stopped at 27,612 violations (runs/eco1_layout_dev.rst). It has not run on release 1.1's
-  database, and `make signoff` leaves it out.
+  sign-off configuration are in. Its layout is being taken to a routed database on release 1.1's
+  (runs/eco1_layout_dev.rst), and `make signoff` leaves it out.
 - An add reset in traffic can send old bytes as data (case 37 of the HOMUX Design Review, found
-  while writing ECO 1). It is in release 1.1's RTL as well, and no fix has been made.
-- The bench takes 80 to 84 s against sign-off's 40 s aim (runs/bench_time.rst).
+  while writing ECO 1). It is in release 1.1's RTL, and no fix has been made.
+- The bench's runs took 69 s in r46 against sign-off's 40 s aim (runs/bench_time.rst).
 - The two timed repair rounds of r39 are behind `ECO_ROUNDS=2`, because they left one net over
   the fanout limit and one at its capacitance limit on r38's route.
-- The read-clock guard moved SRAM clock pins onto level-5 nets of the core tree, which slewed at
-  up to 768 ps at the typical corner on r45's global routes, against the SRAM pins' 0.595 ns at
-  the slow corner (344 ps on r42's final database, which passed). The guard now moves a pin only
-  onto a net whose driver is within 350 um of it; this has not been routed yet.
-- The worst real supply wire is a VDD rail at 57.0% beside the add clock's root buffers in the
-  north-west corner, where the rails end at the core edge. A VDD strap at each core edge is
-  proposed in runs/em_report.rst and has not been built.
+- The worst real supply wire is a VSS Metal1 rail at 53.5% of the derated limit. A VDD strap at
+  each core edge is proposed in runs/em_report.rst and has not been built.
 
 runs/history.rst keeps the history from release 1.0 (tag `v1.0`, commit a03464d) to this one.
 
 ## Targets and results
 
-Each figure names the run and commit that made it. r43 is the sign-off of r42's database (50de344) through main's final stage of 63a9183. The flow's own routed timing scales the
-extracted capacitance by 1.12 and 0.88 at the slow and fast corners, as the sign-off does.
+Every figure is from r46, `make signoff` of 8b46160, on its final database, unless the row says
+otherwise. The flow's own routed timing scales the extracted capacitance by 1.12 and 0.88 at the
+slow and fast corners, as the sign-off does.
 
-| Target (requirements) | Limit | Measured | Run |
+| Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Line rate | 2,488.32 Mb/s | 2,488.3 Mb/s | r43 (63a9183 on r42's database), goal `bench_line_mbps` |
-| Setup, slow corner, 5% OCV, extracted | >= 0 | met, worst 0.055 ns | r43 (63a9183 on r42's database) |
-| Hold, all corners and both modes | >= 0 | met, worst 0.052 ns | r43 |
-| Port budgets and skew at port registers | pass | pass in r43 (slack, clocks); margins on r42's final database: add bus 2.686 ns setup and 1.229 ns hold, line bus 1.587 and 0.127 ns (r25: 2.319 and 1.219, 1.999 and 0.076) | r42 (50de344), `make port-timing` |
-| Clock-pin slew at the typical corner | <= 150 ps | pass, 111.8 ps at the worst register clock pin; SRAM read clock pins up to 344 ps by the flow's check | r43, r42 |
-| Slew, capacitance and fanout, all corners | within Liberty's | fails: five clock nets over the fanout limit of 8 (32 and 16 loads); fixed in the tree stage (397dec2), judged at global route in r44, not routed; slew and capacitance pass | r43, r44 |
-| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.836, add 2.150, tx 1.538 ns; every SRAM read clock ahead of its read registers (r38: add 4.005 ns, failed) | r42 (50de344), `scripts/clock_insertion.py` |
-| Transmit insertion to the line launching flops | <= 3.0 ns | 1.538 ns | r42 (50de344) |
-| Clock trunks at twice width and spacing | on routed nets | core and add pass; `tx_clk_in` fails, 2.1 um narrower than the rule; fixed by a transmit trunk root (9275667), judged at global route in r45, not routed | r43, `scripts/check_trunks.py` |
-| Routing on Metal1 to Metal5, no open, short or marker | pass | pass | r43 |
-| Antennas | none | none by the sign-off; none (0 markers on every rule) by the kit's deck without credit for a diode off the gate's own connection | r43, `make check-antenna-strict` |
-| Static IR drop at the workload's power | <= 1.6% per rail | VDD 0.258%, VSS 0.279% | r43, sign-off `ir` |
-| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.322%, VSS 0.349% | r43, `scripts/ir_map.py` |
-| Supply EM, 70% of half the LEF DC limit | < 100% | pass, worst VDD wire 35.5%, worst VSS wire 44.8%, worst via 5.6%; worst cell pin 75.8%, a solver artefact that lumps a cell's current on one finger (runs/em_report.rst); pad straps 7.0% to 8.3% | r43, `scripts/em_report.py` |
-| Power on the workload | reported | 99.5 mW | r43 |
-| Bench run time | 40 s aimed at by sign-off | 94 s in r43; 80 to 84 s back to back on a loaded machine in runs/bench_time.rst (181 s in r38) | r43, cd9470d |
-| Memory BIST on all 12 SRAMs, final netlist | pass | pass | r43, `make check-bist-final` |
-| Scan shift through every chain, final netlist | pass | 32 chains, 10,862 flops | r43, `make check-scan-final` |
-| Read pipeline depth | 5 core cycles | 5 on every lane | r43, `make check-pipeline` |
-| Core utilization, placed design | <= 52% | 51.7% placed, 57% after repair (2,800 um die) | r42 (50de344), `make check-floorplan`, `report_design_area` |
-| Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 48,444 synthesized cells | r43, runs/cell_count.rst |
-| Bench coverage | 90% lines and branches | pass | r43 |
-| Bench mutants | 85% / 70% caught | pass | r43 |
-| LVS with seal ring and fill | clean | clean | r43 |
-| DRC with seal ring and fill | clean | clean | r43 |
+| Line rate | 2,488.32 Mb/s | 2,488.3 Mb/s | goal `bench_line_mbps` |
+| Setup, slow corner, 5% OCV, extracted | >= 0 | met, worst 0.051 ns | sign-off `slack` |
+| Hold, all corners and both modes | >= 0 | met, worst 0.051 ns | sign-off `slack` |
+| Port budgets and skew at port registers | pass | pass; margins: add bus 3.317 ns setup and 1.232 ns hold, line bus 1.584 and 0.130 ns, `spi_miso` 4.682 ns | sign-off `slack`, `clocks`; `make port-timing` |
+| Clock-pin slew at the typical corner | <= 150 ps | 84.9 ps at the worst register clock pin | sign-off `clocks` |
+| Slew, capacitance and fanout, all corners | within Liberty's | pass; worst fanout 6 of 8 | sign-off `electrical` |
+| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.943, add 2.163, tx 1.723 ns | `make check-clocks` |
+| Transmit insertion to the line launching flops | <= 3.0 ns | 1.723 ns | `make check-clocks` |
+| Clock trunks at twice width and spacing | on routed nets | pass on all three trunks | `make check-trunks` |
+| Routing on Metal1 to Metal5, no open, short or marker | pass | pass | sign-off `routing` |
+| Antennas | none | none by the sign-off; 0 markers on every rule by the kit's deck without credit for a diode off the gate's own connection | sign-off `antenna`, `make check-antenna-strict` |
+| Static IR drop at the workload's power | <= 1.6% per rail | VDD 0.245%, VSS 0.263% | sign-off `ir` |
+| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.306%, VSS 0.329% | `make ir-map` |
+| Supply EM, 70% of half the LEF DC limit | < 100% | worst VDD wire 34.3%, worst VSS wire 53.5%, worst via 5.7%; worst cell pin 60.6%, a solver artefact that lumps a cell's current on one finger (runs/em_report.rst); pad straps 7.0% to 8.3% | `make check-em` |
+| Power on the workload | reported | 99.76 mW | sign-off `power` |
+| Bench run time | 40 s aimed at by sign-off | 69 s | sign-off `bench` |
+| Memory BIST on all 12 SRAMs, final netlist | pass | pass | `make check-bist-final` |
+| Scan shift through every chain, final netlist | pass | 32 chains, 10,862 flops | `make check-scan-final` |
+| Read pipeline depth | 5 core cycles | 5 on every lane | `make check-pipeline` |
+| Core utilization, placed design | <= 52% | 51.7% placed, 57% after repair (2,800 um die) | `make check-floorplan`, `report_design_area` |
+| Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 48,444 synthesized cells | sign-off `size`, runs/cell_count.rst |
+| Bench coverage | 90% lines and branches | 99.4% lines, 98.3% branches | sign-off `coverage` |
+| Bench mutants | 85% / 70% caught | 100% / 100% | sign-off `mutants` |
+| LVS with seal ring and fill | clean | clean | sign-off `lvs` |
+| DRC with seal ring and fill | clean | clean | sign-off `drc` |
 
 ## Using the repository
 
