@@ -489,7 +489,7 @@ ECO1_START := build/flow
 ECO1_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1_SRC)/design.json'))['files']))")
 ECO1_ENV := OUT=$(ECO1) START_DB=$(ECO1_START)/final.odb START_SYNTH=$(ECO1_START)/1_synth.v \
   START_CHAINS=$(ECO1_START)/reports/scan_chains.txt START_SPEF=$(ECO1_START)/final.spef
-.PHONY: eco1-synth eco1-layout eco1-route eco1-final eco1-gds eco1-checks eco1-signoff
+.PHONY: eco1-synth eco1-layout eco1-route eco1-repair eco1-final eco1-gds eco1-checks eco1-signoff
 
 eco1-synth: $(ECO1)/1_synth.v
 $(ECO1)/1_synth.v: $(ECO1_SRC)/design.json flow/synth.tcl flow/settings.tcl
@@ -498,34 +498,50 @@ $(ECO1)/1_synth.v: $(ECO1_SRC)/design.json flow/synth.tcl flow/settings.tcl
 	OUT=$(ECO1) RTL_FILES="$(ECO1_RTL)" yosys -q -l $(ECO1)/logs/1_synth.log -c flow/synth.tcl
 	@python3 flow/count_cells.py $(ECO1)/reports/synth_stat.txt | tee $(ECO1)/reports/synth_cells.txt
 
-# The changed logic as new cells and nets on the start database, then setup and hold repair of
-# its paths in each mode
-eco1-layout: $(ECO1)/eco1_shift.odb
-$(ECO1)/eco1_shift.odb: $(ECO1)/1_synth.v $(ECO1_START)/final.odb eco/eco1_layout.py eco/eco1_grt.tcl eco/eco1_repair.tcl
+# The changed logic as new cells and nets on the start database, routed globally
+eco1-layout: $(ECO1)/eco1_grt.odb
+$(ECO1)/eco1_grt.odb: $(ECO1)/1_synth.v $(ECO1_START)/final.odb eco/eco1_layout.py eco/eco1_grt.tcl
 	@echo "eco1-layout: changed logic into $(ECO1_START)/final.odb"
 	$(ECO1_ENV) TARGET_DB=$(ECO1)/eco1_edit.odb $(OPENROAD_PYTHON) eco/eco1_layout.py > $(ECO1)/logs/eco1_layout.log 2>&1 \
 	  || (tail -20 $(ECO1)/logs/eco1_layout.log; false)
 	@grep "^eco1:" $(ECO1)/logs/eco1_layout.log
 	@echo "eco1-layout: global route"
 	OUT=$(ECO1) SOURCE_DB=eco1_edit.odb TARGET_DB=eco1_grt.odb $(OPENROAD) -log $(ECO1)/logs/eco1_grt.log eco/eco1_grt.tcl > /dev/null
-	@echo "eco1-layout: func repair"
-	$(ECO1_ENV) MODE=func SOURCE_DB=eco1_grt.odb $(OPENROAD) -log $(ECO1)/logs/eco1_func.log eco/eco1_repair.tcl > /dev/null
-	@echo "eco1-layout: shift hold repair"
-	$(ECO1_ENV) MODE=shift SOURCE_DB=eco1_func.odb $(OPENROAD) -log $(ECO1)/logs/eco1_shift.log eco/eco1_repair.tcl > /dev/null
-	@grep -h "^eco1" $(ECO1)/logs/eco1_func.log $(ECO1)/logs/eco1_shift.log
 
-# Detailed routing, antennas and fill cells by the flow's script
+# Detailed routing of the changed nets, with a reroute of any left in violation, antennas and fill
+# cells
 eco1-route: $(ECO1)/eco1.odb
-$(ECO1)/eco1.odb: $(ECO1)/eco1_shift.odb
+$(ECO1)/eco1.odb: $(ECO1)/eco1_grt.odb eco/eco1_route.tcl
 	@echo "eco1-route: detailed routing"
-	OUT=$(ECO1) STAGE=eco1 $(OPENROAD_ROUTE) -log $(ECO1)/logs/eco1_route.log flow/eco_route.tcl > /dev/null
+	OUT=$(ECO1) STAGE=eco1 SOURCE_DB=eco1_grt.odb $(OPENROAD_ROUTE) -log $(ECO1)/logs/eco1_route.log eco/eco1_route.tcl > /dev/null
+	@grep -E "^eco1_route:" $(ECO1)/logs/eco1_route.log || true
 	@grep -E "DRT-0199|ANT-0002" $(ECO1)/logs/eco1_route.log | tail -3
+
+# Setup and hold repair on the extracted wires of the routed change, by the flow's timed repair
+# round (its second, which repairs only what fails), in each mode, and a reroute of what it
+# touched. Repair before the detailed route, on placement estimates or incremental global
+# routes of nets that had guides but no wires, stopped with GRT-0183 on r43's database.
+eco1-repair: $(ECO1)/eco1_eco.odb
+$(ECO1)/eco1_eco.odb: $(ECO1)/eco1.odb flow/eco.tcl flow/extract.tcl
+	@echo "eco1-repair: extraction"
+	OUT=$(ECO1) SOURCE_DB=eco1.odb SPEF=eco1.spef $(OPENROAD) -log $(ECO1)/logs/eco1_extract.log flow/extract.tcl > /dev/null
+	@echo "eco1-repair: func repair"
+	OUT=$(ECO1) ROUND=2 REPAIR=hold STAGE=eco1_eco MODE=func SOURCE_DB=eco1.odb SPEF=eco1.spef \
+	  $(OPENROAD) -log $(ECO1)/logs/eco1_eco_func.log flow/eco.tcl > /dev/null
+	@head -6 $(ECO1)/reports/eco1_eco_func_before_timing.txt
+	@echo "eco1-repair: shift hold repair"
+	OUT=$(ECO1) ROUND=2 REPAIR=hold STAGE=eco1_eco MODE=shift SOURCE_DB=eco1_eco_func.odb SPEF=eco1.spef \
+	  $(OPENROAD) -log $(ECO1)/logs/eco1_eco_shift.log flow/eco.tcl > /dev/null
+	@echo "eco1-repair: routing and antennas"
+	OUT=$(ECO1) STAGE=eco1_eco SOURCE_DB=eco1_eco_shift.odb $(OPENROAD_ROUTE) -log $(ECO1)/logs/eco1_eco_route.log eco/eco1_route.tcl > /dev/null
+	@grep -E "^eco1_route:" $(ECO1)/logs/eco1_eco_route.log || true
+	@grep -E "DRT-0199|ANT-0002" $(ECO1)/logs/eco1_eco_route.log | tail -3
 
 # Final database, netlist, DEF and parasitics, and routed timing, by the flow's scripts
 eco1-final: $(ECO1)/final.odb
-$(ECO1)/final.odb: $(ECO1)/eco1.odb
+$(ECO1)/final.odb: $(ECO1)/eco1_eco.odb
 	@echo "eco1-final: views and extraction"
-	OUT=$(ECO1) ECO_DB=eco1.odb $(OPENROAD) -log $(ECO1)/logs/9_final.log flow/final.tcl > /dev/null
+	OUT=$(ECO1) ECO_DB=eco1_eco.odb $(OPENROAD) -log $(ECO1)/logs/9_final.log flow/final.tcl > /dev/null
 	@for mode in func shift; do for corner in slow fast; do \
 	  echo "eco1-final: $$mode timing at $$corner"; \
 	  OUT=$(ECO1) MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(ECO1)/logs/9_timing_$${mode}_$$corner.log flow/final_timing.tcl > /dev/null; \

@@ -149,11 +149,14 @@ frozen flow stays as it is, and the ECO's files go to build/eco1/:
    * - ``make eco1-synth``
      - flow/synth.tcl on the patched copy, into build/eco1/1_synth.v.
    * - ``make eco1-layout``
-     - eco1_layout.py changes the start database, eco1_grt.tcl routes its nets globally, and
-       eco1_repair.tcl repairs the failing setup and hold paths in the ``func`` and ``shift``
-       modes.
+     - eco1_layout.py changes the start database, and eco1_grt.tcl routes its nets globally.
    * - ``make eco1-route``
      - flow/eco_route.tcl: detailed routing, antennas and fill cells.
+   * - ``make eco1-repair``
+     - Extraction, then the flow's timed repair round (flow/eco.tcl as its second round, which
+       repairs only what fails) in the ``func`` and ``shift`` modes, and flow/eco_route.tcl on
+       the nets that it touched. A repair before the detailed route stopped on the incremental
+       global route with GRT-0183, on a net that had guides but no wires.
    * - ``make eco1-final``, ``eco1-gds``
      - flow/final.tcl and the flow's timing, then the GDS steps of ``make gds``, on build/eco1.
    * - ``make eco1-checks``
