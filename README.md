@@ -23,8 +23,9 @@ Open items:
 
 - ECO 1 (release 1.2), a stopped `tx_clk` that ends in a re-centre: its specification, model,
   review (cases 37 to 41 of the HOMUX Design Review), RTL and bench patch, layout script and
-  sign-off configuration are in. Its layout is being taken to a routed database on release 1.1's
-  (runs/eco1_layout_dev.rst), and `make signoff` leaves it out.
+  sign-off configuration are in. On release 1.1's database the change (about 4,050 gates) routed
+  to 0 violations; its timing repair, final database, GDS and sign-off have not run
+  (runs/eco1_layout_r46.rst), and `make signoff` leaves it out.
 - An add reset in traffic can send old bytes as data (case 37 of the HOMUX Design Review, found
   while writing ECO 1). It is in release 1.1's RTL, and no fix has been made.
 - The bench's runs took 69 s in r46 against sign-off's 40 s aim (runs/bench_time.rst).
