@@ -1,7 +1,9 @@
 # ECO 1 detailed routing
 
 # The flow's routing step (flow/eco_route.tcl) with a bound on the router's iterations and a
-# reroute of the nets that it leaves in violation. On r43's database the whole change routed from
+# reroute of the nets that it leaves in violation. It writes ${stage}_droute.odb, and
+# eco/eco1_antenna.tcl repairs its antennas in a run of its own, so that a failure there does not
+# lose the route. On r43's database the whole change routed from
 # 29,290 violations to 2 Metal2 shorts by the 27th iteration, held there to the 31st, and the
 # router then stopped with a segmentation fault, so no database was written.
 
@@ -79,21 +81,7 @@ if {$pass > 3} {
   puts "eco1_route: $violations violations left after three reroutes"
 }
 
-# Repair antennas with diodes, up to three rounds of routing
-for {set round 1} {$round <= 3 && [check_antennas -report_file $out/reports/${stage}_antenna_$round.txt]} {incr round} {
-  repair_antennas $antenna_diode -iterations 3
-  detailed_route -output_drc $out/reports/${stage}_route_drc_$round.rpt -droute_end_iter $eco_route_iterations -verbose 1
-}
-check_antennas -report_file $out/reports/${stage}_antenna.txt
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
-
-# Close the rows again
-filler_placement $fill_cells
-global_connect
-if {![design_is_routed]} {
-  error "eco1_route: some nets are not routed"
-}
-report_design_area
-write_db $out/$stage.odb
+write_db $out/${stage}_droute.odb
