@@ -25,11 +25,16 @@ SIGNOFF_CONFIG := signoff/homux.toml
 # The whole run records its figures in runs/signoff.csv, and runs its checks twelve at a time
 SIGNOFF_JOBS := 12
 
+# The database that the floorplan, scan and BIST checks read, and the design description that the
+# pipeline and reset checks read. ECO 1's checks set them to its own (eco1-own-checks).
+PLACED_DB := $(OUT)/5_place.odb
+DESIGN := design.json
+
 # Worst core_clk slack allowed after placement, with ideal clocks
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault \
+  early signoff signoff-ci eco1-signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault \
   pinout check-pinout check-pinout-fault manifest port-timing
 
 all: place
@@ -315,8 +320,8 @@ check-constraints: $(OUT)/5_place.odb
 	done
 
 # Floorplan and scan targets
-check-floorplan: $(OUT)/5_place.odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py
+check-floorplan: $(PLACED_DB)
+	PLACED_DB=$(PLACED_DB) $(OPENROAD_PYTHON) scripts/check_floorplan.py
 
 # The same check must fail on a macro moved off its place
 check-floorplan-fault: $(OUT)/5_place.odb
@@ -333,8 +338,8 @@ check-scan: $(OUT)/5_place.odb
 	python3 scripts/scan_shift.py $(OUT)/5_place.odb $(REPORTS)/scan_chains.txt
 
 # The same simulation must fail on a chain cut in a copy of the netlist
-check-scan-fault: $(OUT)/5_place.odb
-	@if python3 scripts/scan_shift.py $(OUT)/5_place.odb $(REPORTS)/scan_chains.txt --cut-chain 5 > $(LOGS)/check_scan_fault.log 2>&1; then \
+check-scan-fault: $(PLACED_DB)
+	@if python3 scripts/scan_shift.py $(PLACED_DB) $(REPORTS)/scan_chains.txt --cut-chain 5 > $(LOGS)/check_scan_fault.log 2>&1; then \
 	  echo "check-scan-fault: the cut chain was not caught"; exit 1; \
 	else \
 	  grep "^FAIL" $(LOGS)/check_scan_fault.log; echo "check-scan-fault: cut chain caught"; \
@@ -345,9 +350,9 @@ check-bist: $(OUT)/5_place.odb
 	python3 scripts/netlist_bist.py $(OUT)/5_place.odb --out $(OUT)/netlist_bist
 
 # The same run must fail on a broken SRAM
-check-bist-fault: $(OUT)/5_place.odb
+check-bist-fault: $(PLACED_DB)
 	@mkdir -p $(LOGS)
-	@if python3 scripts/netlist_bist.py $(OUT)/5_place.odb --out $(OUT)/netlist_bist_fault --break-macro 5 > $(LOGS)/check_bist_fault.log 2>&1; then \
+	@if python3 scripts/netlist_bist.py $(PLACED_DB) --out $(OUT)/netlist_bist_fault --break-macro 5 > $(LOGS)/check_bist_fault.log 2>&1; then \
 	  echo "check-bist-fault: the broken SRAM was not caught"; exit 1; \
 	else \
 	  grep "FAIL macro 5:" $(LOGS)/check_bist_fault.log && echo "check-bist-fault: broken SRAM caught"; \
@@ -355,12 +360,12 @@ check-bist-fault: $(OUT)/5_place.odb
 
 # Read pipeline depth, five core clock cycles from read issue to the gearbox
 check-pipeline:
-	python3 scripts/pipeline_depth.py --out $(OUT)/pipeline_depth
+	python3 scripts/pipeline_depth.py --design $(DESIGN) --out $(OUT)/pipeline_depth
 
 # The same check must fail with one more register on the read address
 check-pipeline-fault:
 	@mkdir -p $(LOGS)
-	@if python3 scripts/pipeline_depth.py --fault --out $(OUT)/pipeline_depth_fault > $(LOGS)/pipeline_depth_fault.log 2>&1; then \
+	@if python3 scripts/pipeline_depth.py --design $(DESIGN) --fault --out $(OUT)/pipeline_depth_fault > $(LOGS)/pipeline_depth_fault.log 2>&1; then \
 	  echo "check-pipeline-fault: the extra address register was not caught"; exit 1; \
 	else \
 	  grep "^pipeline_depth: FAIL" $(LOGS)/pipeline_depth_fault.log; echo "check-pipeline-fault: extra address register caught"; \
@@ -368,12 +373,12 @@ check-pipeline-fault:
 
 # Four-state reset check of the RTL in Icarus
 xcheck:
-	python3 scripts/xcheck.py
+	python3 scripts/xcheck.py --design $(DESIGN) --out $(OUT)/xcheck
 
 # The same check must fail when it looks before reset
 xcheck-fault:
 	@mkdir -p $(LOGS)
-	@if python3 scripts/xcheck.py --check-before-reset > $(LOGS)/xcheck_fault.log 2>&1; then \
+	@if python3 scripts/xcheck.py --design $(DESIGN) --out $(OUT)/xcheck_fault --check-before-reset > $(LOGS)/xcheck_fault.log 2>&1; then \
 	  echo "xcheck-fault: unknown outputs before reset were not caught"; exit 1; \
 	else \
 	  tail -2 $(LOGS)/xcheck_fault.log; echo "xcheck-fault: unknown outputs caught"; \
@@ -445,13 +450,22 @@ LAYOUT_CHECKS := check-floorplan check-clocks check-trunks check-clocks-fault ch
   check-bist-final check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault \
   check-antenna-strict check-antenna-strict-fault
 SUPPLY_CHECKS := check-em ir-map check-em-fault
+# ECO 1 is built on the final database beside that sign-off, and its own sign-off and checks run
+# once both are done (eco1-signoff).
 signoff: $(OUT)/final.gds $(OUT)/views/homux_fast.lib
 	@status=0; \
+	$(MAKE) eco1-gds eco1-views > $(LOGS)/eco1_build.log 2>&1 & eco=$$!; \
 	$(MAKE) -k $(LAYOUT_CHECKS) > $(LOGS)/layout_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(LOGS)/layout_checks.log; \
 	$(MAKE) -k $(SUPPLY_CHECKS) || status=1; \
+	if wait $$eco; then \
+	  grep -E "^eco1|WNS" $(LOGS)/eco1_build.log; \
+	  $(MAKE) eco1-signoff || status=1; \
+	else \
+	  tail -30 $(LOGS)/eco1_build.log; echo "signoff: the ECO 1 build failed, so its sign-off did not run"; status=1; \
+	fi; \
 	exit $$status
 
 signoff-ci:
@@ -460,9 +474,9 @@ signoff-ci:
 test:
 	python3 -m pytest -q tests
 
-# The bench and mutants run beside the flow, since neither needs the other
+# The bench and mutants of release 1.1 and of ECO 1 run beside the flow, since none needs another
 ci:
-	$(MAKE) -j2 signoff-ci place
+	$(MAKE) -j3 signoff-ci eco1-signoff-ci place
 	$(MAKE) check-constraints early check-floorplan check-floorplan-fault check-scan check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault test
 
 clean:
@@ -481,6 +495,10 @@ $(ECO1_SRC)/design.json: eco/eco1.patch eco/copy_design.py design.json $(wildcar
 	cp -r tests/cases $(ECO1_SRC)/tests/
 	patch -p1 -d $(ECO1_SRC) --forward --no-backup-if-mismatch < eco/eco1.patch
 	python3 eco/copy_design.py design.json $(ECO1_SRC) --bench-config $(ECO1_BENCH_CONFIG)
+
+# The bench, coverage and mutants of the patched copy, against ECO 1's locked limits, for CI
+eco1-signoff-ci: $(ECO1_SRC)/design.json
+	signoff run signoff/homux_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_ci
 
 # ECO 1 layout: the patched RTL synthesized with the flow's script, its changed logic brought into
 # release 1.1's final database, routed, and written out with the flow's final and GDS steps
@@ -573,14 +591,46 @@ $(ECO1)/final.gds: $(ECO1)/final.odb
 	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ \
 	  $(ECO1)/front_fill.gds > $(ECO1)/logs/10_4_metal_fill.log 2>&1
 
-# Scan shift through every chain, the new flops' chain included, and memory BIST on the ECO's netlist
-eco1-checks: $(ECO1)/final.odb
-	python3 scripts/scan_shift.py $(ECO1)/final.odb $(ECO1)/reports/scan_chains.txt --out $(ECO1)/scan
-	python3 scripts/netlist_bist.py $(ECO1)/final.odb --out $(ECO1)/netlist_bist
+# The project's own checks on the ECO's final database, GDS, netlist, patched RTL and supply
+# analysis: the flow's check targets, each with its fault case, run with OUT on build/eco1. The -o
+# flags stop make from remaking the ECO's database and GDS by the flow's own rules, which name the
+# same files once OUT is build/eco1, so make warns that one recipe overrides the other.
+ECO1_SIGNOFF_IR := build/signoff/homux_eco1/ir
+ECO1_OWN_CHECKS := check-clocks check-trunks check-clocks-fault check-floorplan check-pinout check-pinout-fault \
+  check-scan-final check-scan-fault check-bist-final check-bist-fault check-pipeline check-pipeline-fault \
+  xcheck xcheck-fault check-antenna-strict
+ECO1_SUPPLY_CHECKS := check-em ir-map check-em-fault
+ECO1_MAKE = $(MAKE) -o $(ECO1)/final.odb -o $(ECO1)/final.gds OUT=$(ECO1) PLACED_DB=$(ECO1)/final.odb \
+  DESIGN=$(ECO1_SRC)/design.json SIGNOFF_IR=$(ECO1_SIGNOFF_IR)
+.PHONY: eco1-own-checks eco1-supply-checks eco1-views eco1-manifest eco1-port-timing
+eco1-own-checks: $(ECO1)/final.gds
+	$(ECO1_MAKE) -k $(ECO1_OWN_CHECKS)
 
-# The ECO's sign-off and its own checks. Each runs, and the target fails if either failed.
+eco1-supply-checks:
+	$(ECO1_MAKE) -k $(ECO1_SUPPLY_CHECKS)
+
+# Scan shift through every chain, the new flops' chain included, and memory BIST on the ECO's
+# netlist, as the two final-netlist checks of eco1-own-checks
+eco1-checks: $(ECO1)/final.odb
+	$(ECO1_MAKE) -k check-scan-final check-bist-final
+
+# Hand-off views, port margins and the manifest of the ECO's database, by the flow's targets
+eco1-views: $(ECO1)/final.odb
+	$(ECO1_MAKE) views
+
+eco1-port-timing: $(ECO1)/final.odb
+	$(ECO1_MAKE) port-timing
+
+eco1-manifest: $(ECO1)/final.gds eco1-views
+	$(ECO1_MAKE) manifest
+
+# The ECO's sign-off with its figures recorded, then its own checks. Each runs, and the target
+# fails if any failed.
 eco1-signoff: $(ECO1)/final.gds
 	@status=0; \
-	signoff run signoff/homux_eco1.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k eco1-checks || status=1; \
+	$(MAKE) -k eco1-own-checks > $(ECO1)/logs/own_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/homux_eco1.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	wait $$checks || status=1; \
+	cat $(ECO1)/logs/own_checks.log; \
+	$(MAKE) -k eco1-supply-checks || status=1; \
 	exit $$status

@@ -151,19 +151,35 @@ frozen flow stays as it is, and the ECO's files go to build/eco1/:
    * - ``make eco1-layout``
      - eco1_layout.py changes the start database, and eco1_grt.tcl routes its nets globally.
    * - ``make eco1-route``
-     - flow/eco_route.tcl: detailed routing, antennas and fill cells.
+     - eco1_route.tcl: detailed routing of at most 30 iterations, then up to three reroutes of
+       the nets left in violation, into eco1_droute.odb. eco1_antenna.tcl then takes out the fill
+       cells, repairs antennas with diodes and routes again, up to three rounds, and fills the
+       rows, into eco1.odb. With the start's fill cells in the rows, repair_antennas stopped with
+       a segmentation fault (runs/eco1_layout_r46.rst).
    * - ``make eco1-repair``
      - Extraction, then the flow's timed repair round (flow/eco.tcl as its second round, which
-       repairs only what fails) in the ``func`` and ``shift`` modes, and flow/eco_route.tcl on
-       the nets that it touched. A repair before the detailed route stopped on the incremental
-       global route with GRT-0183, on a net that had guides but no wires.
+       repairs only what fails) in the ``func`` and ``shift`` modes, and eco1_route.tcl and
+       eco1_antenna.tcl on the nets that it touched. A repair before the detailed route stopped
+       on the incremental global route with GRT-0183, on a net that had guides but no wires.
    * - ``make eco1-final``, ``eco1-gds``
      - flow/final.tcl and the flow's timing, then the GDS steps of ``make gds``, on build/eco1.
-   * - ``make eco1-checks``
-     - The scan shift through every chain and the memory BIST on the ECO's netlist.
+   * - ``make eco1-views``, ``eco1-port-timing``, ``eco1-manifest``
+     - The flow's hand-off views, port margins and manifest, on build/eco1.
+   * - ``make eco1-own-checks``, ``eco1-supply-checks``
+     - The project's own checks on the ECO: clock insertion, trunks, floorplan, pinout, scan
+       shift and memory BIST on its netlist, read pipeline depth and the four-state reset check
+       on the patched RTL, the strict antenna deck on its GDS, and supply EM and the IR map from
+       its sign-off run, each with its fault case. They are the flow's targets run with ``OUT``
+       on build/eco1.
    * - ``make eco1-signoff``
-     - signoff/homux_eco1.toml, then ``eco1-checks``. ``make signoff`` does not run it yet,
-       because the ECO's detailed route has not converged (runs/eco1_layout_dev.rst).
+     - signoff/homux_eco1.toml with ``--record``, with ``eco1-own-checks`` beside it and
+       ``eco1-supply-checks`` after it.
+   * - ``make eco1-signoff-ci``
+     - The bench, coverage and mutants of the patched copy against the ECO's locked limits;
+       ``make ci`` runs it.
+
+``make signoff`` builds the ECO's GDS and views beside the sign-off of release 1.1's database,
+and runs ``eco1-signoff`` once both are done.
 
 eco1_layout.py finds the changed logic by proof, not by name. Synthesis of the patched RTL maps
 unchanged logic another way in many places, so the script puts both netlists into one network
