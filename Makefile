@@ -526,42 +526,42 @@ $(ECO1)/eco1_grt.odb: $(ECO1)/1_synth.v $(ECO1_START)/final.odb eco/eco1_layout.
 	@echo "eco1-layout: global route"
 	OUT=$(ECO1) SOURCE_DB=eco1_edit.odb TARGET_DB=eco1_grt.odb $(OPENROAD) -log $(ECO1)/logs/eco1_grt.log eco/eco1_grt.tcl > /dev/null
 
-# Detailed routing of the changed nets, with a reroute of any left in violation, antennas and fill
-# cells
-eco1-route: $(ECO1)/eco1.odb
+# Detailed routing of the changed nets, with a reroute of any left in violation
+eco1-route: $(ECO1)/eco1_droute.odb
 $(ECO1)/eco1_droute.odb: $(ECO1)/eco1_grt.odb eco/eco1_route.tcl
 	@echo "eco1-route: detailed routing"
 	OUT=$(ECO1) STAGE=eco1 SOURCE_DB=eco1_grt.odb $(OPENROAD_ROUTE) -log $(ECO1)/logs/eco1_route.log eco/eco1_route.tcl > /dev/null
 	@grep -E "^eco1_route:" $(ECO1)/logs/eco1_route.log || true
 	@grep -E "DRT-0199" $(ECO1)/logs/eco1_route.log | tail -1
 
-$(ECO1)/eco1.odb: $(ECO1)/eco1_droute.odb eco/eco1_antenna.tcl
-	@echo "eco1-route: antennas and fill cells"
-	OUT=$(ECO1) STAGE=eco1 $(OPENROAD_ROUTE) -log $(ECO1)/logs/eco1_antenna.log eco/eco1_antenna.tcl > /dev/null
-	@grep -E "DRT-0199|ANT-0002" $(ECO1)/logs/eco1_antenna.log | tail -3
-
 # Setup and hold repair on the extracted wires of the routed change, by the flow's timed repair
-# round (its second, which repairs only what fails), in each mode, and a reroute of what it
-# touched. Repair before the detailed route, on placement estimates or incremental global
-# routes of nets that had guides but no wires, stopped with GRT-0183 on r43's database.
+# round (its second, which repairs only what fails), in each mode; diodes at the gates in antenna
+# violation; one detailed route of the nets that both touched; then antenna rounds and fill cells.
+# Repair before the detailed route, on placement estimates or incremental global routes of nets
+# that had guides but no wires, stopped with GRT-0183 on r43's database. The antenna round's
+# reroute took over an hour on its own on r46's database, so it shares the repair's route.
 eco1-repair: $(ECO1)/eco1_eco.odb
-$(ECO1)/eco1_eco.odb: $(ECO1)/eco1.odb flow/eco.tcl flow/extract.tcl eco/eco1_route.tcl eco/eco1_antenna.tcl
+$(ECO1)/eco1_eco.odb: $(ECO1)/eco1_droute.odb flow/eco.tcl flow/extract.tcl eco/eco1_route.tcl eco/eco1_antenna.tcl
 	@echo "eco1-repair: extraction"
-	OUT=$(ECO1) SOURCE_DB=eco1.odb SPEF=eco1.spef $(OPENROAD) -log $(ECO1)/logs/eco1_extract.log flow/extract.tcl > /dev/null
+	OUT=$(ECO1) SOURCE_DB=eco1_droute.odb SPEF=eco1.spef $(OPENROAD) -log $(ECO1)/logs/eco1_extract.log flow/extract.tcl > /dev/null
 	@echo "eco1-repair: func repair"
-	OUT=$(ECO1) ROUND=2 REPAIR=hold STAGE=eco1_eco MODE=func SOURCE_DB=eco1.odb SPEF=eco1.spef \
+	OUT=$(ECO1) ROUND=2 REPAIR=hold STAGE=eco1_eco MODE=func SOURCE_DB=eco1_droute.odb SPEF=eco1.spef \
 	  $(OPENROAD) -log $(ECO1)/logs/eco1_eco_func.log flow/eco.tcl > /dev/null
 	@head -6 $(ECO1)/reports/eco1_eco_func_before_timing.txt
 	@echo "eco1-repair: shift hold repair"
 	OUT=$(ECO1) ROUND=2 REPAIR=hold STAGE=eco1_eco MODE=shift SOURCE_DB=eco1_eco_func.odb SPEF=eco1.spef \
 	  $(OPENROAD) -log $(ECO1)/logs/eco1_eco_shift.log flow/eco.tcl > /dev/null
+	@echo "eco1-repair: antenna diodes"
+	OUT=$(ECO1) STAGE=eco1_eco DIODES_ONLY=1 SOURCE_DB=eco1_eco_shift.odb TARGET_DB=eco1_eco_diodes.odb \
+	  $(OPENROAD) -log $(ECO1)/logs/eco1_eco_diodes.log eco/eco1_antenna.tcl > /dev/null
+	@grep -E "^eco1_antenna:" $(ECO1)/logs/eco1_eco_diodes.log
 	@echo "eco1-repair: routing"
-	OUT=$(ECO1) STAGE=eco1_eco SOURCE_DB=eco1_eco_shift.odb $(OPENROAD_ROUTE) -log $(ECO1)/logs/eco1_eco_route.log eco/eco1_route.tcl > /dev/null
+	OUT=$(ECO1) STAGE=eco1_eco SOURCE_DB=eco1_eco_diodes.odb $(OPENROAD_ROUTE) -log $(ECO1)/logs/eco1_eco_route.log eco/eco1_route.tcl > /dev/null
 	@grep -E "^eco1_route:" $(ECO1)/logs/eco1_eco_route.log || true
 	@grep -E "DRT-0199" $(ECO1)/logs/eco1_eco_route.log | tail -1
 	@echo "eco1-repair: antennas and fill cells"
 	OUT=$(ECO1) STAGE=eco1_eco $(OPENROAD_ROUTE) -log $(ECO1)/logs/eco1_eco_antenna.log eco/eco1_antenna.tcl > /dev/null
-	@grep -E "DRT-0199|ANT-0002" $(ECO1)/logs/eco1_eco_antenna.log | tail -3
+	@grep -E "^eco1_antenna:|DRT-0199|ANT-0002" $(ECO1)/logs/eco1_eco_antenna.log | tail -3
 
 # Final database, netlist, DEF and parasitics, and routed timing, by the flow's scripts
 eco1-final: $(ECO1)/final.odb

@@ -152,15 +152,17 @@ frozen flow stays as it is, and the ECO's files go to build/eco1/:
      - eco1_layout.py changes the start database, and eco1_grt.tcl routes its nets globally.
    * - ``make eco1-route``
      - eco1_route.tcl: detailed routing of at most 30 iterations, then up to three reroutes of
-       the nets left in violation, into eco1_droute.odb. eco1_antenna.tcl then takes out the fill
-       cells, repairs antennas with diodes and routes again, up to three rounds, and fills the
-       rows, into eco1.odb. With the start's fill cells in the rows, repair_antennas stopped with
-       a segmentation fault (runs/eco1_layout_r46.rst).
+       the nets left in violation, into eco1_droute.odb.
    * - ``make eco1-repair``
      - Extraction, then the flow's timed repair round (flow/eco.tcl as its second round, which
-       repairs only what fails) in the ``func`` and ``shift`` modes, and eco1_route.tcl and
-       eco1_antenna.tcl on the nets that it touched. A repair before the detailed route stopped
-       on the incremental global route with GRT-0183, on a net that had guides but no wires.
+       repairs only what fails) in the ``func`` and ``shift`` modes. eco1_antenna.tcl with
+       ``DIODES_ONLY`` then puts a diode at each gate in antenna violation and routes its net
+       globally, and eco1_route.tcl routes the repaired nets and the diodes' nets in one detailed
+       route. eco1_antenna.tcl last repairs any antenna left, up to three rounds, and fills the
+       rows, into eco1_eco.odb. A repair before the detailed route stopped on the incremental
+       global route with GRT-0183, on a net that had guides but no wires. The global router's
+       repair_antennas stopped with a segmentation fault on the changed database, so the script
+       places the diodes itself (runs/eco1_layout_r46.rst).
    * - ``make eco1-final``, ``eco1-gds``
      - flow/final.tcl and the flow's timing, then the GDS steps of ``make gds``, on build/eco1.
    * - ``make eco1-views``, ``eco1-port-timing``, ``eco1-manifest``
