@@ -180,8 +180,10 @@ frozen flow stays as it is, and the ECO's files go to build/eco1/:
      - The bench, coverage and mutants of the patched copy against the ECO's locked limits;
        ``make ci`` runs it.
 
-``make signoff`` builds the ECO's GDS and views beside the sign-off of release 1.1's database,
-and runs ``eco1-signoff`` once both are done.
+``make signoff SIGNOFF_ECO1=1`` builds the ECO's GDS and views beside the sign-off of release
+1.1's database, and runs ``eco1-signoff`` once both are done. It is not the default yet: on r46's
+database the routed change left core_clk at -22.463 ns, and the timing repair stopped with
+RSZ-0074 (runs/eco1_layout_r46.rst).
 
 eco1_layout.py finds the changed logic by proof, not by name. Synthesis of the patched RTL maps
 unchanged logic another way in many places, so the script puts both netlists into one network

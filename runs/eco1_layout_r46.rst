@@ -39,7 +39,70 @@ ROUTE_THREADS=6 eco1-final`` with ``ECO1_START`` naming r46's build:
   29,259, 8,152, 7,622, 1,293, 796, 502, 314, 241, 192, 134, 100, 56, 56, 10, 9, 9 and then 0
   violations in the 16th iteration, so no reroute pass was needed.
 
-At the time of this record the antenna rounds of that step were running. ``make eco1-repair``
-(the flow's timed repair round on the extracted wires, then a reroute), the final stage, the
-GDS, ``make eco1-checks`` and ``make eco1-signoff`` had not run on either trial. The change still
-adds about 4,050 gates, against the ECO configuration's goal of at most 4,500.
+The step then stopped in its antenna rounds with a segmentation fault in repair_antennas
+(``grt::RepairAntennas::setDiodeLoc``, in ``odb::dbInst::getBBox``), 11 seconds after the route,
+and since the route and the antennas ran in one session no routed database was written.
+
+Second session on r46's database (trial eco_t3)
+-----------------------------------------------
+
+The same clone and layout database, with eco/eco1_route.tcl writing eco1_droute.odb before the
+antennas and eco/eco1_antenna.tcl repairing them in a session of its own, ``ROUTE_THREADS=12``:
+
+- The detailed route repeated eco_t2's sequence of violation counts exactly, from 29,259 to 0 in
+  the 16th iteration, 15:18 to 17:05 (1 h 47 min at 12 threads, about as long as at 6).
+- repair_antennas stopped with the same segmentation fault with the fill cells taken out first.
+- check_antennas on eco1_droute.odb: 61 net and 62 pin violations, 37 of them on the ECO's new
+  nets or at its new gates and the rest on start nets whose wires the layout step took off.
+- eco/eco1_antenna.tcl then placed the diodes itself, 62 of them, legalized with every other cell
+  locked, and routed the 61 nets again. The detailed route went 2,408, 1,069, 872, 692, 597, 581,
+  477, 273, 99, 99, 42, 37 and 37 violations, about 5 to 7 minutes an iteration, so the antenna
+  reroute costs over an hour on its own.
+- A scratch trial kept the 61 nets' wires and left the router to join the diodes: it routed to 16
+  violations in four iterations with all 61 net violations still there. The nets are routed
+  again.
+
+So the make flow now repairs timing on eco1_droute.odb and places the diodes on the repaired
+database, and one detailed route takes both the repaired nets and the diodes' nets.
+
+Timing of the routed change
+---------------------------
+
+The repair steps of ``make eco1-repair`` were tried by hand in a scratch folder on eco_t3's
+eco1_droute.odb, at 3 threads:
+
+- Extraction ran. flow/eco.tcl's timing before repair, ``func`` mode, slow and fast corners:
+
+  .. code-block:: text
+
+     core_clk  WNS  -22.463 ns  TNS -22377.083 ns  failing 2236
+     add_clk   WNS    0.000 ns  TNS      0.000 ns  failing 0
+     tx_clk    WNS    0.000 ns  TNS      0.000 ns  failing 0
+     line_clk  WNS   -0.772 ns  TNS    -17.945 ns  failing 33
+     hold slow WNS    0.000 ns  failing 0
+     hold fast WNS   -2.432 ns  failing 33
+
+  The line_clk rows are the line outputs, which the flow judges in one-corner sessions; r46's
+  last repair round read -0.757 ns and -2.428 ns there too. The core_clk figure is the ECO's.
+  Its worst path, from ``u_core.u_frame_gen.j[0]_reg`` to the clock gate of lane 1's read
+  pointer 15, passes 13 of the ECO's gates, each of them 0.2 to 3.2 ns.
+- The cause: the patched netlist comes from synthesis without the flow's buffering, and the
+  layout script places each new gate at the mean of the pins that it joins. Of the 4,050 nets
+  that the ECO's gates drive, the median spans 69 um, but 21 span over 500 um, and the longest
+  are X1 gates with 12 to 26 loads over 600 to 821 um (from a scratch script over the
+  database's pins).
+- The repair round then stopped before its first change:
+
+  .. code-block:: text
+
+     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place17426/X' and net
+     'net17426' at grid (1198800, 997200): found route to 3 pins, expected 4
+
+  A whole global route before it (eco/eco1_grt.tcl on the routed database) took 10 seconds,
+  since it routes only nets without wires, and the repair stopped in the same place. Why that
+  net's guides miss a pin was not found.
+
+So ECO 1 does not meet timing as it is laid out, and its repair does not run. The layout step
+needs the flow's buffering and sizing of the new logic before the detailed route, on nets with
+correct guides, and the change itself is larger than the fix needs, since whole cones of the
+head registers are copied.

@@ -23,9 +23,12 @@ Open items:
 
 - ECO 1 (release 1.2), a stopped `tx_clk` that ends in a re-centre: its specification, model,
   review (cases 37 to 41 of the HOMUX Design Review), RTL and bench patch, layout script and
-  sign-off configuration are in. On release 1.1's database the change (about 4,050 gates) routed
-  to 0 violations; its timing repair, final database, GDS and sign-off have not run
-  (runs/eco1_layout_r46.rst), and `make signoff` leaves it out.
+  sign-off configuration are in, and `make signoff SIGNOFF_ECO1=1` runs the ECO's build and
+  sign-off. On release 1.1's database the change (about 4,050 gates) routed to 0 violations and
+  took 62 antenna diodes, but it leaves core_clk at -22.463 ns on 2,236 endpoints: its gates
+  are unbuffered, and some drive 12 to 26 loads over 600 to 821 um. The flow's timing repair
+  stopped on it with RSZ-0074, so the final database, GDS and sign-off of the ECO have not run,
+  and v1.2 is not tagged (runs/eco1_layout_r46.rst).
 - An add reset in traffic can send old bytes as data (case 37 of the HOMUX Design Review, found
   while writing ECO 1). It is in release 1.1's RTL, and no fix has been made.
 - The bench's runs took 69 s in r46 against sign-off's 40 s aim (runs/bench_time.rst).
@@ -74,15 +77,15 @@ slow and fast corners, as the sign-off does.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, coverage and mutants beside the flow through placement, then the constraint, floorplan and early sign-off checks, the scan shift and memory BIST simulations of the placed netlist, the read pipeline depth check, the four-state reset check (each with its fault case) and the model tests. CI runs it through `.ci/run`. |
+| `make ci` | The test command: the bench, coverage and mutants of release 1.1 and of ECO 1's patched copy beside the flow through placement, then the constraint, floorplan and early sign-off checks, the scan shift and memory BIST simulations of the placed netlist, the read pipeline depth check, the four-state reset check (each with its fault case) and the model tests. CI runs it through `.ci/run`. |
 | `make` | Synthesis, floorplan with pads and macros, scan flops, power grid, placement and scan stitching into `build/flow/`. |
 | `make cts grt route eco final gds` | Clock trees, global routing (which also reports slew, capacitance and fanout violators, the clock-pin slew at the typical corner and the insertion on its parasitics), detailed routing with the clock trunks held to their pads' Metal2 pins, three rounds of post-route repair and a fourth for hold alone (or two timed rounds with `ECO_ROUNDS=2`, runs/r39_eco_reroute.rst), each strengthening the clock nets over 130 ps at the typical corner and repairing drivers over their capacitance limit, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
 | `make views` | Hand-off views in `build/flow/views/`: abstract LEF, a Liberty timing model and the SPEF of each corner (slow, typical, fast), the netlist, and the SDC of each mode. `make manifest` lists the GDS and the views with their sizes and checksums. |
-| `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) with the project's layout checks beside it and its supply checks after it, and fails if any of them failed.  |
+| `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) with the project's layout checks beside it and its supply checks after it, and fails if any of them failed. With `SIGNOFF_ECO1=1` it also builds ECO 1 beside that sign-off and then runs `make eco1-signoff`; that is not the default while the ECO's timing repair does not run. |
 | `make check-clocks`, `check-trunks`, `check-scan-final`, `check-bist-final`, `check-em`, `ir-map`, `check-antenna-strict` | The own checks on the routed design, the sign-off run's current and voltage files, and the GDS (the kit's antenna deck without credit for a diode off the gate's own connection); each has a `-fault` target or case that must fail. |
 | `make pinout`, `check-pinout`, `port-timing` | The pinout table (HOMUX Pinout) from the pad table, its check against the routed database (with `check-pinout-fault`), and the setup and hold margins of the add, line and SPI buses at their pads. |
 | `signoff run signoff/homux.toml` | The sign-off. Only SIGNOFF PASS is signed off. `-D flow=NAME` judges a copy kept under `build/NAME`. |
-| `make eco1-src`, `eco1-layout` to `eco1-signoff` | ECO 1 for release 1.2: its RTL and bench patch (eco/) applied to a copy in `build/eco1/src`, and its layout change on release 1.1's final database (eco/README.rst). |
+| `make eco1-src`, `eco1-layout` to `eco1-signoff` | ECO 1 for release 1.2: its RTL and bench patch (eco/) applied to a copy in `build/eco1/src`, its layout change on release 1.1's final database, and its sign-off (signoff/homux_eco1.toml) with the project's own checks run on its database (`eco1-own-checks`, `eco1-supply-checks`); eco/README.rst lists the targets. |
 | `python3 -m pytest -q tests` | The reference model's tests. |
 
 Each flow stage saves a database in `build/flow/` and reruns only when the content of its
