@@ -99,10 +99,33 @@ eco1_droute.odb, at 3 threads:
      'net17426' at grid (1198800, 997200): found route to 3 pins, expected 4
 
   A whole global route before it (eco/eco1_grt.tcl on the routed database) took 10 seconds,
-  since it routes only nets without wires, and the repair stopped in the same place. Why that
-  net's guides miss a pin was not found.
+  since it routes only nets without wires, and the repair stopped in the same place.
+- net17426 is not one of the ECO's nets: a placement buffer's net of the start with five pins,
+  27 guides and its wires (a scratch script over eco1_droute.odb), that eco1_changes.txt does
+  not name. So release 1.1's own database has guides that miss a pin, which the flow's default
+  repair rounds never meet, because they time on extracted parasitics and do not build trees
+  from the global routes. The timed round of ``ECO_ROUNDS=2``, which ``make eco1-repair`` uses,
+  does, so it cannot run on release 1.1's database as it stands.
+
+- A scratch script then tried the resizer on the ECO alone, on eco1_droute.odb with the extracted
+  parasitics read over placement estimates:
+
+  - With every start cell set dont_touch, repair_design stopped with RSZ-3006 on
+    eco1_net_4030, whose load ``u_core.u_ptr_gen.g_head[11].pointer_q[1]_reg/D`` it could not
+    buffer.
+  - With nothing held, repair_design found 86 slew, 247 fanout and 28 capacitance violations and
+    inserted 506 buffers on 334 nets, which took core_clk from -22.463 to -17.766 ns.
+    repair_timing then took it to -4.300 ns with 617 endpoints still failing (TNS -303 ns),
+    worst at ``u_core.g_lane[0].u_es_lane.read_flag[0]_reg/D``. Together they added 695 cells
+    and changed the master of 481, the ECO's and the start's together; the script did not tell
+    them apart. The result was not legalized, routed or written.
+
+  So the change would need about 4,750 new cells against the ECO configuration's goal of at most
+  4,500, and it still fails setup by 4.3 ns on placement estimates.
 
 So ECO 1 does not meet timing as it is laid out, and its repair does not run. The layout step
 needs the flow's buffering and sizing of the new logic before the detailed route, on nets with
 correct guides, and the change itself is larger than the fix needs, since whole cones of the
-head registers are copied.
+head registers are copied. The next step is a smaller change: the 48 seven-bit comparators of
+``fill_over`` at the lanes and the OR into each head's restart, wired onto the start's own nets,
+in place of the resynthesized cones.

@@ -28,7 +28,8 @@ Open items:
   took 62 antenna diodes, but it leaves core_clk at -22.463 ns on 2,236 endpoints: its gates
   are unbuffered, and some drive 12 to 26 loads over 600 to 821 um. The flow's timing repair
   stopped on it with RSZ-0074, so the final database, GDS and sign-off of the ECO have not run,
-  and v1.2 is not tagged (runs/eco1_layout_r46.rst).
+  and v1.2 is not tagged. In a scratch trial the resizer alone reached -4.300 ns with 695 more
+  cells, over the ECO's goal of 4,500 added in all (runs/eco1_layout_r46.rst).
 - An add reset in traffic can send old bytes as data (case 37 of the HOMUX Design Review, found
   while writing ECO 1). It is in release 1.1's RTL, and no fix has been made.
 - The bench's runs took 69 s in r46 against sign-off's 40 s aim (runs/bench_time.rst).
