@@ -58,6 +58,12 @@ antennas and eco/eco1_antenna.tcl repairing them in a session of its own, ``ROUT
   locked, and routed the 61 nets again. The detailed route went 2,408, 1,069, 872, 692, 597, 581,
   477, 273, 99, 99, 42, 37 and 37 violations, about 5 to 7 minutes an iteration, so the antenna
   reroute costs over an hour on its own.
+- That step ended at 20:09, 2 h 27 min after it began: 30 iterations (2,408, 1,069, 872, 692,
+  597, 581, 477, 273, 99, 99, 42, 37, 37, 14, 14, 14, 8, 8, 7, 7, 7, 7, 7, 7, 6, 6, 3, 3, 2 and
+  2 violations), then check_antennas found 0 net violations, and eco1.odb was written. Its last
+  router report (eco1_route_drc_1.rpt) holds 2 shorts to VSS near (1,502, 1,088) um, one of
+  eco1_net_202 on Metal2 and one of ``u_core.fill_low[1]`` on Metal4, so that database is not
+  clean; the script does not yet stop on a router report with violations left.
 - A scratch trial kept the 61 nets' wires and left the router to join the diodes: it routed to 16
   violations in four iterations with all 61 net violations still there. The nets are routed
   again.
