@@ -26,7 +26,7 @@ SIGNOFF_CONFIG := signoff/homux.toml
 SIGNOFF_JOBS := 12
 
 # The database that the floorplan, scan and BIST checks read, and the design description that the
-# pipeline and reset checks read. ECO 1's checks set them to its own (eco1-own-checks).
+# pipeline and reset checks read.
 PLACED_DB := $(OUT)/5_place.odb
 DESIGN := design.json
 
@@ -34,7 +34,7 @@ DESIGN := design.json
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff signoff-ci eco1-signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault \
+  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault \
   pinout check-pinout check-pinout-fault manifest port-timing
 
 all: place
@@ -450,26 +450,13 @@ LAYOUT_CHECKS := check-floorplan check-clocks check-trunks check-clocks-fault ch
   check-bist-final check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault \
   check-antenna-strict check-antenna-strict-fault
 SUPPLY_CHECKS := check-em ir-map check-em-fault
-# With SIGNOFF_ECO1=1, ECO 1 is built on the final database beside that sign-off, and its own
-# sign-off and checks run once both are done (eco1-signoff). It is not the default, because the
-# ECO's timing repair does not yet run (runs/eco1_layout_r46.rst).
-SIGNOFF_ECO1 := 0
 signoff: $(OUT)/final.gds $(OUT)/views/homux_fast.lib
 	@status=0; \
-	if [ "$(SIGNOFF_ECO1)" = 1 ]; then $(MAKE) eco1-gds eco1-views > $(LOGS)/eco1_build.log 2>&1 & eco=$$!; fi; \
 	$(MAKE) -k $(LAYOUT_CHECKS) > $(LOGS)/layout_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(LOGS)/layout_checks.log; \
 	$(MAKE) -k $(SUPPLY_CHECKS) || status=1; \
-	if [ "$(SIGNOFF_ECO1)" = 1 ]; then \
-	  if wait $$eco; then \
-	    grep -E "^eco1|WNS" $(LOGS)/eco1_build.log; \
-	    $(MAKE) eco1-signoff || status=1; \
-	  else \
-	    tail -30 $(LOGS)/eco1_build.log; echo "signoff: the ECO 1 build failed, so its sign-off did not run"; status=1; \
-	  fi; \
-	fi; \
 	exit $$status
 
 signoff-ci:
@@ -478,163 +465,10 @@ signoff-ci:
 test:
 	python3 -m pytest -q tests
 
-# The bench and mutants of release 1.1 and of ECO 1 run beside the flow, since none needs another
+# The bench and mutants run beside the flow, since neither needs the other
 ci:
-	$(MAKE) -j3 signoff-ci eco1-signoff-ci place
+	$(MAKE) -j2 signoff-ci place
 	$(MAKE) check-constraints early check-floorplan check-floorplan-fault check-scan check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault test
 
 clean:
 	rm -rf $(OUT)
-
-# ECO 1: its patch applied to a copy of the RTL, bench and bench data (eco/README.rst)
-ECO1_SRC := build/eco1/src
-ECO1_BENCH_CONFIG := build/eco1/homux_eco1_bench.toml
-.PHONY: eco1-src
-eco1-src: $(ECO1_SRC)/design.json
-
-$(ECO1_SRC)/design.json: eco/eco1.patch eco/copy_design.py design.json $(wildcard rtl/*.sv tb/*.sv tests/cases/*)
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)/tests
-	cp -r rtl tb $(ECO1_SRC)/
-	cp -r tests/cases $(ECO1_SRC)/tests/
-	patch -p1 -d $(ECO1_SRC) --forward --no-backup-if-mismatch < eco/eco1.patch
-	python3 eco/copy_design.py design.json $(ECO1_SRC) --bench-config $(ECO1_BENCH_CONFIG)
-
-# The bench, coverage and mutants of the patched copy, against ECO 1's locked limits, for CI
-eco1-signoff-ci: $(ECO1_SRC)/design.json
-	signoff run signoff/homux_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_ci
-
-# ECO 1 layout: the patched RTL synthesized with the flow's script, its changed logic brought into
-# release 1.1's final database, routed, and written out with the flow's final and GDS steps
-ECO1 := build/eco1
-ECO1_START := build/flow
-ECO1_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1_SRC)/design.json'))['files']))")
-ECO1_ENV := OUT=$(ECO1) START_DB=$(ECO1_START)/final.odb START_SYNTH=$(ECO1_START)/1_synth.v \
-  START_CHAINS=$(ECO1_START)/reports/scan_chains.txt START_SPEF=$(ECO1_START)/final.spef
-.PHONY: eco1-synth eco1-layout eco1-route eco1-repair eco1-final eco1-gds eco1-checks eco1-signoff
-
-eco1-synth: $(ECO1)/1_synth.v
-$(ECO1)/1_synth.v: $(ECO1_SRC)/design.json flow/synth.tcl flow/settings.tcl
-	@mkdir -p $(ECO1)/logs $(ECO1)/reports
-	@echo "eco1-synth: yosys on the patched copy"
-	OUT=$(ECO1) RTL_FILES="$(ECO1_RTL)" yosys -q -l $(ECO1)/logs/1_synth.log -c flow/synth.tcl
-	@python3 flow/count_cells.py $(ECO1)/reports/synth_stat.txt | tee $(ECO1)/reports/synth_cells.txt
-
-# The changed logic as new cells and nets on the start database, routed globally
-eco1-layout: $(ECO1)/eco1_grt.odb
-$(ECO1)/eco1_grt.odb: $(ECO1)/1_synth.v $(ECO1_START)/final.odb eco/eco1_layout.py eco/eco1_grt.tcl
-	@echo "eco1-layout: changed logic into $(ECO1_START)/final.odb"
-	$(ECO1_ENV) TARGET_DB=$(ECO1)/eco1_edit.odb $(OPENROAD_PYTHON) eco/eco1_layout.py > $(ECO1)/logs/eco1_layout.log 2>&1 \
-	  || (tail -20 $(ECO1)/logs/eco1_layout.log; false)
-	@grep "^eco1:" $(ECO1)/logs/eco1_layout.log
-	@echo "eco1-layout: global route"
-	OUT=$(ECO1) SOURCE_DB=eco1_edit.odb TARGET_DB=eco1_grt.odb $(OPENROAD) -log $(ECO1)/logs/eco1_grt.log eco/eco1_grt.tcl > /dev/null
-
-# Detailed routing of the changed nets, with a reroute of any left in violation
-eco1-route: $(ECO1)/eco1_droute.odb
-$(ECO1)/eco1_droute.odb: $(ECO1)/eco1_grt.odb eco/eco1_route.tcl
-	@echo "eco1-route: detailed routing"
-	OUT=$(ECO1) STAGE=eco1 SOURCE_DB=eco1_grt.odb $(OPENROAD_ROUTE) -log $(ECO1)/logs/eco1_route.log eco/eco1_route.tcl > /dev/null
-	@grep -E "^eco1_route:" $(ECO1)/logs/eco1_route.log || true
-	@grep -E "DRT-0199" $(ECO1)/logs/eco1_route.log | tail -1
-
-# Setup and hold repair on the extracted wires of the routed change, by the flow's timed repair
-# round (its second, which repairs only what fails), in each mode; diodes at the gates in antenna
-# violation; one detailed route of the nets that both touched; then antenna rounds and fill cells.
-# Repair before the detailed route, on placement estimates or incremental global routes of nets
-# that had guides but no wires, stopped with GRT-0183 on r43's database. The antenna round's
-# reroute took over an hour on its own on r46's database, so it shares the repair's route.
-eco1-repair: $(ECO1)/eco1_eco.odb
-$(ECO1)/eco1_eco.odb: $(ECO1)/eco1_droute.odb flow/eco.tcl flow/extract.tcl eco/eco1_route.tcl eco/eco1_antenna.tcl
-	@echo "eco1-repair: extraction"
-	OUT=$(ECO1) SOURCE_DB=eco1_droute.odb SPEF=eco1.spef $(OPENROAD) -log $(ECO1)/logs/eco1_extract.log flow/extract.tcl > /dev/null
-	@echo "eco1-repair: func repair"
-	OUT=$(ECO1) ROUND=2 REPAIR=hold STAGE=eco1_eco MODE=func SOURCE_DB=eco1_droute.odb SPEF=eco1.spef \
-	  $(OPENROAD) -log $(ECO1)/logs/eco1_eco_func.log flow/eco.tcl > /dev/null
-	@head -6 $(ECO1)/reports/eco1_eco_func_before_timing.txt
-	@echo "eco1-repair: shift hold repair"
-	OUT=$(ECO1) ROUND=2 REPAIR=hold STAGE=eco1_eco MODE=shift SOURCE_DB=eco1_eco_func.odb SPEF=eco1.spef \
-	  $(OPENROAD) -log $(ECO1)/logs/eco1_eco_shift.log flow/eco.tcl > /dev/null
-	@echo "eco1-repair: antenna diodes"
-	OUT=$(ECO1) STAGE=eco1_eco DIODES_ONLY=1 SOURCE_DB=eco1_eco_shift.odb TARGET_DB=eco1_eco_diodes.odb \
-	  $(OPENROAD) -log $(ECO1)/logs/eco1_eco_diodes.log eco/eco1_antenna.tcl > /dev/null
-	@grep -E "^eco1_antenna:" $(ECO1)/logs/eco1_eco_diodes.log
-	@echo "eco1-repair: routing"
-	OUT=$(ECO1) STAGE=eco1_eco SOURCE_DB=eco1_eco_diodes.odb $(OPENROAD_ROUTE) -log $(ECO1)/logs/eco1_eco_route.log eco/eco1_route.tcl > /dev/null
-	@grep -E "^eco1_route:" $(ECO1)/logs/eco1_eco_route.log || true
-	@grep -E "DRT-0199" $(ECO1)/logs/eco1_eco_route.log | tail -1
-	@echo "eco1-repair: antennas and fill cells"
-	OUT=$(ECO1) STAGE=eco1_eco $(OPENROAD_ROUTE) -log $(ECO1)/logs/eco1_eco_antenna.log eco/eco1_antenna.tcl > /dev/null
-	@grep -E "^eco1_antenna:|DRT-0199|ANT-0002" $(ECO1)/logs/eco1_eco_antenna.log | tail -3
-
-# Final database, netlist, DEF and parasitics, and routed timing, by the flow's scripts
-eco1-final: $(ECO1)/final.odb
-$(ECO1)/final.odb: $(ECO1)/eco1_eco.odb
-	@echo "eco1-final: views and extraction"
-	OUT=$(ECO1) ECO_DB=eco1_eco.odb $(OPENROAD) -log $(ECO1)/logs/9_final.log flow/final.tcl > /dev/null
-	@for mode in func shift; do for corner in slow fast; do \
-	  echo "eco1-final: $$mode timing at $$corner"; \
-	  OUT=$(ECO1) MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(ECO1)/logs/9_timing_$${mode}_$$corner.log flow/final_timing.tcl > /dev/null; \
-	  grep -E "WNS" $(ECO1)/reports/final_$${mode}_$$corner.txt; \
-	done; done
-
-# GDS with seal ring and fill, as the flow's gds target makes it
-eco1-gds: $(ECO1)/final.gds
-$(ECO1)/final.gds: $(ECO1)/final.odb
-	@echo "eco1-gds: merging the cells' layouts"
-	klayout -zz -r flow/gds.py -rd source=$(ECO1)/final.def -rd target=$(ECO1)/merged.gds \
-	  > $(ECO1)/logs/10_1_merge.log 2>&1 || (tail -20 $(ECO1)/logs/10_1_merge.log; false)
-	@echo "eco1-gds: seal ring"
-	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
-	  -rd input=$(ECO1)/merged.gds -rd output=$(ECO1)/sealed.gds > $(ECO1)/logs/10_2_sealring.log 2>&1
-	@echo "eco1-gds: Activ, GatPoly, Metal1 and row metal fill"
-	klayout -zz -r flow/fill.py -rd source=$(ECO1)/sealed.gds -rd target=$(ECO1)/front_fill.gds \
-	  > $(ECO1)/logs/10_3_front_fill.log 2>&1 || (tail -20 $(ECO1)/logs/10_3_front_fill.log; false)
-	@grep -E "fill sites|after fill|% fill over" $(ECO1)/logs/10_3_front_fill.log
-	@echo "eco1-gds: metal fill"
-	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ \
-	  $(ECO1)/front_fill.gds > $(ECO1)/logs/10_4_metal_fill.log 2>&1
-
-# The project's own checks on the ECO's final database, GDS, netlist, patched RTL and supply
-# analysis: the flow's check targets, each with its fault case, run with OUT on build/eco1. The -o
-# flags stop make from remaking the ECO's database and GDS by the flow's own rules, which name the
-# same files once OUT is build/eco1, so make warns that one recipe overrides the other.
-ECO1_SIGNOFF_IR := build/signoff/homux_eco1/ir
-ECO1_OWN_CHECKS := check-clocks check-trunks check-clocks-fault check-floorplan check-pinout check-pinout-fault \
-  check-scan-final check-scan-fault check-bist-final check-bist-fault check-pipeline check-pipeline-fault \
-  xcheck xcheck-fault check-antenna-strict
-ECO1_SUPPLY_CHECKS := check-em ir-map check-em-fault
-ECO1_MAKE = $(MAKE) -o $(ECO1)/final.odb -o $(ECO1)/final.gds OUT=$(ECO1) PLACED_DB=$(ECO1)/final.odb \
-  DESIGN=$(ECO1_SRC)/design.json SIGNOFF_IR=$(ECO1_SIGNOFF_IR)
-.PHONY: eco1-own-checks eco1-supply-checks eco1-views eco1-manifest eco1-port-timing
-eco1-own-checks: $(ECO1)/final.gds
-	$(ECO1_MAKE) -k $(ECO1_OWN_CHECKS)
-
-eco1-supply-checks:
-	$(ECO1_MAKE) -k $(ECO1_SUPPLY_CHECKS)
-
-# Scan shift through every chain, the new flops' chain included, and memory BIST on the ECO's
-# netlist, as the two final-netlist checks of eco1-own-checks
-eco1-checks: $(ECO1)/final.odb
-	$(ECO1_MAKE) -k check-scan-final check-bist-final
-
-# Hand-off views, port margins and the manifest of the ECO's database, by the flow's targets
-eco1-views: $(ECO1)/final.odb
-	$(ECO1_MAKE) views
-
-eco1-port-timing: $(ECO1)/final.odb
-	$(ECO1_MAKE) port-timing
-
-eco1-manifest: $(ECO1)/final.gds eco1-views
-	$(ECO1_MAKE) manifest
-
-# The ECO's sign-off with its figures recorded, then its own checks. Each runs, and the target
-# fails if any failed.
-eco1-signoff: $(ECO1)/final.gds
-	@status=0; \
-	$(MAKE) -k eco1-own-checks > $(ECO1)/logs/own_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/homux_eco1.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	wait $$checks || status=1; \
-	cat $(ECO1)/logs/own_checks.log; \
-	$(MAKE) -k eco1-supply-checks || status=1; \
-	exit $$status

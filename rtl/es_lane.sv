@@ -15,6 +15,7 @@ module es_lane #(
   output logic             fg_member,
   output logic [5:0]       fg_head,
   output logic [6:0]       fg_fill,
+  output logic [15:0]      fill_over,
   input  logic             fg_rd,
   input  logic             fg_recentre,
   output logic [8:0]       ram_addr,
@@ -27,6 +28,8 @@ module es_lane #(
   output logic             r3_par_err,
   input  logic             scan_en
 );
+
+  localparam logic [6:0] SAFE_HIGH = 7'd120;
 
   logic [15:0][6:0] wptr_sync_gray;
   logic [15:0][6:0] wptr_sync;
@@ -86,6 +89,14 @@ module es_lane #(
     end else begin : g_other
       assign slot_fill[n] = wptr_sync[n] - rptr_lane[n];
     end
+  end
+
+  // Flag every slot whose fill is above the safe band
+  // This runs in every cycle, whether or not the frame moves. A stopped tx_clk stops the visits
+  // while the add side writes on, and a fill that passed 127 would read as inside the band again.
+  // A member's flag is harmless, because a member's own state always waits in RECENTRE.
+  for (genvar n = 0; n < 16; n++) begin : g_over
+    assign fill_over[n] = slot_fill[n] > SAFE_HIGH;
   end
 
   // Select by j and let issue choose last, to keep issue off the select lines

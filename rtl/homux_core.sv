@@ -215,6 +215,8 @@ module homux_core #(
   logic [47:0][6:0]      rptr_all;
   logic [2:0][15:0][6:0] rptr_lane;
   logic [2:0][15:0][6:0] wptr_gray_lane;
+  logic [2:0][15:0]      lane_fill_over;
+  logic [47:0]           fill_over;
 
   // memory test
   logic        bist_start;
@@ -235,6 +237,7 @@ module homux_core #(
     for (genvar index = 0; index < 16; index++) begin : g_slot
       assign wptr_gray_lane[lane][index] = wptr_gray[3*index+lane];
       assign rptr_all[3*index+lane]      = rptr_lane[lane][index];
+      assign fill_over[3*index+lane]     = lane_fill_over[lane][index];
     end
 
     es_lane #(.LANE(lane)) u_es_lane (
@@ -250,6 +253,7 @@ module homux_core #(
       .fg_member   (fg_member[lane]),
       .fg_head     (fg_head[lane]),
       .fg_fill     (fg_fill[lane]),
+      .fill_over   (lane_fill_over[lane]),
       .fg_rd       (fg_rd[lane]),
       .fg_recentre (fg_recentre[lane]),
       .ram_addr    (lane_ram_addr[lane]),
@@ -301,6 +305,7 @@ module homux_core #(
   logic [47:0]      ev_dec;
   logic [47:0]      ev_ndf;
   logic [47:0][1:0] slot_state;
+  logic             overfill;
 
   ptr_gen u_ptr_gen (
     .clk           (core_clk),
@@ -317,6 +322,7 @@ module homux_core #(
     .fill_low      (fill_low),
     .fill_high     (fill_high),
     .recentre_req  (recentre_req),
+    .fill_over     (fill_over),
     .recentre_hold (recentre_hold),
     .gb_ready      (gb_ready),
     .r3_valid      (r3_valid),
@@ -331,6 +337,7 @@ module homux_core #(
     .ev_dec        (ev_dec),
     .ev_ndf        (ev_ndf),
     .slot_state    (slot_state),
+    .overfill      (overfill),
     .scan_en       (scan_en)
   );
 
@@ -421,6 +428,7 @@ module homux_core #(
     .bist_pass          (bist_pass),
     .bist_fail          (bist_fail),
     .slot_state         (slot_state),
+    .overfill           (overfill),
     .add_par_count_gray (add_par_count_gray),
     .map_member         (map_member),
     .map_head           (map_head),

@@ -15,6 +15,7 @@ module ptr_gen (
   input  logic [6:0]       fill_low,
   input  logic [6:0]       fill_high,
   input  logic [47:0]      recentre_req,
+  input  logic [47:0]      fill_over,
   input  logic             recentre_hold,
   input  logic             gb_ready,
   input  logic [2:0]       r3_valid,
@@ -29,6 +30,7 @@ module ptr_gen (
   output logic [47:0]      ev_dec,
   output logic [47:0]      ev_ndf,
   output logic [47:0][1:0] slot_state,
+  output logic             overfill,
   input  logic             scan_en
 );
 
@@ -50,8 +52,22 @@ module ptr_gen (
 
   localparam logic [9:0] LAST_OFFSET = 10'd782;
   localparam logic [6:0] SAFE_LOW = 7'd8;
-  localparam logic [6:0] SAFE_HIGH = 7'd120;
   localparam logic [6:0] RESUME_FILL = 7'd64;
+
+  // Thresholds as the measurement uses them
+  // Within a frame the fill swings by up to four entries, since the add side writes nothing in its
+  // overhead columns and the line reads nothing in its own, at unrelated phases. The clock offset and
+  // an upstream adjustment during the hold-off can move it by up to two more before the head's own
+  // adjustment takes effect. A measured fill one step past a threshold must keep those six entries
+  // inside the safe band of 8 to 120, so FILL_LOW acts as at least 15 and FILL_HIGH as at most 113.
+  localparam logic [6:0] LOW_LEAST = 7'd15;
+  localparam logic [6:0] HIGH_MOST = 7'd113;
+
+  logic [6:0] low_used;
+  logic [6:0] high_used;
+
+  assign low_used = fill_low < LOW_LEAST ? LOW_LEAST : fill_low;
+  assign high_used = fill_high > HIGH_MOST ? HIGH_MOST : fill_high;
 
   // Per-head state
   logic [47:0][1:0]  head_state;
@@ -125,7 +141,7 @@ module ptr_gen (
     logic             visit_pointer_j1;
     logic [1:0]       visit_miss;
     logic             visit_reads;
-    logic             out_of_band;
+    logic             below_band;
     logic             recentre;
     logic [1:0]       next_state;
     logic [9:0]       next_pointer;
@@ -196,10 +212,11 @@ module ptr_gen (
     assign visit_pointer_j1 = lane_pointer_j1[j];
     assign visit_miss = lane_miss[j];
 
-    // Re-centre a waiting head, or one whose fill left the safe band
-    assign out_of_band = fill < SAFE_LOW || fill > SAFE_HIGH;
+    // Re-centre a waiting head, or one whose fill fell below the safe band
+    // The top of the band is watched in every cycle instead, and a head above it is already waiting.
+    assign below_band = fill < SAFE_LOW;
     assign visit_reads = visit_state == ACQ || visit_state == LOCK;
-    assign recentre = visit & ((visit_state == RECENTRE & ~recentre_hold) | (visit_reads & out_of_band));
+    assign recentre = visit & ((visit_state == RECENTRE & ~recentre_hold) | (visit_reads & below_band));
     assign fg_recentre[g] = recentre;
 
     // Take the head's state for a member, and path AIS for a head that re-centres now
@@ -300,9 +317,9 @@ module ptr_gen (
             next_adjust = ADJ_NDF;
           end else if (visit_state == ACQ) begin
             next_adjust = ADJ_AIS;
-          end else if (visit_holdoff == 2'd0 && fill > fill_high) begin
+          end else if (visit_holdoff == 2'd0 && fill > high_used) begin
             next_adjust = ADJ_DEC;
-          end else if (visit_holdoff == 2'd0 && fill < fill_low) begin
+          end else if (visit_holdoff == 2'd0 && fill < low_used) begin
             next_adjust = ADJ_INC;
           end else begin
             next_adjust = ADJ_NONE;
@@ -443,7 +460,7 @@ module ptr_gen (
 
     assign head_visit[h] = g_lane[G].visit & j == 4'(N);
     assign head_event[h] = g_lane[G].event_valid & g_lane[G].event_select[N];
-    assign head_restart[h] = recentre_req[h] | gb_rise;
+    assign head_restart[h] = recentre_req[h] | gb_rise | fill_over[h];
 
     // Update the state and adjustment
     clock_gate u_status_gate (
@@ -525,6 +542,19 @@ module ptr_gen (
     assign head_pointer_j1[h] = pointer_j1_q;
     assign head_miss[h] = miss_q;
   end
+
+  // Report an overfill of a head that reads
+  // A transmit or core reset leaves the fill meaningless until the head re-centres, so none is
+  // reported until the cycle after gb_ready rises, when every head is already waiting. A head in
+  // FILL is left out, because after a transmit reset in mid-column its read pointer can step once
+  // past the write pointer at the end of the re-centring column.
+  logic [47:0] over_reading;
+
+  for (genvar h = 0; h < 48; h++) begin : g_overfill
+    assign over_reading[h] = fill_over[h] & (head_state[h] == ACQ || head_state[h] == LOCK);
+  end
+
+  assign overfill = |over_reading & gb_ready_q;
 
   // Decode the pointer events for the counters
   always_ff @(posedge clk or negedge rst_n) begin

@@ -23,6 +23,7 @@ module spi_regs #(
   input  logic                     bist_pass,
   input  logic [11:0]              bist_fail,
   input  logic [47:0][1:0]         slot_state,
+  input  logic                     overfill,
   input  logic [COUNTER_WIDTH-1:0] add_par_count_gray,
   output logic [47:0]              map_member,
   output logic [47:0][5:0]         map_head,
@@ -52,9 +53,10 @@ module spi_regs #(
   localparam logic [14:0] ADDR_PARITY_B0  = 15'h0008;
   localparam logic [14:0] ADDR_PARITY_B1  = 15'h0009;
   localparam logic [14:0] ADDR_PARITY_B2  = 15'h000A;
+  localparam logic [14:0] ADDR_ALARM      = 15'h000B;
 
   localparam logic [7:0] CHIP_ID      = 8'h48;
-  localparam logic [7:0] CHIP_VERSION = 8'h01;
+  localparam logic [7:0] CHIP_VERSION = 8'h02;
 
   // SPI input synchronizers
 
@@ -364,6 +366,28 @@ module spi_regs #(
     end
   end
 
+  // Keep an overfill until a write of 1 clears it
+  // An add reset sets the write pointers to 0, which makes fills meaningless, and the pointers and
+  // the add reset state cross in separate synchronizers that may differ by a cycle. The event
+  // therefore waits one cycle and is dropped under add_in_reset. A new overfill in the cycle of a
+  // clearing write wins.
+  logic overfill_seen_q;
+  logic overfill_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overfill_seen_q <= 1'b0;
+      overfill_q      <= 1'b0;
+    end else begin
+      overfill_seen_q <= overfill;
+      if (overfill_seen_q && !add_in_reset) begin
+        overfill_q <= 1'b1;
+      end else if (write_stb && (addr_q == ADDR_ALARM) && rx_byte[0]) begin
+        overfill_q <= 1'b0;
+      end
+    end
+  end
+
   // Read one staged and one active entry per walk cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -428,10 +452,14 @@ module spi_regs #(
     end
   end
 
+  // Restart every head while the add domain is in reset, and once more when it leaves
+  // An add reset clears the write pointers, so no fill means anything until the heads re-centre on
+  // the new entries. Without this a locked head would read on past its last written entry and send
+  // the store's entries of one lap earlier as data.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recentre_q <= '0;
-    end else if (send_all) begin
+    end else if (send_all || add_in_reset) begin
       recentre_q <= '1;
     end else begin
       recentre_q <= step_marks;
@@ -513,6 +541,7 @@ module spi_regs #(
       ADDR_PARITY_B0: reg_rdata = par_count[7:0];
       ADDR_PARITY_B1: reg_rdata = par_snapshot_bytes[15:8];
       ADDR_PARITY_B2: reg_rdata = par_snapshot_bytes[23:16];
+      ADDR_ALARM:     reg_rdata = {7'd0, overfill_q};
       default: begin
         if ((addr_q[14:6] == 9'h001) && (addr_q[5:0] < 6'(SLOTS))) begin
           reg_rdata = {staged_member[addr_q[5:0]], 1'b0, staged_head[addr_q[5:0]]};

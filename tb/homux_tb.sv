@@ -22,6 +22,7 @@ module homux_tb;
   localparam logic [14:0] REG_FILL_LOW = 15'h0006;
   localparam logic [14:0] REG_FILL_HIGH = 15'h0007;
   localparam logic [14:0] REG_ADD_PARITY_COUNT = 15'h0008;
+  localparam logic [14:0] REG_ALARM = 15'h000B;
   localparam logic [14:0] REG_MAP = 15'h0040;
   localparam logic [14:0] REG_SLOT_STATE = 15'h0080;
   localparam logic [14:0] REG_COUNT = 15'h1000;
@@ -50,7 +51,9 @@ module homux_tb;
 
   localparam int FILL_LOW_DEFAULT = 56;
   localparam int FILL_HIGH_DEFAULT = 72;
+  localparam int SAFE_LOW = 8;
   localparam int SAFE_HIGH = 120;
+  localparam int STORE_DEPTH = 128;
 
   // Pads
   logic        core_clk = 1'b0;
@@ -668,7 +671,13 @@ module homux_tb;
     check_pointer_counters(0, 11, 1);
   endtask
 
+  localparam int ADD_RESET_PHASE = 116;
+
   task automatic run_add_reset();
+    int      read_phase;
+    realtime start;
+    realtime drained;
+
     // Start every pointer between 552 and 557, where an add side that kept its valid flag through the
     // reset would take the first pointer after it for an increment from 0
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -678,8 +687,32 @@ module homux_tb;
     wait_ready(8);
     check_all();
 
+    // Start the reset when slot 0's read pointer will stand 1 to 7 entries past a multiple of 128
+    // The write pointers restart at 0 in the reset, so the fill of such a head reads above the band, and
+    // it must re-centre without setting OVERFILL. The bytes stored less those not yet on the line give
+    // the read pointer, and the reset takes effect about 16 entries after the write to CONTROL starts.
     relax_all(1'b1);
+    do begin
+      wait_us(0.1);
+      read_phase = (u_source.stored_since_ndf[0] - backlog(0)) % STORE_DEPTH;
+    end while (read_phase < ADD_RESET_PHASE - 1 || read_phase > ADD_RESET_PHASE + 1);
+    $display("%t: add reset with slot 0's read pointer at %0d modulo 128", $time, read_phase);
+
+    // Time the switch of slot 0 to path AIS
+    u_checker.drain_allowed[0] = 1'b1;
+    start = $realtime;
+    drained = 0.0;
+    fork
+      begin
+        wait (u_checker.state[0] == 1);
+        drained = $realtime;
+      end
+    join_none
     domain_reset(CONTROL_ADD_RESET, 15.0, "add");
+    u_checker.drain_allowed[0] = 1'b0;
+    if (drained == 0.0 || drained - start > 4000.0) begin
+      fail("slot 0 did not send path AIS within 4 us of the write of ADD_RESET");
+    end
     arm_relock();
 
     // Justify every head while the add side acquires its pointers again, one third in each of the next three
@@ -691,6 +724,7 @@ module homux_tb;
     wait_ready(ADD_RELOCK_FRAMES);
     check_all();
     expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS after the add reset");
+    expect_register(REG_ALARM, 8'hFF, 8'h00, "ALARM after the add reset");
     wait_frames(1);
   endtask
 
@@ -728,6 +762,7 @@ module homux_tb;
     arm_relock();
     wait_ready(8);
     check_all();
+    expect_register(REG_ALARM, 8'hFF, 8'h00, "ALARM after the transmit resets");
     wait_frames(1);
   endtask
 
@@ -761,8 +796,18 @@ module homux_tb;
     wait_ready(8);
     check_all();
     expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS with every clock running");
+    expect_register(REG_ALARM, 8'hFF, 8'h00, "ALARM after tx_clk starts late");
     wait_frames(1);
-    stop_tx_in_traffic();
+    stop_tx_in_traffic(0.0, STALL_FEWEST, STALL_MOST, 1'b0);
+
+    $display("%t: tx_clk stops for 20 us", $time);
+    stop_tx_in_traffic(20.0, WRAPPED_FEWEST, WRAPPED_MOST, 1'b1);
+
+    $display("%t: tx_clk stops for more than two wraps of the fill", $time);
+    stop_tx_in_traffic(0.0, TWO_WRAPS_FEWEST, TWO_WRAPS_MOST, 1'b1);
+
+    stop_tx_inside_band();
+    wait_frames(1);
   endtask
 
   // Count a head's bytes sent on the add bus and not yet seen on the line
@@ -793,7 +838,17 @@ module homux_tb;
   localparam int STALL_FEWEST = SAFE_HIGH + 3;
   localparam int STALL_MOST = SAFE_HIGH + 6;
 
-  task automatic stop_tx_in_traffic();
+  // Stop tx_clk past one and past two wraps of the seven-bit fill
+  // The counts are held where the seven-bit fill reads inside the band again, 8 to 120 entries past
+  // a multiple of 128, so that a head which judged the fill only at its visits would read on through
+  // entries that were written over. The second stop is restarted at 64 entries past two wraps.
+  localparam int WRAPPED_FEWEST = STORE_DEPTH + SAFE_LOW + 2;
+  localparam int WRAPPED_MOST = STORE_DEPTH + SAFE_HIGH - 1;
+  localparam int TWO_WRAPS_FEWEST = 2 * STORE_DEPTH + 64;
+  localparam int TWO_WRAPS_MOST = 2 * STORE_DEPTH + SAFE_HIGH - 1;
+
+  // Stop tx_clk for a time, or until every count reaches the least, and check the range at the restart
+  task automatic stop_tx_in_traffic(input real stop_us, input int fewest, input int most, input logic watch);
     realtime stop;
     realtime restart;
     int      ndf_before [SLOTS];
@@ -810,7 +865,7 @@ module homux_tb;
     end
     arm_relock();
 
-    // Stop tx_clk at the start of a line frame
+    // Stop tx_clk
     backlog_range();
     $display("%t: tx_clk stops in traffic, %0d to %0d bytes between the add bus and the line", $time,
              backlog_fewest, backlog_most);
@@ -818,18 +873,33 @@ module homux_tb;
     stop = $realtime;
     expect_register(REG_STATUS, 8'hFF, 8'h80, "STATUS while tx_clk is stopped in traffic");
 
-    // Restart tx_clk once every count has passed the band
-    do begin
-      wait_us(0.1);
+    // Check the registers during the stop, 11 us in, once every fill has passed the band
+    if (watch) begin
+      #(stop + 11_000.0 - $realtime);
+      expect_register(REG_ALARM, 8'hFF, 8'h01, "ALARM while tx_clk is stopped past the band");
+      spi_transfer(1'b1, REG_SLOT_STATE, 3);
+      for (int slot = 0; slot < 3; slot++) begin
+        check_equal($sformatf("SLOT_STATE[%0d] while tx_clk is stopped past the band", slot), spi_buffer[slot], 0);
+      end
+    end
+
+    // Restart tx_clk after the stop time, or once every count has reached the least
+    if (stop_us > 0.0) begin
+      #(stop + stop_us * 1000.0 - $realtime);
       backlog_range();
-    end while (backlog_fewest < STALL_FEWEST);
+    end else begin
+      do begin
+        wait_us(0.1);
+        backlog_range();
+      end while (backlog_fewest < fewest);
+    end
     tx_stopped = 1'b0;
     restart = $realtime;
     $display("%t: tx_clk restarts after %0.2f us, %0d to %0d bytes between the add bus and the line", $time,
              (restart - stop) / 1000.0, backlog_fewest, backlog_most);
-    if (backlog_fewest < STALL_FEWEST || backlog_most > STALL_MOST) begin
+    if (backlog_fewest < fewest || backlog_most > most) begin
       fail($sformatf("%0d to %0d bytes between the add bus and the line at the restart, not inside %0d to %0d",
-                     backlog_fewest, backlog_most, STALL_FEWEST, STALL_MOST));
+                     backlog_fewest, backlog_most, fewest, most));
     end
 
     // Check that every head stops its data at once and sends path AIS
@@ -863,7 +933,38 @@ module homux_tb;
       end
     end
     check_pointer_counters(0, SLOTS - 1, 16);
-    wait_frames(1);
+
+    // Check that ALARM keeps the overfill until a write of 1
+    expect_register(REG_ALARM, 8'hFF, 8'h01, "ALARM after tx_clk restarts");
+    spi_write(REG_ALARM, 8'h01);
+    expect_register(REG_ALARM, 8'hFF, 8'h00, "ALARM after a write of 1");
+  endtask
+
+  // Stop tx_clk in traffic with every fill kept inside the safe band
+  // A count of at most 119 at the restart keeps every fill at or below 120, so no head may re-centre.
+  // The checks stay strict through the stop and the next frame.
+  localparam int INSIDE_MOST = SAFE_HIGH - 1;
+
+  task automatic stop_tx_inside_band();
+    realtime stop;
+    backlog_range();
+    $display("%t: tx_clk stops inside the band, %0d to %0d bytes between the add bus and the line", $time,
+             backlog_fewest, backlog_most);
+    tx_stopped = 1'b1;
+    stop = $realtime;
+    do begin
+      wait_us(0.1);
+      backlog_range();
+    end while (backlog_most < INSIDE_MOST - 1);
+    tx_stopped = 1'b0;
+    $display("%t: tx_clk restarts after %0.2f us, %0d to %0d bytes between the add bus and the line", $time,
+             ($realtime - stop) / 1000.0, backlog_fewest, backlog_most);
+    if (backlog_most > INSIDE_MOST) begin
+      fail($sformatf("%0d bytes between the add bus and the line at the restart, above %0d", backlog_most,
+                     INSIDE_MOST));
+    end
+    wait_us(2.0);
+    expect_register(REG_ALARM, 8'hFF, 8'h00, "ALARM after a stop inside the band");
   endtask
 
   // Wait until the fullest (or the emptiest) slot has taken a number of parity errors
@@ -1083,7 +1184,7 @@ module homux_tb;
     $display("%t: register access", $time);
     spi_transfer(1'b1, REG_ID, 8);
     check_equal("ID", spi_buffer[0], 8'h48);
-    check_equal("VERSION", spi_buffer[1], 8'h01);
+    check_equal("VERSION", spi_buffer[1], 8'h02);
     check_equal("CONTROL", spi_buffer[2], 8'h00);
     check_equal("BIST_FAIL_LO", spi_buffer[4], 8'h00);
     check_equal("BIST_FAIL_HI", spi_buffer[5], 8'h00);
@@ -1109,6 +1210,7 @@ module homux_tb;
     spi_write(15'h7FFF, 8'hA5);
     expect_register(15'h7FFF, 8'hFF, 8'h00, "unused address 0x7FFF");
     expect_register(REG_COUNT + 15'd3, 8'hFF, 8'h00, "counter byte 3");
+    expect_register(REG_ALARM, 8'hFF, 8'h00, "ALARM after rst_n");
 
     wait_ready(8);
     check_all();
