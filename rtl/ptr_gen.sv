@@ -59,15 +59,17 @@ module ptr_gen (
   // overhead columns and the line reads nothing in its own, at unrelated phases. The clock offset and
   // an upstream adjustment during the hold-off can move it by up to two more before the head's own
   // adjustment takes effect. A measured fill one step past a threshold must keep those six entries
-  // inside the safe band of 8 to 120, so FILL_LOW acts as at least 15 and FILL_HIGH as at most 113.
-  localparam logic [6:0] LOW_LEAST = 7'd15;
-  localparam logic [6:0] HIGH_MOST = 7'd113;
+  // inside the safe band of 8 to 120, so each threshold is limited to 15 to 113.
+  localparam logic [6:0] THRESHOLD_LEAST = 7'd15;
+  localparam logic [6:0] THRESHOLD_MOST = 7'd113;
 
   logic [6:0] low_used;
   logic [6:0] high_used;
 
-  assign low_used = fill_low < LOW_LEAST ? LOW_LEAST : fill_low;
-  assign high_used = fill_high > HIGH_MOST ? HIGH_MOST : fill_high;
+  assign low_used = fill_low < THRESHOLD_LEAST ? THRESHOLD_LEAST :
+                    fill_low > THRESHOLD_MOST ? THRESHOLD_MOST : fill_low;
+  assign high_used = fill_high < THRESHOLD_LEAST ? THRESHOLD_LEAST :
+                     fill_high > THRESHOLD_MOST ? THRESHOLD_MOST : fill_high;
 
   // Per-head state
   logic [47:0][1:0]  head_state;
