@@ -21,6 +21,11 @@ LOSS_OF_J1_WINDOWS = 3
 FILL_LOW_RESET = 56
 FILL_HIGH_RESET = 72
 
+# Limits on the thresholds that the measurement uses: six entries of swing and hold-off, plus one
+# step past the threshold, inside the safe band
+THRESHOLD_LEAST = 15
+THRESHOLD_MOST = 113
+
 B1_POSITION = ROW_BYTES
 B2_POSITION = 4 * ROW_BYTES
 MEASURE_ROW = 2
@@ -39,6 +44,10 @@ UNITS_PER_US = 233.28
 
 # Odd parity over byte, J1 marker and stored parity bit
 PARITY_OK = [bin(entry).count("1") & 1 == 1 for entry in range(1024)]
+
+
+def limit_threshold(value):
+    return min(max(value, THRESHOLD_LEAST), THRESHOLD_MOST)
 
 
 def store_entry(byte, j1):
@@ -348,9 +357,9 @@ class Homux:
                 self.adjust[head] = NDF
             elif current == ACQ:
                 self.adjust[head] = AIS
-            elif self.holdoff[head] == 0 and fill > self.fill_high:
+            elif self.holdoff[head] == 0 and fill > limit_threshold(self.fill_high):
                 self.adjust[head] = DEC
-            elif self.holdoff[head] == 0 and fill < self.fill_low:
+            elif self.holdoff[head] == 0 and fill < limit_threshold(self.fill_low):
                 self.adjust[head] = INC
             else:
                 self.adjust[head] = NONE

@@ -11,7 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import make_cases
 from add_source import AddSource, Tributary, independent_sts1s
 from homux_model import (
-    Homux, FILL, LOCK, FILL_LOW_RESET, FILL_HIGH_RESET, SAFE_HIGH, line_words,
+    Homux, FILL, LOCK, FILL_LOW_RESET, FILL_HIGH_RESET, SAFE_HIGH, limit_threshold, line_words,
 )
 from line_receiver import LineReceiver
 from sonet import (
@@ -22,6 +22,9 @@ from sonet import (
 )
 
 SETTLED = 4
+
+# Bytes per us that a store takes within the SPE columns
+STORE_RATE = 6.48
 
 
 def run(model, receiver, frames, adjust=None):
@@ -447,10 +450,39 @@ def test_recentre_after_measurement_sends_ais():
     assert not frames_with(receiver, 0, {INC, DEC}, SETTLED)
 
 
-# Stopped transmit clock
+@pytest.mark.parametrize("fill_low, fill_high", [(119, 120), (113, 113)])
+def test_thresholds_at_top_of_band_keep_traffic(fill_low, fill_high):
+    print(f"fill thresholds {fill_low} and {fill_high} in steady traffic, fills raised to about 110")
+    source = AddSource(independent_sts1s(seed=23, frames=30))
+    model = Homux(source)
+    receiver = LineReceiver()
+    run(model, receiver, SETTLED + 1)
+    fullest = max(model.fill(slot) for slot in range(SLOTS))
+    model.stop_tx((110 - fullest) / STORE_RATE)
+    first = len(receiver.reports)
 
-# Bytes per us that a store takes within the SPE columns
-STORE_RATE = 6.48
+    def thresholds(frame, model):
+        model.fill_low, model.fill_high = fill_low, fill_high
+
+    run(model, receiver, 24, thresholds)
+    print(f"  fills {min(model.fill(slot) for slot in range(SLOTS))} to {max(model.fill(slot) for slot in range(SLOTS))}, "
+          f"{sum(model.increments)} increments, {sum(model.decrements)} decrements")
+    assert not [event for event in model.events if event[2] in ("overfill", "recentre")]
+    assert not model.overfill
+    assert all(state == LOCK for state in model.slot_states())
+    assert sum(model.increments) > 0
+    for slot in range(SLOTS):
+        assert frames_with(receiver, slot, {AIS, NDF}, first) == []
+        assert len(receiver.segments[slot]) == 1
+        check_group(source, receiver, [slot], 0)
+
+
+def test_thresholds_limited_to_margin():
+    assert [limit_threshold(value) for value in (0, 8, 14, 15, 64, 113, 114, 120, 127)] == \
+        [15, 15, 15, 15, 64, 113, 113, 113, 113]
+
+
+# Stopped transmit clock
 
 
 def stop_in_traffic(stop_us, watch_band=True, recentre_first=False):
