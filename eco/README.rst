@@ -2,15 +2,19 @@
 ECO 1
 =====
 
-ECO 1 makes a ``tx_clk`` that stops without a reset end in a re-centre of
-every head, and it is released as 1.2. The HOMUX Specification, section
-Stopped transmit clock, gives the rule, and the HOMUX Interface gives what you
-see at the ports and in the ALARM register.
+ECO 1 made a ``tx_clk`` that stops without a reset end in a re-centre of
+every head, as a patch and a layout change on release 1.1's final routed
+database. Release 1.2 carries the same change in rtl/ and tb/ and is laid
+out by a new run of the flow, so nothing here is built by the Makefile or
+run in CI any more.
 
-Release 1.1's RTL and bench stay in rtl/ and tb/ as they were built, so that
-make still rebuilds its database. The RTL and bench change of ECO 1 is
-eco1.patch, a unified diff against those folders, and make applies it to a
-copy.
+The scripts and the patch run at commit dda1ac0, where rtl/ and tb/ still
+hold release 1.1 and the Makefile has the ``eco1-*`` targets below. Check
+out that commit to run them. signoff/homux_eco1.toml is the ECO's sign-off
+configuration at that commit, and its locked limits file stays beside it.
+runs/eco1_layout_r46.rst records why the layout change was left: on release
+1.1's database the routed change missed core_clk by 22.463 ns and the flow's
+timing repair could not run on it.
 
 Applying the patch
 ==================

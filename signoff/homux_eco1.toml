@@ -1,3 +1,4 @@
+# ECO 1 sign-off at commit dda1ac0 (eco/README.rst); release 1.2 is signed off by signoff/homux.toml
 include = "signoff/homux_eco1.limits.toml"
 design = "build/eco1/src/design.json"
 patience = 4
