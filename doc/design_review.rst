@@ -372,11 +372,12 @@ the model. The bench was not run for these cases.
        indication.
      - None
 
-Cases found in writing ECO 1
-============================
+Cases found in writing release 1.2
+==================================
 
-These cases came up while ECO 1 was written and simulated, before its review.
-Each was confirmed in a simulation of the bench.
+These cases came up while the handling of a stopped ``tx_clk`` in release 1.2
+was written and simulated, before its review. Each was confirmed in a
+simulation of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -388,21 +389,22 @@ Each was confirmed in a simulation of the bench.
      - Fix, or reason for none
      - Covered by
    * - 37
-     - ADD_RESET in traffic sets the write pointers to 0, but the heads stay
-       in LOCK until the map is sent again after the release. Each reads on
-       until its fill, now taken against the reset write pointer, falls below
-       8, and the entries after the last one written before the reset hold
-       data 128 entries old. With the reset 10 us later than in the add_reset
-       run, in a scratch copy of the bench on release 1.1's RTL, every head
-       sent such bytes as data under a normal pointer from 10 us into the
-       reset, 13 of them on slot 0. Other phases give up to about 57 bytes. Release 1.2 does the
-       same, and also when ``tx_clk`` returns from a stop while an add reset
-       that began in the stop is still held.
+     - ADD_RESET in traffic set the write pointers to 0, but the heads stayed
+       in LOCK until the map was sent again after the release. Each read on
+       until its fill, taken against the reset write pointer, fell below 8,
+       and the entries after the last one written before the reset held data
+       128 entries old. With the reset 10 us later than in the add_reset run,
+       in a scratch copy of the bench on release 1.1's RTL, every head sent
+       such bytes as data under a normal pointer from 10 us into the reset,
+       13 of them on slot 0. Other phases gave up to about 57 bytes. The same
+       happened when ``tx_clk`` returned from a stop while an add reset that
+       began in the stop was still held.
      - Serious
-     - No fix in release 1.2, whose change is limited to the stopped
-       ``tx_clk``. Holding every head in RECENTRE while the add domain is in
-       reset would remove it.
-     - None. The add_reset run relaxes its data checks during the reset.
+     - Every head is sent back to RECENTRE in every cycle in which the core
+       sees the add domain in reset, and once more when it leaves reset. Each
+       head and its members send path AIS at the latest from the end of the
+       entries written before the reset, until the head re-locks with one NDF.
+     - The add_reset run
    * - 38
      - A transmit reset in mid-column leaves the read flags of the heads
        already read in that column set. After the restart each such head
@@ -416,16 +418,17 @@ Each was confirmed in a simulation of the bench.
        left as it is, because it only delays the re-lock by a few columns.
      - ``+test=tx_reset``, which reads ALARM as 0 after its four resets
 
-Review of ECO 1
-===============
+Review of the stopped transmit clock
+====================================
 
-ECO 1 was reviewed against the requirements by working cases through the HOMUX Specification
-(sections Stopped transmit clock, Pointers and fill, Pointer generator, Elastic store depth and
-Reset of one domain), the HOMUX Interface (sections Stopped transmit clock, Where requests meet
-and ALARM) and the patched ``es_lane``, ``ptr_gen`` and ``spi_regs``. The review had no part in
-writing the ECO. Cases 39 to 41 were confirmed on commit 542e50f in a scratch copy of the patched
-bench with seed 1, which added probes of the fills and pointer states and is not kept. A frame
-position is that of ``frame_gen`` in the core, as row, column and step j.
+The handling of a stopped ``tx_clk`` in release 1.2 was reviewed against the requirements by working
+cases through the HOMUX Specification (sections Stopped transmit clock, Pointers and fill, Pointer
+generator, Elastic store depth and Reset of one domain), the HOMUX Interface (sections Stopped
+transmit clock, Where requests meet and ALARM) and the changed ``es_lane``, ``ptr_gen`` and
+``spi_regs``. The reviewer had no part in writing the change. Cases 39 to 41 were confirmed on
+commit 542e50f in a scratch copy of the bench with seed 1, which added probes of the fills and
+pointer states and is not kept. A frame position is that of ``frame_gen`` in the core, as row,
+column and step j.
 
 .. list-table::
    :header-rows: 1
@@ -446,16 +449,17 @@ position is that of ``frame_gen`` in the core, as row, column and step j.
        slots 3 and 29 passed 120 after an upstream decrement, while the hold-off of their last NDF
        kept them from decrementing. Restarts at 115 and 114 re-centred no head in the two frames
        watched.
-       Both documents say, in their sections Stopped transmit clock, that a stop which keeps
-       every fill at or below 120 changes nothing. ``+test=late_tx`` restarts its stop inside
+       Both documents said, in their sections Stopped transmit clock, that a stop which kept
+       every fill at or below 120 changed nothing. ``+test=late_tx`` restarts its stop inside
        the band at counts of up to 118, and passes at its own frame phase.
      - Minor
-     - No RTL change, because the outcome is a safe re-centre. The documents should give the
-       margin. In these runs the overhead columns of a row and the heads already read in a column
-       raised a fill by up to 4 entries within a microsecond of the restart, and an upstream
-       decrement added one more before the head could decrement. The claim should be made for
-       fills of 115 or less, the most that kept every head locked here, and the stop inside the
-       band of ``+test=late_tx`` should restart with that margin.
+     - No RTL change, because the outcome is a safe re-centre. In these runs the overhead
+       columns of a row and the heads already read in a column raised a fill by up to 4 entries
+       within a microsecond of the restart, and an upstream decrement added one more before the
+       head could decrement. Both documents make the claim only for fills of 114 or less,
+       because the fill can rise by up to four entries within a frame and by up to two more
+       before the head's first decrement. The stop inside the band of ``+test=late_tx`` should
+       restart with that margin.
      - None yet
    * - 40
      - ``tx_clk`` stopped for 20 us with the core held at row 3, column 1, step 12, where heads 36 to
@@ -504,8 +508,8 @@ bench's strict checks and exactly one NDF per head in the re-lock:
   re-centre and ALARM at 0. A 20 us stop at row 5, column 40 then re-centred every head with its
   members, and every head's counters matched the line.
 
-Sign-off's bench check of the patched copy, run for this review, passed 17 of 17 items in 97 s,
-with the stops of 9.3, 20 and 41.1 us in ``+test=late_tx``.
+Sign-off's bench check of the changed RTL and bench, run for this review, passed 17 of 17 items in
+97 s, with the stops of 9.3, 20 and 41.1 us in ``+test=late_tx``.
 
 These were worked through without simulation. A head flagged at a fill of 121 reads at most once
 more, in the cycle of the flag, with 7 entries to spare, and only a visit takes it out of
@@ -516,12 +520,13 @@ The write pointers and the add reset state cross in two-flop synchronizers that 
 cycle, which that one cycle covers, and a head whose fill reads above the band against the reset
 write pointers has already returned to RECENTRE when the add reset ends. A transmit reset cannot
 end while ``tx_clk`` is stopped. The only path found by which an overwritten or stale entry
-still reaches the line as data is case 37, an add reset held past the restart.
+still reached the line as data was case 37, an add reset held past the restart, which the fix of
+that case closes.
 
-Not examined: the layout change of ECO 1 and its sign-off configuration, the timing of the new
-comparators on the routed database, the reference model's changes, coverage and mutants of the
-patched bench, and gate simulation. The one-cycle skew between the write pointer and add reset
-synchronizers was taken from the RTL and not checked against routed delays.
+Not examined: the layout of release 1.2, the timing of the new comparators after layout, the
+reference model's changes, coverage and mutants of the changed bench, and gate simulation. The
+one-cycle skew between the write pointer and add reset synchronizers was taken from the RTL and not
+checked against routed delays.
 
 Layout and sign-off rows on run r17
 ===================================

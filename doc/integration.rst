@@ -170,7 +170,7 @@ STS-Nc payloads:
 #. Write MAP_COMMIT.
 #. Poll until MAP_PENDING is 0 again.
 
-Only the slots whose entries changed, and their old and new heads, re-centre.
+Only the slots whose roles changed, and their old and new heads, re-centre.
 The other slots carry traffic undisturbed. After any add reset, including a
 BIST run, HOMUX sends the active map to the add side again by itself, so you
 need not program it again.
@@ -203,7 +203,7 @@ For scan shift, set ``test_mode`` and ``scan_en`` to 1 and drive all three
 clock pads (``core_clk``, ``add_clk``, ``tx_clk``) at 25 MHz. ``rst_n`` then
 drives every reset directly, past the reset synchronizers. Chain N enters on
 ``add_data[N]`` and leaves on ``line_data[N]``. Each chain holds flip-flops of
-one clock only. The release database has these chains:
+one clock only. Release 1.1's database has these chains:
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -251,7 +251,7 @@ duration, so run it before you provision traffic or in a maintenance window.
    macros (0 to 11).
 
 A run takes 5,120 ``core_clk`` cycles (44 us at 116.64 MHz) for all twelve
-SRAMs at once. In the simulation of the release netlist, polling STATUS over
+SRAMs at once. In the simulation of release 1.1's netlist, polling STATUS over
 SPI, BIST_DONE was read 49.4 us after BIST_START was written. A start while
 BIST_BUSY is 1 is ignored. After the run, every slot re-centres and acquires a
 new pointer with NDF, which the NDF counter of each head counts once.
@@ -259,24 +259,15 @@ new pointer with NDF, which the NDF counter of each head counts once.
 Known limits
 ============
 
-Release 1.1 (r46, commit 8b46160, tag ``v1.1``) is signed off. These limits
-stand in it:
+Release 1.2 (VERSION 0x02) is the design that these notes and the HOMUX
+Interface describe. Its layout comes from a new run of the flow, whose figures
+are not known yet, and it is not signed off. The power, IR drop, port margins,
+scan chains and BIST time given above are those of release 1.1 (r46, commit
+8b46160, tag ``v1.1``), which is signed off.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 45 25
-
-   * - Limit
-     - Release database
-     - Effect on the card
-   * - Stopped ``tx_clk``
-     - A ``tx_clk`` that stops without a reset for longer than about 11.5 us
-       overruns every elastic store without an alarm, and written-over bytes
-       leave as data once the clock returns. ECO 1 (release 1.2) fixes it and
-       is not yet built.
-     - Reset the transmit domain (``TX_RESET``) when the serializer loses
-       lock, or hold ``tx_clk`` running.
-   * - Add reset in traffic
-     - A soft add reset in traffic can send up to about 57 old bytes as data
-       on each head before it re-centres (case 37 of the HOMUX Design Review).
-     - Expect corrupted payload for about one frame after an add reset.
+A release 1.1 part reads VERSION 0x01 and has no ALARM register. It judges the
+fill of a head only at its visits, so a ``tx_clk`` that stops without a reset
+for longer than about 11.5 us overruns every elastic store without an alarm,
+and overwritten bytes leave as data once the clock returns. On such a part,
+hold TX_RESET from the moment the serializer loses lock until ``tx_clk`` runs
+again.

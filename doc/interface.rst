@@ -195,6 +195,8 @@ H3 are real pointer bytes, and the SPEs float against the add frame.
 * ``add_par`` makes the number of ones in ``add_data``, ``add_j1`` and
   ``add_par`` odd. A word that fails is counted in ADD_PARITY_COUNT, and each
   of its SPE bytes is counted again as a parity error of its slot when read.
+  The word that carries the first ``add_fp`` after a reset is counted like any
+  later word.
 
 Words are taken only while the add domain is out of reset and framed. The
 pointer rules that the add bus must follow are in the HOMUX Specification,
@@ -246,7 +248,7 @@ datapaths. The registers and the SPI slave are reset by ``rst_n`` alone.
      - Ignored, ADD_PARITY_COUNT and ADD_FRAMED cleared
      - Frame continues, the slots stop carrying data and send path AIS
      - Served
-     - Every slot re-centres after release
+     - Every head restarts during the reset and re-centres after release
    * - CORE_RESET
      - Taken and stored
      - Gearbox contents, then idle words
@@ -266,7 +268,13 @@ datapaths. The registers and the SPI slave are reset by ``rst_n`` alone.
      - Taken and stored
      - Stands with ``line_clk``, then goes on from the word where it stopped
      - Served, STATUS unchanged
-     - From release 1.2, every head whose fill passes 120 re-centres
+     - Every head whose fill passes 120 re-centres
+
+While the add domain is in reset (ADD_RESET or a BIST run), every head is held
+in RECENTRE and its SLOT_STATE reads 0. Each head and its members send path AIS
+at the latest from the end of the entries written before the reset, until the
+head re-locks with one NDF after the release. No entry left from an earlier lap
+of the store is sent as data.
 
 After a reset ends, the ports behave as follows.
 
@@ -282,8 +290,10 @@ After a reset ends, the ports behave as follows.
   windows running, and then sends its new pointer with NDF, once per re-lock.
   Its bytes are stored only once the add side has acquired the upstream
   pointer. The re-lock takes up to 12 frames (1.5 ms) after ``rst_n``,
-  ADD_RESET or a BIST run, and up to 8 frames after CORE_RESET or TX_RESET
-  alone.
+  ADD_RESET or a BIST run, up to 8 frames after CORE_RESET or TX_RESET alone,
+  and up to 8 frames after MAP_PENDING returns to 0 for the slots that a
+  MAP_COMMIT re-centres, unless an add reset or a BIST run held the commit, in
+  which case the limit of that reset applies.
 * **SPI.** ``spi_cs_n`` must be high when ``rst_n`` rises, and the first
   transfer may start 100 ns later. The soft resets do not affect the SPI port.
 
@@ -295,22 +305,18 @@ stands still out of reset, TX_IN_RESET stays 0, and the core stops reading the
 elastic stores once the gearbox is full, while the add bus is still taken and
 stored at 6.26 bytes per us for every STS-1.
 
-From release 1.2 (ECO 1) a head whose fill rises above 120 entries during the
-stop is sent back to RECENTRE at once, so that its SLOT_STATE reads 0, and a
-head that was in ACQ or LOCK sets OVERFILL in ALARM. From a centred store this
-happens about 9.1 us into the stop. When ``tx_clk`` returns, each such head and
-its members send path AIS from the first byte after the stop, re-centre, and
-re-lock with one NDF within 8 frames, as after TX_RESET. No entry that was
-overwritten during the stop is sent as data, however long the stop. A stop
-during which every fill stays at or below 120 leaves the traffic as it was,
-with no path AIS and no NDF. The fills are then high, so the heads decrement,
-at most once in four frames each, until they are back inside FILL_HIGH.
-
-In release 1.1 the fill is judged only when a head is visited. A stop of more
-than about 11.5 us lets the write pointers pass the read pointers, and every
-head then sends overwritten entries as data without path AIS or NDF. On a
-release 1.1 part, hold TX_RESET from the moment the serializer loses lock
-until ``tx_clk`` runs again.
+A head whose fill rises above 120 entries during the stop is sent back to
+RECENTRE at once, so that its SLOT_STATE reads 0, and a head that was in ACQ or
+LOCK sets OVERFILL in ALARM. From a centred store this happens about 9.1 us
+into the stop. When ``tx_clk`` returns, each such head and its members send
+path AIS from the first byte after the stop, re-centre, and re-lock with one
+NDF within 8 frames, as after TX_RESET. No entry that was overwritten during
+the stop is sent as data, however long the stop. A stop during which every fill
+stays at or below 114 leaves the traffic as it was, with no path AIS and no
+NDF, because after the restart the fill can still rise by up to four entries
+within a frame, and by up to two more before the head's first decrement. The
+fills are then high, so the heads decrement, at most once in four frames each,
+until they are back inside FILL_HIGH.
 
 SPI port
 ========
@@ -322,7 +328,8 @@ synchronizers, so the limits below follow from the core period.
 
 A transfer starts when ``spi_cs_n`` falls. The first byte is ``{R/W,
 addr[14:8]}`` with R/W = 1 for a read, the second byte is ``addr[7:0]``, and
-the data bytes follow for addr, addr + 1 and so on.
+the data bytes follow for addr, addr + 1 and so on, wrapping from 0x7FFF to
+0x0000.
 
 * **Write.** Each data byte is written when its eighth bit has been sampled.
 * **Read.** Each data byte is shifted out on ``spi_miso`` from the falling
@@ -360,6 +367,9 @@ the data bytes follow for addr, addr + 1 and so on.
      -
    * - ``spi_sclk`` fall to ``spi_miso`` valid (four core cycles and the output
        path)
+     -
+     - 44.3 ns
+   * - ``spi_cs_n`` rise to ``spi_miso`` at 0
      -
      - 44.3 ns
    * - Last ``spi_sclk`` rise to ``spi_cs_n`` rise
@@ -438,7 +448,7 @@ read-only registers are ignored.
      - ALARM
      - RW1C
      - 0x00
-     - Sticky alarms, from release 1.2
+     - Sticky alarms
    * - 0x0040 + s
      - MAP[s]
      - RW
@@ -483,7 +493,8 @@ CONTROL
 
 The domain enters reset a few core cycles after the data byte that sets its
 bit has been written. After the bit is cleared, the domain leaves reset on an
-edge of its own clock.
+edge of its own clock, within 100 ns of the ``spi_sclk`` rise that samples the
+eighth bit of the write.
 
 STATUS
 ------
@@ -531,9 +542,8 @@ names a macro that failed.
 ALARM
 -----
 
-ALARM exists from release 1.2 on, and reads 0x00 in release 1.1. Its bits are
-set by the chip, stay set, and are cleared by writing 1 to them. Writing 0
-changes nothing.
+The bits of ALARM are set by the chip, stay set, and are cleared by writing 1
+to them. Writing 0 changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -555,8 +565,11 @@ Fill thresholds
 FILL_LOW and FILL_HIGH are compared with each head's fill at its measurement,
 once a frame. FILL_HIGH is tested first, so fill above FILL_HIGH gives a
 negative justification (the pointer decrements) and fill below FILL_LOW a
-positive one. A new value is used from the next measurement. Keep both inside
-the safe band given in the HOMUX Specification, section Pointer generator.
+positive one. The measurement uses each threshold limited to 15 to 113, and a
+value outside that range acts as the nearest limit, because a fill one step
+past either limit can still swing by six entries before the head's adjustment
+takes effect and must stay inside the safe band of 8 to 120. The registers read
+back the values written. A new value is used from the next measurement.
 
 MAP and SLOT_STATE
 ------------------
@@ -579,8 +592,9 @@ An entry that breaks the member rule of the HOMUX Specification, section Heads
 and members, is treated as a head. MAP reads return the staged entries. The
 active map changes only at a MAP_COMMIT, at the next frame start (at once while
 the line frame is stopped by a core or transmit reset). HOMUX then sends the
-map to the add domain and re-centres every slot whose entry changed, together
-with its old and new heads, once the add domain has acknowledged.
+map to the add domain and re-centres every slot whose role changed (head or
+member, or the head that it follows), together with its old and new heads,
+once the add domain has acknowledged.
 
 .. list-table:: SLOT_STATE[s], bits 1:0
    :header-rows: 1
@@ -591,8 +605,9 @@ with its old and new heads, once the add domain has acknowledged.
      - Meaning
    * - 0
      - RECENTRE
-     - Waiting to re-centre, path AIS sent. From release 1.2 a head also
-       waits here while ``tx_clk`` is stopped with its fill above 120.
+     - Waiting to re-centre, path AIS sent. A head also waits here while the
+       add domain is in reset, and while ``tx_clk`` is stopped with its fill
+       above 120.
    * - 1
      - FILL
      - Store filling after a re-centre, path AIS sent. A head stays here
@@ -610,13 +625,14 @@ A member has no pointer of its own and reads 0. Read its head's entry.
 Counters
 --------
 
-Each slot has four counters (k): 0 counts pointer increments, 1 decrements,
-2 NDF events, and 3 parity errors of the bytes read from its store. Pointer
+Each slot has four counters (k): 0 counts pointer increments, 1 decrements, 2
+NDF events, and 3 parity errors of the bytes read from its store. Pointer
 events are those that HOMUX sends on the line, counted for heads only, and
-every acquisition of a new pointer counts one NDF. Parity errors are counted
-for members too. Counters are ``COUNTER_WIDTH`` bits (12 bits in this
-build), wrap, and are cleared only by ``rst_n``. Bytes above
-``COUNTER_WIDTH``, and byte 3, read 0.
+every acquisition of a new pointer counts one NDF. An event is counted when its
+window ends at H3, so an adjustment in a frame that a core or transmit restart
+cuts before H3 is not counted. Parity errors are counted for members too.
+Counters are ``COUNTER_WIDTH`` bits (12 bits in this build), wrap, and are
+cleared only by ``rst_n``. Bytes above ``COUNTER_WIDTH``, and byte 3, read 0.
 
 Reading byte 0 of a counter takes a snapshot of the whole counter, and bytes 1
 and 2 read that snapshot. Read a counter as one burst that starts at byte 0.
@@ -643,11 +659,9 @@ Where requests meet
        reliable. Read it while ADD_IN_RESET is 0.
    * - A write and a read of one SRAM address
      - Cannot happen. The safe band stops reads of a slot 8 entries before
-       its read pointer could meet the write pointer. From release 1.2 this
-       holds through a stopped ``tx_clk`` of any length, because the top of
-       the band is checked in every core cycle. In release 1.1 a stop of
-       more than about 11.5 us lets the write pointer pass the read pointer,
-       and the overwritten entries are read as data after the stop.
+       its read pointer could meet the write pointer. This holds through a
+       stopped ``tx_clk`` of any length, because the top of the band is
+       checked in every core cycle.
    * - Two writes, or two reads, in one macro in one cycle
      - Cannot happen. The slot mapping places the four slots of an add word
        and the three slots of a core cycle in different macros.
@@ -661,9 +675,9 @@ Where requests meet
      - The domain enters reset at once, inside a word or a frame. The table of
        resets above gives what each port then does.
    * - ``tx_clk`` stops during traffic, without a reset
-     - The line stands and goes on where it stopped. From release 1.2 every
-       head whose fill passes 120 re-centres and re-locks with one NDF, and
-       a head that was reading sets OVERFILL.
+     - The line stands and goes on where it stopped. Every head whose fill
+       passes 120 re-centres and re-locks with one NDF, and a head that was
+       reading sets OVERFILL.
    * - TX_RESET while ``tx_clk`` is stopped
      - The transmit domain enters reset at once, and leaves it only on
        ``tx_clk`` edges after the bit is cleared. TX_IN_RESET reads 1 until

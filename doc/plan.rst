@@ -61,8 +61,8 @@ hands the bytes to the gearbox.
    * - ``es_lane`` (3)
      - core
      - Synchronized write pointers, read pointers and fill for the 16 slots of
-       one read lane, read address, 4:1 read multiplexer, and from release
-       1.2 the check of every fill against the top of the safe band
+       one read lane, read address, 4:1 read multiplexer, and the check of
+       every fill against the top of the safe band
    * - ``ptr_gen``
      - core
      - Pointer state of every head, justification, hold-off, NDF, concatenation
@@ -175,16 +175,22 @@ and the registers are on ``rst_n`` alone, so you can watch and release each
 soft reset over SPI.
 
 An add reset clears the add frame counter, the pointer interpretation, the
-write pointers, the add copy of the map and the word parity counter. The add bus
-is ignored until the reset is released and a new ``add_fp`` has been seen.
-After the release the core sends the whole map to the add domain again and
-marks every slot for re-centring. No SPE byte is written and no slot re-centres until the add
-domain has acknowledged the map. A head's bytes are stored again only once the add side has
-re-acquired its pointer, from three equal pointers or one NDF, so a re-lock after an add
-reset or a BIST run is longer than one after a core or transmit reset. Up to one frame passes
-before ``add_fp``, the pointer is valid at the third H2 and at the sixth when the upstream
-justifies meanwhile (about 5.3 frames later), and the head then needs about four frames to its
-NDF and the next J1, about 10.4 frames in all. The HOMUX Interface gives the limit.
+write pointers, the add copy of the map and the word parity counter. The add
+bus is ignored until the reset is released and a new ``add_fp`` has been seen.
+While the core sees the add domain in reset, it sends every head back to
+RECENTRE and holds it there. Each head and its members therefore send path AIS,
+at the latest from the end of the entries written before the reset, until the
+head re-locks with one NDF, and no entry of an earlier lap of the store is sent
+as data. After the release the core sends the whole map to the add domain again
+and marks every slot for re-centring once more. No SPE byte is written and no
+slot re-centres until the add domain has acknowledged the map. A head's bytes
+are stored again only once the add side has re-acquired its pointer, from three
+equal pointers or one NDF, so a re-lock after an add reset or a BIST run is
+longer than one after a core or transmit reset. Up to one frame passes before
+``add_fp``, the pointer is valid at the third H2 and at the sixth when the
+upstream justifies meanwhile (about 5.3 frames later), and the head then needs
+about four frames to its NDF and the next J1, about 10.4 frames in all. The
+HOMUX Interface gives the limit.
 
 A core datapath reset restarts the frame counter, every read pointer and every
 pointer state. The gearbox write side clears its packer and credit. The line
@@ -218,32 +224,30 @@ inside the frame, so no slot is visited or read, while the add side writes on
 at 6.26 bytes per us into every store. When ``tx_clk`` returns, the line goes
 on from the word where it stopped.
 
-From release 1.2 (ECO 1) each read lane compares the fill of each of its 16
-slots with the top of the safe band in every core cycle, whatever the frame
-position. A head whose fill is above 120 returns to RECENTRE in the next
-cycle, whatever its state, with its adjustment set to AIS, so the head and its
-members send path AIS and read nothing from then on. The state holds however
-far the fill moves during the stop. The head re-centres at its first visit
-after ``tx_clk`` returns. If its fill still read above 120 in the cycle of that
-visit, the head stays in RECENTRE and re-centres once more at its next visit,
-one column later. It then re-locks with one NDF, as after any re-centre. A
-member's own fill means nothing, and its flag changes nothing, because the
-state of a member always stands in RECENTRE. A head in ACQ or LOCK that passes
-the band also sets OVERFILL in the ALARM register of the HOMUX Interface,
-unless a reset is in progress.
+Each read lane compares the fill of each of its 16 slots with the top of the
+safe band in every core cycle, whatever the frame position. A head whose fill
+is above 120 returns to RECENTRE in the next cycle, whatever its state, with
+its adjustment set to AIS, so the head and its members send path AIS and read
+nothing from then on. The state holds however far the fill moves during the
+stop. The head re-centres at its first visit after ``tx_clk`` returns. If its
+fill still read above 120 in the cycle of that visit, the head stays in
+RECENTRE and re-centres once more at its next visit, one column later. It then
+re-locks with one NDF, as after any re-centre. A member's own fill means
+nothing, and its flag changes nothing, because the state of a member always
+stands in RECENTRE. A head in ACQ or LOCK that passes the band also sets
+OVERFILL in the ALARM register of the HOMUX Interface, unless a reset is in
+progress.
 
 Each head is checked in every core cycle, so the check needs one cycle per
 slot. The write pointer crosses as a Gray code and steps by one entry, at most
 once per add column (154 ns), so the fill stays at 121 to 127 for about 1.1 us
 before it can wrap, which is about 126 core cycles. From a centred store, 64
 entries, the fill passes 120 about 9.1 us after the stop. A stop that keeps
-every fill at or below 120 changes nothing, and the data goes on without path
-AIS or NDF. While reads stop, no entry is overwritten before the fill reaches
+every fill at or below 114 changes nothing, and the data goes on without path
+AIS or NDF, because after the restart the fill can still rise by up to four
+entries within a frame, and by up to two more before the head's first
+decrement. While reads stop, no entry is overwritten before the fill reaches
 128, so nothing that was overwritten is read.
-
-Release 1.1, whose RTL stays unchanged, checks the fill at visits alone. After a stop of more than about 11.5 us the write pointers have passed
-the read pointers, the seven-bit fill reads inside the band again, and every
-head sends overwritten entries as data without path AIS.
 
 Frame structure
 ===============
@@ -373,8 +377,8 @@ Heads and members
 
 The concatenation map gives each slot a MEMBER bit and a HEAD number. A slot is
 a member only if MEMBER is set, HEAD is lower than the slot's own number, and
-the head's own entry is not a member. Any other entry is treated as a head. The
-reset map makes all 48 slots heads (48 STS-1s).
+the MEMBER bit of the head's own entry is clear. Any other entry is treated as
+a head. The reset map makes all 48 slots heads (48 STS-1s).
 
 An STS-Nc has one write pointer and one read pointer, those of its head. A
 member writes and reads its own FIFO at the address its head uses for the same
@@ -574,12 +578,12 @@ head in every decision.
 After reset every head is in RECENTRE. A head in ACQ or LOCK whose fill at a
 visit is below 8 is re-centred at once and goes to FILL. A head whose fill is
 above 120 in any core cycle returns to RECENTRE in the next cycle and
-re-centres at its next visit (see Stopped transmit clock). Release 1.1 instead
-re-centres a head in ACQ or LOCK whose fill at a visit is above 120. This safe
-band stops reads of a slot before the two SRAM ports can meet on one address.
-A re-centre replaces the adjustment chosen at the measurement with AIS. A head
-also returns to RECENTRE when the map changes it, after an add reset, and when
-the gearbox becomes ready after a core or transmit restart.
+re-centres at its next visit (see Stopped transmit clock). This safe band stops
+reads of a slot before the two SRAM ports can meet on one address. A re-centre
+replaces the adjustment chosen at the measurement with AIS. A head also returns
+to RECENTRE when the map changes it, while the add domain is in reset and once
+more after it (see Reset of one domain), and when the gearbox becomes ready
+after a core or transmit restart.
 
 Justification
 -------------
@@ -601,6 +605,10 @@ column 45. The outcome sets the adjustment sent in row 3 of the same frame.
      - NDF if a jump is pending, else AIS
    * - RECENTRE, FILL
      - AIS
+
+The measurement compares the fill with FILL_LOW and FILL_HIGH each limited to
+the range in the table Pointer generator numbers below, so a value outside it
+acts as the nearest limit. The registers read back the values written.
 
 .. list-table:: Row 3 bytes for each adjustment
    :header-rows: 1
@@ -675,7 +683,10 @@ pointer as it stands after the frame's own adjustment.
    * - Safe band for reads
      - Fill 8 to 120
    * - Top of the band checked
-     - In every core cycle (release 1.2), at visits (release 1.1)
+     - In every core cycle
+   * - FILL_LOW and FILL_HIGH as compared
+     - Each limited to 15 to 113, 7 entries inside either end of the safe
+       band (see Elastic store depth)
    * - Fill before reads resume
      - 64
    * - J1 windows for a pointer jump
@@ -763,7 +774,7 @@ Chains are inserted after synthesis with these rules:
 * A chain starts at an ``add_data`` pad through an AND with ``test_mode``, so
   that in ``func`` no add-clock path reaches a core or transmit chain head.
 * A chain ends at a ``line_data`` pad through a scan-out multiplexer under
-  ``test_mode``.
+  ``scan_en``.
 
 No pad is spent on scan data.
 
@@ -1067,8 +1078,17 @@ fill leaves the band of 8 to 120, which keeps 8 entries, about 1.2 us, between
 the two ports at either end. When reads stop altogether in a reset, the SPE
 data rate of 6.26 bytes per us fills a centred store in about 10 us, which is
 why every slot re-centres after a reset. A ``tx_clk`` that stops without a
-reset stops reads in the same way, and release 1.2 watches the top of the band
-in every cycle for that case.
+reset stops reads in the same way, and the top of the band is watched in every
+cycle for that case.
+
+Steady traffic must never leave the band, whatever thresholds you set. Within a
+frame the fill swings by up to four entries, because the add side writes
+nothing in its overhead columns and the line reads nothing in its own, at
+unrelated phases. The clock offset and an upstream adjustment during the
+hold-off can move it by up to two more before the head's own adjustment takes
+effect. A measured fill one step past a threshold must keep those six entries
+inside the band, so the measurement uses each threshold limited to
+8 + 1 + 6 = 15 at the least and 120 - 1 - 6 = 113 at the most.
 
 Gearbox depth and credit
 ------------------------
@@ -1237,13 +1257,20 @@ a new value sent without NDF, and commit dfca52c lets the pointer lapse in path
 AIS and takes a justification only after three frames without an adjustment or
 NDF, because the bench's new cases failed without it (run r33).
 
-ECO 1, released as 1.2, makes a stopped ``tx_clk`` end in a re-centre. Its
-reason is a bench trial in which a 20 us stop made every head send
-overwritten entries as data (run record Bench time, section Transmit clock
-stopped in traffic). It changes ``es_lane``, ``ptr_gen``, ``spi_regs`` and
-``homux_core`` and the bench through a patch in eco/, which ``make eco1-src``
-applies to a copy, so that the frozen RTL still builds release 1.1. The layout
-change is an ECO on release 1.1's routed database.
+Release 1.2 changes ``es_lane``, ``ptr_gen``, ``spi_regs`` and ``homux_core``
+in three ways, each with its reason:
+
+* A stopped ``tx_clk`` ends in a re-centre, because a 20 us stop in a bench
+  trial made every head send overwritten entries as data (run record Bench
+  time, section Transmit clock stopped in traffic).
+* Every head restarts while the add domain is in reset, because a locked head
+  read on past its last written entry after an add reset and sent the store's
+  entries of one lap earlier as data (case 37 of the HOMUX Design Review).
+* The fill thresholds act only inside a margin of the safe band (see Elastic
+  store depth), because a threshold near either end of the band let the swing
+  of the fill in steady traffic leave it and re-centre the head.
+
+Release 1.2 is laid out by a new run of the flow from these sources.
 
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test. You name that reason in the commit message and in the run record
