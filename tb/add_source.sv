@@ -29,6 +29,7 @@ module add_source
   logic        false_j1_parity_good = 1'b1;
   int          lost_j1_slot = -1;
   logic        start_silent [SLOTS];
+  int          start_frame [SLOTS];
   logic        silent_jump [SLOTS];
   logic        drop_j1 [SLOTS];
 
@@ -78,6 +79,7 @@ module add_source
       jump_request[slot] = 1'b0;
       jump_value[slot] = 0;
       start_silent[slot] = 1'b0;
+      start_frame[slot] = 0;
       silent_jump[slot] = 1'b0;
       drop_j1[slot] = 1'b0;
       slot_parity_errors[slot] = 0;
@@ -112,6 +114,12 @@ module add_source
       is_head[slot] = structure_head[slot] == slot;
       if (!is_head[slot]) begin
         started[slot] = 1'b0;
+        continue;
+      end
+
+      // Send path AIS until the head's start frame
+      if (!started[slot] && frame_count < start_frame[slot]) begin
+        action[slot] = ACTION_AIS;
         continue;
       end
 

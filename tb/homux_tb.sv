@@ -116,6 +116,7 @@ module homux_tb;
   logic    tx_running = 1'b1;
   logic    tx_stopped = 1'b0;
   logic    add_slow = 1'b0;
+  logic    add_stopped = 1'b0;
   int      bench_errors = 0;
   realtime watchdog_us = 4000.0;
 
@@ -164,6 +165,12 @@ module homux_tb;
           #(start + cycle * period - $realtime);
           add_clk = 1'b0;
         end
+      end
+
+      // Hold add_clk low while add_stopped is set, then return to the cycle grid
+      if (add_stopped) begin
+        wait (!add_stopped);
+        cycle = longint'($ceil(($realtime - start) / period));
       end
     end
   end
@@ -673,16 +680,27 @@ module homux_tb;
 
   localparam int ADD_RESET_PHASE = 116;
 
+  // Hold the add reset for twice the store's 20 us, so that a head which read on after its last
+  // written entry would reach the entries of the store's previous lap
+  localparam real ADD_RESET_HOLD_US = 40.0;
+
   task automatic run_add_reset();
     int      read_phase;
+    int      waiting;
     realtime start;
     realtime drained;
+    realtime every_drained;
 
     // Start every pointer between 552 and 557, where an add side that kept its valid flag through the
     // reset would take the first pointer after it for an increment from 0
     for (int slot = 0; slot < SLOTS; slot++) begin
       u_source.start_pointer[slot] = int'($urandom_range(557, 552));
     end
+
+    // Start slot 0 one frame after the other heads
+    // Its store then runs 783 entries, 15 modulo 128, behind theirs, so that the reset below finds
+    // slot 0's fill above the band and every other head's fill reading about 109, inside it.
+    u_source.start_frame[0] = 1;
     power_up();
     wait_ready(8);
     check_all();
@@ -691,27 +709,55 @@ module homux_tb;
     // The write pointers restart at 0 in the reset, so the fill of such a head reads above the band, and
     // it must re-centre without setting OVERFILL. The bytes stored less those not yet on the line give
     // the read pointer, and the reset takes effect about 16 entries after the write to CONTROL starts.
-    relax_all(1'b1);
+    // The other heads' fills read inside the band, so each of them would read on past its last written
+    // entry into the store's previous lap unless the reset itself restarts it.
     do begin
       wait_us(0.1);
       read_phase = (u_source.stored_since_ndf[0] - backlog(0)) % STORE_DEPTH;
     end while (read_phase < ADD_RESET_PHASE - 1 || read_phase > ADD_RESET_PHASE + 1);
     $display("%t: add reset with slot 0's read pointer at %0d modulo 128", $time, read_phase);
 
-    // Time the switch of slot 0 to path AIS
-    u_checker.drain_allowed[0] = 1'b1;
+    // Keep every byte checked through the reset
+    // A head may send the entries that it stored before the reset, and then only path AIS until it
+    // re-locks with one NDF. An entry left from an earlier lap of the store fails as a payload mismatch.
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_checker.drain_allowed[slot] = 1'b1;
+      u_checker.ais_allowed[slot] = 1'b1;
+      u_checker.ndf_allowed[slot] = 1'b1;
+    end
+
+    // Time the switch of slot 0 and of every head to path AIS
     start = $realtime;
     drained = 0.0;
+    every_drained = 0.0;
     fork
       begin
         wait (u_checker.state[0] == 1);
         drained = $realtime;
       end
+      begin
+        do begin
+          wait_us(0.1);
+          waiting = 0;
+          for (int slot = 0; slot < SLOTS; slot++) begin
+            waiting += int'(u_checker.state[slot] != 1);
+          end
+        end while (waiting != 0);
+        every_drained = $realtime;
+      end
     join_none
-    domain_reset(CONTROL_ADD_RESET, 15.0, "add");
-    u_checker.drain_allowed[0] = 1'b0;
+    domain_reset(CONTROL_ADD_RESET, ADD_RESET_HOLD_US, "add");
     if (drained == 0.0 || drained - start > 4000.0) begin
       fail("slot 0 did not send path AIS within 4 us of the write of ADD_RESET");
+    end
+    if (every_drained == 0.0) begin
+      fail($sformatf("%0d heads still send data when ADD_RESET is released", waiting));
+    end else begin
+      $display("%t: every head sent path AIS %0.2f us after the write of ADD_RESET", $time,
+               (every_drained - start) / 1000.0);
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_checker.drain_allowed[slot] = 1'b0;
     end
     arm_relock();
 
@@ -764,6 +810,7 @@ module homux_tb;
     check_all();
     expect_register(REG_ALARM, 8'hFF, 8'h00, "ALARM after the transmit resets");
     wait_frames(1);
+    hold_top_thresholds();
   endtask
 
   task automatic run_late_tx();
@@ -806,7 +853,7 @@ module homux_tb;
     $display("%t: tx_clk stops for more than two wraps of the fill", $time);
     stop_tx_in_traffic(0.0, TWO_WRAPS_FEWEST, TWO_WRAPS_MOST, 1'b1);
 
-    stop_tx_inside_band();
+    stop_tx_inside_band(INSIDE_MOST - 1, INSIDE_MOST);
     wait_frames(1);
   endtask
 
@@ -942,10 +989,11 @@ module homux_tb;
 
   // Stop tx_clk in traffic with every fill kept inside the safe band
   // A count of at most 119 at the restart keeps every fill at or below 120, so no head may re-centre.
-  // The checks stay strict through the stop and the next frame.
+  // The checks stay strict through the stop and the next frame. tx_clk restarts once the fullest
+  // count has reached the least given, and the run fails if it has passed the most.
   localparam int INSIDE_MOST = SAFE_HIGH - 1;
 
-  task automatic stop_tx_inside_band();
+  task automatic stop_tx_inside_band(input int least, input int most);
     realtime stop;
     backlog_range();
     $display("%t: tx_clk stops inside the band, %0d to %0d bytes between the add bus and the line", $time,
@@ -955,16 +1003,91 @@ module homux_tb;
     do begin
       wait_us(0.1);
       backlog_range();
-    end while (backlog_most < INSIDE_MOST - 1);
+    end while (backlog_most < least);
     tx_stopped = 1'b0;
     $display("%t: tx_clk restarts after %0.2f us, %0d to %0d bytes between the add bus and the line", $time,
              ($realtime - stop) / 1000.0, backlog_fewest, backlog_most);
-    if (backlog_most > INSIDE_MOST) begin
-      fail($sformatf("%0d bytes between the add bus and the line at the restart, above %0d", backlog_most,
-                     INSIDE_MOST));
+    if (backlog_most > most) begin
+      fail($sformatf("%0d bytes between the add bus and the line at the restart, above %0d", backlog_most, most));
     end
     wait_us(2.0);
     expect_register(REG_ALARM, 8'hFF, 8'h00, "ALARM after a stop inside the band");
+  endtask
+
+  // Set both fill thresholds
+  task automatic write_thresholds(input int low, input int high);
+    spi_buffer[0] = 8'(low);
+    spi_buffer[1] = 8'(high);
+    spi_transfer(1'b0, REG_FILL_LOW, 2);
+    $display("%t: FILL_LOW %0d and FILL_HIGH %0d", $time, low, high);
+  endtask
+
+  // Justify every head upstream once in four frames, the most that the pointer rules allow
+  task automatic justify_every_head(input int direction);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      u_source.justify_direction[slot] = direction;
+      u_source.justify_period[slot] = 4;
+      u_source.justify_countdown[slot] = 0;
+    end
+  endtask
+
+  // Check that thresholds inside the safe band left the traffic as it was
+  // The line checks stay strict throughout, so any path AIS or NDF has already failed the run.
+  task automatic check_thresholds_held(input string where);
+    expect_register(REG_ALARM, 8'hFF, 8'h00, $sformatf("ALARM with the thresholds %s", where));
+    spi_transfer(1'b1, REG_SLOT_STATE, SLOTS);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_equal($sformatf("SLOT_STATE[%0d] with the thresholds %s", slot, where), spi_buffer[slot] & 8'h03, 3);
+    end
+    write_thresholds(FILL_LOW_DEFAULT, FILL_HIGH_DEFAULT);
+    $display("%t: traffic went on with the thresholds %s", $time, where);
+  endtask
+
+  // Hold both thresholds at the top of the safe band in steady traffic
+  // While tx_clk is stopped the count never falls short of the fill, so a restart at a count of at most
+  // 114 keeps every fill at or below 114, which must leave the traffic as it was. The fills are then
+  // about 111 at the measurement, and each upstream decrements, which pushes them up against FILL_LOW 119
+  // and FILL_HIGH 120. After the last transmit reset the measurement sees the fill near the low point of
+  // its swing, which then rises up to five entries within a frame. Thirteen frames give every head three
+  // adjustments of its own and three of its upstream.
+  localparam int TOP_STOP_LEAST = 113;
+  localparam int TOP_STOP_MOST = 114;
+  localparam int THRESHOLD_FRAMES = 13;
+
+  task automatic hold_top_thresholds();
+    $display("%t: fill thresholds at the top of the safe band", $time);
+    stop_tx_inside_band(TOP_STOP_LEAST, TOP_STOP_MOST);
+    write_thresholds(SAFE_HIGH - 1, SAFE_HIGH);
+    justify_every_head(-1);
+    wait_frames(THRESHOLD_FRAMES);
+    check_thresholds_held("at the top of the band");
+  endtask
+
+  // Hold both thresholds at the bottom of the safe band in steady traffic
+  // An add_clk stop to a count of 17 leaves the fills at 16 or 17 at the measurement, above the lower
+  // limit of 15 that the measurement applies to FILL_LOW. Each upstream then increments, which pushes
+  // the fills down against FILL_LOW 8 and FILL_HIGH 9. After power-up and this stop the measurement sees
+  // the fill near the high point of its swing, and a later visit finds it up to four entries lower. The
+  // thresholds stay in force until the run checks them at its end, about 14 frames later.
+  localparam int BOTTOM_STOP_COUNT = 17;
+
+  task automatic hold_bottom_thresholds();
+    realtime stop;
+    $display("%t: fill thresholds at the bottom of the safe band", $time);
+    backlog_range();
+    $display("%t: add_clk stops, %0d to %0d bytes between the add bus and the line", $time, backlog_fewest,
+             backlog_most);
+    add_stopped = 1'b1;
+    stop = $realtime;
+    do begin
+      wait_us(0.1);
+      backlog_range();
+    end while (backlog_fewest > BOTTOM_STOP_COUNT);
+    add_stopped = 1'b0;
+    $display("%t: add_clk restarts after %0.2f us, %0d to %0d bytes between the add bus and the line", $time,
+             ($realtime - stop) / 1000.0, backlog_fewest, backlog_most);
+    write_thresholds(SAFE_LOW, SAFE_LOW + 1);
+    justify_every_head(1);
   endtask
 
   // Wait until the fullest (or the emptiest) slot has taken a number of parity errors
@@ -1009,6 +1132,7 @@ module homux_tb;
     check_all();
     read_counter(REG_ADD_PARITY_COUNT, value);
     check_equal("ADD_PARITY_COUNT before errors", value, 0);
+    hold_bottom_thresholds();
 
     $display("%t: parity errors and false J1 markers", $time);
     u_source.parity_error_gap = 200;
@@ -1084,6 +1208,7 @@ module homux_tb;
 
     wait_frames(1);
     check_pointer_counters(0, 23, 3);
+    check_thresholds_held("at the bottom of the band");
   endtask
 
   function automatic logic [7:0] map_pattern(input int slot);
@@ -1129,8 +1254,11 @@ module homux_tb;
     u_source.parity_flood = 1'b0;
     wait_us(1.0);
 
-    // Pulse rst_n for half a core period
-    @(posedge core_clk);
+    // Pulse rst_n for half a core period, in the second core cycle after the wait
+    // In the first cycle an idle cycle of the frame counter had left every R2 read stage empty at both
+    // calls. The second finds reads in R2 of lanes 0 and 2, so a read stage that lost its reset carries
+    // the parity error of a cleared read register into slot 0's counter.
+    repeat (2) @(posedge core_clk);
     #(core_period_ns / 4.0);
     rst_n = 1'b0;
     #(core_period_ns / 2.0);
