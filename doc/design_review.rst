@@ -460,7 +460,7 @@ column and step j.
        because the fill can rise by up to four entries within a frame and by up to two more
        before the head's first decrement. The stop inside the band of ``+test=late_tx`` should
        restart with that margin.
-     - None yet
+     - The tx_reset run, whose last stop ends with every fill at or below 114
    * - 40
      - ``tx_clk`` stopped for 20 us with the core held at row 3, column 1, step 12, where heads 36 to
        47 had sent H1 (0x62) but not H2. Every head went to RECENTRE during the stop, and after
