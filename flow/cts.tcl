@@ -574,13 +574,16 @@ report_stage 6_1_tree
 # fanout limit, in up to three passes. The margin covers the 0.46 ns that g_ram[6]'s read clock
 # lost against its registers from these placement estimates to global route (r41). Each pin
 # moves on its own, because pins of one SRAM can hang on different nets. A pin moves only onto a
-# net whose driver lies within 350 um of it: on r45's global routes, moves of 455 and 631 um
+# net whose driver lies within a bound of it: on r45's global routes, moves of 455 and 631 um
 # onto level-5 nets gave 510 and 768 ps at the typical corner on g_ram[8] and g_ram[6] (the
 # pins' limit is 0.595 ns at the slow corner), where the same moves read 340 and 293 ps in r42,
 # since such a branch drags the net's route topology. Each of those pins was then 0.48 ns or
-# more ahead of its earliest read register on its leaf net already.
+# more ahead of its earliest read register on its leaf net already. The bound is 400 um: in r49,
+# g_ram[10]'s A_BIST_CLK stayed on its leaf, 356 um from the parent's driver, and reached the
+# final database 14 ps after its earliest read register, while the nearest refused move in r46
+# was 428 um.
 set sram_clock_margin 0.5
-set sram_clock_reach 350.0
+set sram_clock_reach 400.0
 set sram_clock_pins {B_CLK A_BIST_CLK B_BIST_CLK}
 proc pin_arrival {name} {
   set value [get_property [get_pins [string map {\\ "" [ ? ] ?} $name]] arrival_max_rise]
