@@ -528,3 +528,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.465 (final)
      - 48,444 synthesized
      - 51.7% placed, 57% final
+   * - r49_release_1_2_trial
+     - release 1.2 trial: make signoff of a7b78fe from a fresh clone; see runs/r49_release_1_2_trial.rst
+     - met (routed, every mode and corner)
+     - 0.00
+     - met (routed)
+     - 0
+     - clean (sign-off DRC); SIGNOFF PASS with --record; check-clocks and check-trunks failed
+     - 2.463 (final)
+     - 48,539 synthesized
+     - 51.8% placed, 56.5% final
