@@ -28,9 +28,9 @@ budget assumes that current enters at every one of them. The four IOVDD and
 four IOVSS pads supply the pad ring at the kit's I/O voltage. The HOMUX Pinout
 gives the number, edge and centre of every pad, the supply pads included.
 
-On the testbench's sustained workload, the sign-off puts release 1.1's
-database at 99.76 mW at the typical corner, the output pads included (r46).
-The static IR drop at 1.25 times that power is 0.31% on VDD and 0.33% on VSS
+On the testbench's sustained workload, the sign-off puts release 1.2's
+database at 99.79 mW at the typical corner, the output pads included (r51).
+The static IR drop at 1.25 times that power is 0.31% on VDD and 0.35% on VSS
 with current entering at all ten core supply pads.
 
 Die and package
@@ -73,13 +73,13 @@ Board timing
 ============
 
 The port timing of the HOMUX Interface holds under these board conditions,
-and the release 1.1 database meets it with the margins below. A margin is how
+and the release 1.2 database meets it with the margins below. A margin is how
 far a signal at the pad may move beyond the interface's window before HOMUX
 misses, at the worse corner of the two (slow for setup, fast for hold). They
 come from the final database and each corner's extracted parasitics, timed one
-corner at a time (``make port-timing`` on the final database of r46).
+corner at a time (``make port-timing`` on the final database of r51).
 
-.. list-table:: Port margins on the release 1.1 database
+.. list-table:: Port margins on the release 1.2 database
    :header-rows: 1
    :widths: 28 36 18 18
 
@@ -89,16 +89,16 @@ corner at a time (``make port-timing`` on the final database of r46).
      - Hold margin
    * - ``add_data``, ``add_j1``, ``add_fp``, ``add_par``
      - Valid 1.0 to 5.8 ns after ``add_clk`` rises at its pad
-     - 3.317 ns
-     - 1.232 ns
+     - 2.700 ns
+     - 1.233 ns
    * - ``line_data``, ``line_fp``
      - Changes no earlier than ``line_clk`` rises, stable 8.4 ns before the
        next rise
-     - 1.584 ns
-     - 0.130 ns
+     - 1.566 ns
+     - 0.123 ns
    * - ``spi_miso``
      - At most 10 ns from its register to the pad
-     - 4.682 ns
+     - 4.759 ns
      -
 
 The line launch registers and the driver of ``line_clk`` hang on one branch
@@ -203,7 +203,7 @@ For scan shift, set ``test_mode`` and ``scan_en`` to 1 and drive all three
 clock pads (``core_clk``, ``add_clk``, ``tx_clk``) at 25 MHz. ``rst_n`` then
 drives every reset directly, past the reset synchronizers. Chain N enters on
 ``add_data[N]`` and leaves on ``line_data[N]``. Each chain holds flip-flops of
-one clock only. Release 1.1's database has these chains:
+one clock only. The release 1.2 database has these chains:
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -215,12 +215,12 @@ one clock only. Release 1.1's database has these chains:
      - Scan out
    * - 0 to 7
      - ``add_clk``
-     - 349 (chain 7: 344)
+     - 373 (chain 7: 368)
      - ``add_data[0]`` to ``add_data[7]``
      - ``line_data[0]`` to ``line_data[7]``
    * - 8 to 30
      - ``core_clk``
-     - 341 (chain 22: 340, chain 30: 327)
+     - 341 (chain 20: 340, chain 30: 329)
      - ``add_data[8]`` to ``add_data[30]``
      - ``line_data[8]`` to ``line_data[30]``
    * - 31
@@ -229,7 +229,7 @@ one clock only. Release 1.1's database has these chains:
      - ``add_data[31]``
      - ``line_data[31]``
 
-A full load therefore takes 349 shift cycles (14 us at 25 MHz). Scan inputs
+A full load therefore takes 373 shift cycles (15 us at 25 MHz). Scan inputs
 must settle within 10 ns after a clock edge at the pads, and scan outputs are
 valid in the last 10 ns before the next edge. The order of the flip-flops in
 each chain is in the flow's scan report, ``reports/scan_chains.txt`` in the
@@ -251,7 +251,7 @@ duration, so run it before you provision traffic or in a maintenance window.
    macros (0 to 11).
 
 A run takes 5,120 ``core_clk`` cycles (44 us at 116.64 MHz) for all twelve
-SRAMs at once. In the simulation of release 1.1's netlist, polling STATUS over
+SRAMs at once. In the simulation of release 1.2's netlist, polling STATUS over
 SPI, BIST_DONE was read 49.4 us after BIST_START was written. A start while
 BIST_BUSY is 1 is ignored. After the run, every slot re-centres and acquires a
 new pointer with NDF, which the NDF counter of each head counts once.
@@ -260,10 +260,10 @@ Known limits
 ============
 
 Release 1.2 (VERSION 0x02) is the design that these notes and the HOMUX
-Interface describe. Its layout comes from a new run of the flow, whose figures
-are not known yet, and it is not signed off. The power, IR drop, port margins,
-scan chains and BIST time given above are those of release 1.1 (r46, commit
-8b46160, tag ``v1.1``), which is signed off.
+Interface describe. Its build, r51, gave SIGNOFF PASS. The project's trunk check
+fails on two 2.1 um default-width tapers of the core clock trunk, at the pad's
+via and at the first buffer's pin, against its 2.0 um allowance. The power, IR
+drop, port margins, scan chains and BIST time given above are those of r51.
 
 A release 1.1 part reads VERSION 0x01 and has no ALARM register. It judges the
 fill of a head only at its visits, so a ``tx_clk`` that stops without a reset

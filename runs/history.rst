@@ -1,7 +1,7 @@
 History since release 1.0
 =========================
 
-This is the history of the builds between release 1.0 and release 1.1, moved here from the
+This is the history of the builds from release 1.0 to release 1.2, moved here from the
 README. Each run has its own record in this folder, and runs/table.rst lists them all.
 
 Release 1.0
@@ -150,6 +150,19 @@ the whole sign-off on r42's repaired database and failed on five clock nets over
 limit and a narrow transmit trunk, and r44 and r45 judged the fixes of both at global route.
 r46 added a reach limit to the SRAM read-clock guard, since r45's far moves had slewed at
 768 ps.
+
+From release 1.1 to release 1.2
+-------------------------------
+
+ECO 1 was first built as a patch and a layout change on release 1.1's final database. The
+routed change missed core_clk by 22.463 ns on r46's database and the flow's timing repair could
+not run on it (runs/eco1_layout_r46.rst), and two faults of the patched RTL were found: old store
+bytes sent as data after an add reset, and fill thresholds near the ends of the safe band that
+re-centred steady traffic. Release 1.2 therefore carries ECO 1's change and both mends in rtl/,
+with a bench test for each mend (runs/bench_add_reset_thresholds.rst), and is laid out by a new
+run of the flow. The ECO's scripts stay in eco/ and run at commit dda1ac0. r49 was the first
+layout of release 1.2 and gave SIGNOFF PASS with two own checks failing
+(runs/r49_release_1_2_trial.rst).
 
 Die size
 --------

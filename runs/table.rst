@@ -538,3 +538,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.463 (final)
      - 48,539 synthesized
      - 51.8% placed, 56.5% final
+   * - r51_release_1_2
+     - release 1.2: make signoff of a0cd62b from a fresh clone; see runs/r51_release_1_2.rst
+     - met (routed, every mode and corner)
+     - 0.00
+     - met (routed)
+     - 0
+     - clean (sign-off DRC); SIGNOFF PASS with --record; check-trunks failed (pending)
+     - 2.462 (final)
+     - 48,539 synthesized
+     - 51.8% placed

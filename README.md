@@ -8,42 +8,71 @@ frame to the transmit clock, and a 32-bit SDR line bus with a forwarded clock dr
 serializer at 2,488.32 Mb/s. An SPI port gives access to the concatenation map, the fill
 thresholds, the pointer and parity counters, and the memory BIST.
 
-![Routed HOMUX layout with seal ring and fill](doc/images/homux_routed_r46.png)
+![Routed HOMUX layout with seal ring and fill, r51](doc/images/homux_routed_r51.png)
 
 The IR map of r46 at 1.25 times the workload's power is doc/images/homux_ir_map_r46.png.
 
 ## Status
 
-Release 1.1 (tag `v1.1`, commit 8b46160) is **signed off**. Its build, r46, is `make signoff` of
-that commit from a fresh clone with an empty build folder: SIGNOFF PASS with `--record`, every
-own check and fault case passing, and `signoff run signoff/homux.toml --release` on the same
-build gave SIGNOFF PASS as well (runs/r46_release_run.rst). `signoff/pending` is empty.
+Release 1.2 (VERSION 0x02) is the design in `rtl/`. Its build, r51, is `make signoff` of commit
+a0cd62b from a fresh clone with an empty build folder (runs/r51_release_1_2.rst). The sign-off
+gave SIGNOFF PASS with `--record`, `signoff run signoff/homux.toml --release` was not run on it,
+because `signoff/pending` holds one open row. Every own check and fault case passed except `check-trunks`, which stands in
+`signoff/pending`: the core clock trunk keeps two default-width runs of 2.1 um where the router
+tapers into the pad's via and into the first buffer's pin, against the check's 2.0 um allowance.
+Release 1.1 (tag `v1.1`, commit 8b46160, r46) stays signed off for parts that read VERSION 0x01.
+
+Release 1.2 changes these at the ports and registers (HOMUX Interface):
+
+| Change | Where | Release 1.1 |
+|---|---|---|
+| A `tx_clk` stop of any length without a reset ends with every head re-centred, path AIS and a re-lock with one NDF; no overwritten entry leaves as data | section Stopped transmit clock | a stop over about 11.5 us sent overwritten bytes as data |
+| ALARM at 0x000B, bit 0 OVERFILL, set by a reading head's fill above 120 and cleared by writing 1 | section ALARM | no such register |
+| VERSION reads 0x02 | section Registers | 0x01 |
+| During ADD_RESET every head sends path AIS from the end of its written entries at the latest, until it re-locks with one NDF | section Resets | up to about 57 old bytes a head sent as data |
+| The measurement uses FILL_LOW and FILL_HIGH limited to 15 to 113, so any pair inside the safe band carries steady traffic | section Fill thresholds | a threshold near 8 or 120 re-centred steady traffic |
+
+Release 1.2 beside release 1.1, each from its `make signoff` build:
+
+| Figure | 1.2 (r51) | 1.1 (r46) |
+|---|---|---|
+| Synthesized cells | 48,621 | 48,444 |
+| Setup slack, sign-off | 0.090 ns | 0.051 ns |
+| Hold slack, sign-off | 0.052 ns | 0.051 ns |
+| Power on the workload | 99.79 mW | 99.76 mW |
+| Static IR drop at 1.25 x power | VDD 0.306%, VSS 0.350% | VDD 0.306%, VSS 0.329% |
+| Worst supply wire, EM | VDD 46.1%, VSS 41.1% | VDD 34.3%, VSS 53.5% |
+
+Release 1.2 is laid out by a new run of the flow and not as an ECO on release 1.1's database.
+ECO 1's patch and layout scripts stay in `eco/` outside the build and CI; they run at commit
+dda1ac0 (eco/README.rst, runs/eco1_layout_r46.rst).
 
 Open items:
 
-- ECO 1 (release 1.2), a stopped `tx_clk` that ends in a re-centre: its specification, model,
-  review (cases 37 to 41 of the HOMUX Design Review), RTL and bench patch, layout script and
-  sign-off configuration are in, and `make signoff SIGNOFF_ECO1=1` runs the ECO's build and
-  sign-off. On release 1.1's database the change (about 4,050 gates) routed to 0 violations and
-  took 62 antenna diodes, but it leaves core_clk at -22.463 ns on 2,236 endpoints: its gates
-  are unbuffered, and some drive 12 to 26 loads over 600 to 821 um. The flow's timing repair
-  stopped on it with RSZ-0074, so the final database, GDS and sign-off of the ECO have not run,
-  and v1.2 is not tagged. In a scratch trial the resizer alone reached -4.300 ns with 695 more
-  cells, over the ECO's goal of 4,500 added in all (runs/eco1_layout_r46.rst).
-- An add reset in traffic can send old bytes as data (case 37 of the HOMUX Design Review, found
-  while writing ECO 1). It is in release 1.1's RTL, and no fix has been made.
-- The bench's runs took 69 s in r46 against sign-off's 40 s aim (runs/bench_time.rst).
+- `check-trunks` fails on the two 2.1 um tapers of the core trunk (r49 and r51 alike); the router
+  has no setting for its taper length, and the check is left as it is.
+- Review cases 40 and 41 of the HOMUX Design Review are minor and have no fix.
+- The bench's runs took 90 s in r51 against sign-off's 40 s aim.
+- The late_tx run restarts its stop inside the band at counts of up to 119, beyond the 114 that
+  the documents promise, and passes at its own frame phase. The model's stop inside the band
+  (tests/test_model.py) restarts at 118 and re-centres no head, so the model does not show the
+  swing of the fill within a frame that case 39 found in the RTL.
+- The two threshold tests depend on where the measurement falls in the fill's swing, which the
+  frame phase of their runs sets; on the RTL without the limits they fail about 2 and 3.7 frames
+  before their runs end (runs/bench_add_reset_thresholds.rst).
+- With FILL_LOW above FILL_HIGH, a head adjusts at every measurement that its hold-off allows.
+  Traffic never re-centres, and the documents do not ask you to keep FILL_LOW at or below
+  FILL_HIGH.
 - The two timed repair rounds of r39 are behind `ECO_ROUNDS=2`, because they left one net over
   the fanout limit and one at its capacitance limit on r38's route.
-- The worst real supply wire is a VSS Metal1 rail at 53.5% of the derated limit. A VDD strap at
-  each core edge is proposed in runs/em_report.rst and has not been built.
+- A VDD strap at each core edge is proposed in runs/em_report.rst and has not been built.
 
 runs/history.rst keeps the history from release 1.0 (tag `v1.0`, commit a03464d) to this one.
 
 ## Targets and results
 
-Every figure is from r46, `make signoff` of 8b46160, on its final database, unless the row says
-otherwise. The flow's own routed timing scales the extracted capacitance by 1.12 and 0.88 at the
+Every figure below is from r46 (release 1.1), `make signoff` of 8b46160, on its final database,
+unless the row says otherwise; release 1.2's main figures are in the table above. The flow's own routed timing scales the extracted capacitance by 1.12 and 0.88 at the
 slow and fast corners, as the sign-off does.
 
 | Target (requirements) | Limit | Measured | Source |
@@ -78,15 +107,14 @@ slow and fast corners, as the sign-off does.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, coverage and mutants of release 1.1 and of ECO 1's patched copy beside the flow through placement, then the constraint, floorplan and early sign-off checks, the scan shift and memory BIST simulations of the placed netlist, the read pipeline depth check, the four-state reset check (each with its fault case) and the model tests. CI runs it through `.ci/run`. |
+| `make ci` | The test command: the bench, coverage and mutants beside the flow through placement, then the constraint, floorplan and early sign-off checks, the scan shift and memory BIST simulations of the placed netlist, the read pipeline depth check, the four-state reset check (each with its fault case) and the model tests. CI runs it through `.ci/run`. |
 | `make` | Synthesis, floorplan with pads and macros, scan flops, power grid, placement and scan stitching into `build/flow/`. |
 | `make cts grt route eco final gds` | Clock trees, global routing (which also reports slew, capacitance and fanout violators, the clock-pin slew at the typical corner and the insertion on its parasitics), detailed routing with the clock trunks held to their pads' Metal2 pins, three rounds of post-route repair and a fourth for hold alone (or two timed rounds with `ECO_ROUNDS=2`, runs/r39_eco_reroute.rst), each strengthening the clock nets over 130 ps at the typical corner and repairing drivers over their capacitance limit, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
 | `make views` | Hand-off views in `build/flow/views/`: abstract LEF, a Liberty timing model and the SPEF of each corner (slow, typical, fast), the netlist, and the SDC of each mode. `make manifest` lists the GDS and the views with their sizes and checksums. |
-| `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) with the project's layout checks beside it and its supply checks after it, and fails if any of them failed. With `SIGNOFF_ECO1=1` it also builds ECO 1 beside that sign-off and then runs `make eco1-signoff`; that is not the default while the ECO's timing repair does not run. |
+| `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) with the project's layout checks beside it and its supply checks after it, and fails if any of them failed. |
 | `make check-clocks`, `check-trunks`, `check-scan-final`, `check-bist-final`, `check-em`, `ir-map`, `check-antenna-strict` | The own checks on the routed design, the sign-off run's current and voltage files, and the GDS (the kit's antenna deck without credit for a diode off the gate's own connection); each has a `-fault` target or case that must fail. |
 | `make pinout`, `check-pinout`, `port-timing` | The pinout table (HOMUX Pinout) from the pad table, its check against the routed database (with `check-pinout-fault`), and the setup and hold margins of the add, line and SPI buses at their pads. |
 | `signoff run signoff/homux.toml` | The sign-off. Only SIGNOFF PASS is signed off. `-D flow=NAME` judges a copy kept under `build/NAME`. |
-| `make eco1-src`, `eco1-layout` to `eco1-signoff` | ECO 1 for release 1.2: its RTL and bench patch (eco/) applied to a copy in `build/eco1/src`, its layout change on release 1.1's final database, and its sign-off (signoff/homux_eco1.toml) with the project's own checks run on its database (`eco1-own-checks`, `eco1-supply-checks`); eco/README.rst lists the targets. |
 | `python3 -m pytest -q tests` | The reference model's tests. |
 
 Each flow stage saves a database in `build/flow/` and reruns only when the content of its
@@ -108,5 +136,5 @@ copied into the repository.
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, the locked limits, and the pending list when something is open |
 | `doc/` | Specification, interface, integration notes and the design review table |
-| `eco/` | ECO 1's RTL and bench patch |
+| `eco/` | ECO 1's patch and layout scripts on release 1.1's database, kept outside the build and CI; they run at commit dda1ac0 (eco/README.rst) |
 | `runs/` | The table of runs, the record of each run that decided something, and the history since release 1.0 (runs/history.rst) |
