@@ -99,8 +99,8 @@ $(OUT)/5_place.odb: $(OUT)/4_pdn.odb $(STAMPS)/place.md5
 # Clock trees, routing and GDS
 INPUTS_cts := flow/cts.tcl flow/cts_shift.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_grt := flow/grt.tcl flow/trunk_stubs.tcl flow/stage_report.tcl flow/clock_slew_typ.tcl flow/settings.tcl constraints/func.sdc
-INPUTS_route := flow/route.tcl flow/trunk_stubs.tcl flow/settings.tcl
-INPUTS_eco := flow/extract.tcl flow/corner_spef.tcl flow/clock_slew_typ.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_stubs.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_route := flow/route.tcl flow/trunk_stubs.tcl flow/trunk_tapers.py flow/settings.tcl
+INPUTS_eco := flow/extract.tcl flow/corner_spef.tcl flow/clock_slew_typ.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_stubs.tcl flow/trunk_tapers.py flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_final := flow/final.tcl flow/corner_spef.tcl flow/final_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_gds := flow/gds.py flow/fill.py flow/settings.tcl
 
@@ -138,6 +138,15 @@ $(OUT)/8_route.odb: $(OUT)/7_grt.odb $(STAMPS)/route.md5
 	@echo "route: detailed routing"
 	$(OPENROAD_ROUTE) -log $(LOGS)/8_route.log flow/route.tcl > /dev/null
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/8_route.log | tail -3
+	$(call trunk_tapers,8_route)
+
+# The router's default-width tapers on the clock trunks, cut to trunk_taper_keep at each pin
+define trunk_tapers
+	@echo "$(1): clock trunk tapers"
+	$(OPENROAD_PYTHON) flow/trunk_tapers.py $(OUT)/$(1).odb --threads $(THREADS) --report $(REPORTS)/$(1)_tapers.txt \
+	  > $(LOGS)/$(1)_tapers.log 2>&1 || (tail -20 $(LOGS)/$(1)_tapers.log; false)
+	@grep -E "^trunk_tapers: [0-9]+ segments" $(LOGS)/$(1)_tapers.log
+endef
 
 # Post-route repair on the extracted wires in each mode, then routing and antenna repair, in three
 # rounds and a fourth for hold alone, so that no buffer of a setup repair speeds a path after it.
@@ -160,6 +169,7 @@ define eco_round
 	@echo "eco $(2): routing and antennas"
 	STAGE=$(2) $(OPENROAD_ROUTE) -log $(LOGS)/$(2)_route.log flow/eco_route.tcl > $(LOGS)/$(2)_route.out
 	@grep -E "DRT-0199|ANT-0002" $(LOGS)/$(2)_route.log | tail -3
+	$(call trunk_tapers,$(2))
 endef
 
 # ECO_ROUNDS=2 runs the timed rounds of r39 in place of the four default rounds: a setup round

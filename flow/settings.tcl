@@ -126,6 +126,9 @@ set trunk_clocks {core_clk add_clk tx_clk}
 # line branch's root on the transmit pad's net beside the tree's root, the router joined their
 # pins with 2.1 um of default-width wire (r43).
 set trunk_root_clocks {add_clk tx_clk}
+# Longest default-width segment left on a trunk at a pin; the rest of a longer taper is drawn at
+# the rule's width (flow/trunk_tapers.py)
+set trunk_taper_keep 1.5
 
 # Timing repair
 # Design repair holds every net to this slew at the slow corner, well inside the cells' limits.
