@@ -29,7 +29,7 @@ four IOVSS pads supply the pad ring at the kit's I/O voltage. The HOMUX Pinout
 gives the number, edge and centre of every pad, the supply pads included.
 
 On the testbench's sustained workload, the sign-off puts release 1.2's
-database at 99.79 mW at the typical corner, the output pads included (r51).
+database at 99.79 mW at the typical corner, the output pads included (r53).
 The static IR drop at 1.25 times that power is 0.31% on VDD and 0.35% on VSS
 with current entering at all ten core supply pads.
 
@@ -77,7 +77,7 @@ and the release 1.2 database meets it with the margins below. A margin is how
 far a signal at the pad may move beyond the interface's window before HOMUX
 misses, at the worse corner of the two (slow for setup, fast for hold). They
 come from the final database and each corner's extracted parasitics, timed one
-corner at a time (``make port-timing`` on the final database of r51).
+corner at a time (``make port-timing`` on the final database of r53).
 
 .. list-table:: Port margins on the release 1.2 database
    :header-rows: 1
@@ -260,10 +260,8 @@ Known limits
 ============
 
 Release 1.2 (VERSION 0x02) is the design that these notes and the HOMUX
-Interface describe. Its build, r51, gave SIGNOFF PASS. The project's trunk check
-fails on two 2.1 um default-width tapers of the core clock trunk, at the pad's
-via and at the first buffer's pin, against its 2.0 um allowance. The power, IR
-drop, port margins, scan chains and BIST time given above are those of r51.
+Interface describe. Its build, r53, gave SIGNOFF PASS. The power, IR drop,
+port margins, scan chains and BIST time given above are those of r53.
 
 A release 1.1 part reads VERSION 0x01 and has no ALARM register. It judges the
 fill of a head only at its visits, so a ``tx_clk`` that stops without a reset

@@ -915,7 +915,9 @@ Clocking
 ========
 
 Each clock tree starts at its pad. The trunk from each clock pad to the first
-buffer level is routed at twice the default width and spacing.
+buffer level is routed at twice the default width and spacing, apart from the
+default-width tapers where it meets a pin, each segment of which is at most
+1.5 um long.
 
 .. list-table:: Clock trees
    :header-rows: 1

@@ -163,6 +163,12 @@ with a bench test for each mend (runs/bench_add_reset_thresholds.rst), and is la
 run of the flow. The ECO's scripts stay in eco/ and run at commit dda1ac0. r49 was the first
 layout of release 1.2 and gave SIGNOFF PASS with two own checks failing
 (runs/r49_release_1_2_trial.rst).
+r51 (runs/r51_release_1_2.rst) met the SRAM read-clock check by a longer guard reach and still
+failed the trunk check on two 2.1 um default-width tapers of the core trunk, as r18, r23, r25 and
+r43 had failed it on other trunks: the router ends a taper five grid points from the pin's access
+point, which on the 0.42 um track pitch can pass the check's 2.0 um allowance. The trunk taper
+stage now draws every trunk segment beyond 1.5 um from its pin at the rule's width, and r53
+(runs/r53_release_1_2_trunks.rst) passed every own check with it.
 
 Die size
 --------

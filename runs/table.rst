@@ -548,3 +548,13 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.462 (final)
      - 48,539 synthesized
      - 51.8% placed
+   * - r53_release_1_2_trunks
+     - release 1.2: make signoff of 5255696 from a fresh clone, with the trunk taper stage; see runs/r53_release_1_2_trunks.rst
+     - met (routed, every mode and corner)
+     - 0.00
+     - met (routed)
+     - 0
+     - clean (sign-off DRC); SIGNOFF PASS with --record; every own check passed
+     - 2.462 (final)
+     - 48,539 synthesized
+     - 51.8% placed, 56.5% final

@@ -8,19 +8,19 @@ frame to the transmit clock, and a 32-bit SDR line bus with a forwarded clock dr
 serializer at 2,488.32 Mb/s. An SPI port gives access to the concatenation map, the fill
 thresholds, the pointer and parity counters, and the memory BIST.
 
-![Routed HOMUX layout with seal ring and fill, r51](doc/images/homux_routed_r51.png)
+![Routed HOMUX layout with seal ring and fill, r53](doc/images/homux_routed_r53.png)
 
-The IR map of r46 at 1.25 times the workload's power is doc/images/homux_ir_map_r46.png.
+The IR map of r53 at 1.25 times the workload's power is doc/images/homux_ir_map_r53.png.
 
 ## Status
 
-Release 1.2 (VERSION 0x02) is the design in `rtl/`. Its build, r51, is `make signoff` of commit
-a0cd62b from a fresh clone with an empty build folder (runs/r51_release_1_2.rst). The sign-off
-gave SIGNOFF PASS with `--record`, `signoff run signoff/homux.toml --release` was not run on it,
-because `signoff/pending` holds one open row. Every own check and fault case passed except `check-trunks`, which stands in
-`signoff/pending`: the core clock trunk keeps two default-width runs of 2.1 um where the router
-tapers into the pad's via and into the first buffer's pin, against the check's 2.0 um allowance.
-Release 1.1 (tag `v1.1`, commit 8b46160, r46) stays signed off for parts that read VERSION 0x01.
+Release 1.2 (VERSION 0x02) is the design in `rtl/`. Its build, r53, is `make signoff` of commit
+5255696 from a fresh clone with an empty build folder (runs/r53_release_1_2_trunks.rst). The
+sign-off gave SIGNOFF PASS with `--record`, every own check and fault case passed, and
+`signoff run signoff/homux.toml --release` on the same build gave SIGNOFF PASS. Commit 5255696
+is tagged `v1.2`, and runs/signoff.csv holds r53's recorded figures. Release 1.1
+(tag `v1.1`, commit 8b46160, r46) stays signed off for parts that read VERSION 0x01; its figures
+are in runs/r46_release_run.rst.
 
 Release 1.2 changes these at the ports and registers (HOMUX Interface):
 
@@ -32,27 +32,20 @@ Release 1.2 changes these at the ports and registers (HOMUX Interface):
 | During ADD_RESET every head sends path AIS from the end of its written entries at the latest, until it re-locks with one NDF | section Resets | up to about 57 old bytes a head sent as data |
 | The measurement uses FILL_LOW and FILL_HIGH limited to 15 to 113, so any pair inside the safe band carries steady traffic | section Fill thresholds | a threshold near 8 or 120 re-centred steady traffic |
 
-Release 1.2 beside release 1.1, each from its `make signoff` build:
-
-| Figure | 1.2 (r51) | 1.1 (r46) |
-|---|---|---|
-| Synthesized cells | 48,621 | 48,444 |
-| Setup slack, sign-off | 0.090 ns | 0.051 ns |
-| Hold slack, sign-off | 0.052 ns | 0.051 ns |
-| Power on the workload | 99.79 mW | 99.76 mW |
-| Static IR drop at 1.25 x power | VDD 0.306%, VSS 0.350% | VDD 0.306%, VSS 0.329% |
-| Worst supply wire, EM | VDD 46.1%, VSS 41.1% | VDD 34.3%, VSS 53.5% |
-
 Release 1.2 is laid out by a new run of the flow and not as an ECO on release 1.1's database.
 ECO 1's patch and layout scripts stay in `eco/` outside the build and CI; they run at commit
 dda1ac0 (eco/README.rst, runs/eco1_layout_r46.rst).
 
 Open items:
 
-- `check-trunks` fails on the two 2.1 um tapers of the core trunk (r49 and r51 alike); the router
-  has no setting for its taper length, and the check is left as it is.
+- The trunk taper stage (`flow/trunk_tapers.py`) runs the router's design-rule check over each
+  segment that it widens, and its comment and the Makefile present that check as a guard. Probes
+  on r51's database showed that the check reads the trunk at the default width and sees neither
+  a blockage beside nor one over a widened segment; the stage's own search for shapes within the
+  rule's spacing, which refused the first probe, and the sign-off DRC are what guard the widened
+  wire (runs/r53_release_1_2_trunks.rst).
 - Review cases 40 and 41 of the HOMUX Design Review are minor and have no fix.
-- The bench's runs took 90 s in r51 against sign-off's 40 s aim.
+- The bench's runs took 81 s in r53 against sign-off's 40 s aim.
 - The late_tx run restarts its stop inside the band at counts of up to 119, beyond the 114 that
   the documents promise, and passes at its own frame phase. The model's stop inside the band
   (tests/test_model.py) restarts at 118 and re-centres no head, so the model does not show the
@@ -71,34 +64,35 @@ runs/history.rst keeps the history from release 1.0 (tag `v1.0`, commit a03464d)
 
 ## Targets and results
 
-Every figure below is from r46 (release 1.1), `make signoff` of 8b46160, on its final database,
-unless the row says otherwise; release 1.2's main figures are in the table above. The flow's own routed timing scales the extracted capacitance by 1.12 and 0.88 at the
-slow and fast corners, as the sign-off does.
+Every figure below is from r53 (release 1.2), `make signoff` of 5255696, on its final database.
+The flow's own routed timing scales the extracted capacitance by 1.12 and 0.88 at the slow and
+fast corners, as the sign-off does.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Line rate | 2,488.32 Mb/s | 2,488.3 Mb/s | goal `bench_line_mbps` |
-| Setup, slow corner, 5% OCV, extracted | >= 0 | met, worst 0.051 ns | sign-off `slack` |
-| Hold, all corners and both modes | >= 0 | met, worst 0.051 ns | sign-off `slack` |
-| Port budgets and skew at port registers | pass | pass; margins: add bus 3.317 ns setup and 1.232 ns hold, line bus 1.584 and 0.130 ns, `spi_miso` 4.682 ns | sign-off `slack`, `clocks`; `make port-timing` |
-| Clock-pin slew at the typical corner | <= 150 ps | 84.9 ps at the worst register clock pin | sign-off `clocks` |
-| Slew, capacitance and fanout, all corners | within Liberty's | pass; worst fanout 6 of 8 | sign-off `electrical` |
-| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.943, add 2.163, tx 1.723 ns | `make check-clocks` |
-| Transmit insertion to the line launching flops | <= 3.0 ns | 1.723 ns | `make check-clocks` |
-| Clock trunks at twice width and spacing | on routed nets | pass on all three trunks | `make check-trunks` |
+| Setup, slow corner, 5% OCV, extracted | >= 0 | met, worst 0.090 ns | sign-off `slack` |
+| Hold, all corners and both modes | >= 0 | met, worst 0.052 ns | sign-off `slack` |
+| Port budgets and skew at port registers | pass | pass; margins: add bus 2.700 ns setup and 1.233 ns hold, line bus 1.566 and 0.123 ns, `spi_miso` 4.759 ns; line launch skew 0.302 ns (at most 0.5) | sign-off `slack`, `clocks`; `make port-timing` |
+| Clock-pin slew at the typical corner | <= 150 ps | 79.95 ps at the worst register clock pin | sign-off `clocks` |
+| Slew, capacitance and fanout, all corners | within Liberty's | pass; worst fanout 4 of 8 | sign-off `electrical` |
+| Clock insertion from each pad, slow, extracted | <= 3.5 ns | core 2.641, add 2.145, tx 1.667 ns | `make check-clocks` |
+| Transmit insertion to the line launching flops | <= 3.0 ns | 1.667 ns | `make check-clocks` |
+| SRAM read clock no later than its read registers | each SRAM | all 12; closest g_ram[8], read clocks at 1.858 ns and its first read register at 2.323 ns | `make check-clocks` |
+| Clock trunks at twice width and spacing | on routed nets | pass on all three trunks; pin tapers of up to 1.50 um (allowance 2.0 um) | `make check-trunks` |
 | Routing on Metal1 to Metal5, no open, short or marker | pass | pass | sign-off `routing` |
 | Antennas | none | none by the sign-off; 0 markers on every rule by the kit's deck without credit for a diode off the gate's own connection | sign-off `antenna`, `make check-antenna-strict` |
-| Static IR drop at the workload's power | <= 1.6% per rail | VDD 0.245%, VSS 0.263% | sign-off `ir` |
-| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.306%, VSS 0.329% | `make ir-map` |
-| Supply EM, 70% of half the LEF DC limit | < 100% | worst VDD wire 34.3%, worst VSS wire 53.5%, worst via 5.7%; worst cell pin 60.6%, a solver artefact that lumps a cell's current on one finger (runs/em_report.rst); pad straps 7.0% to 8.3% | `make check-em` |
-| Power on the workload | reported | 99.76 mW | sign-off `power` |
-| Bench run time | 40 s aimed at by sign-off | 69 s | sign-off `bench` |
-| Memory BIST on all 12 SRAMs, final netlist | pass | pass | `make check-bist-final` |
-| Scan shift through every chain, final netlist | pass | 32 chains, 10,862 flops | `make check-scan-final` |
+| Static IR drop at the workload's power | <= 1.6% per rail | VDD 0.244%, VSS 0.280% | sign-off `ir` |
+| Static IR drop at 1.25 x the workload's power | <= 2% per rail | VDD 0.306%, VSS 0.350% | `make ir-map` |
+| Supply EM, 70% of half the LEF DC limit | < 100% | worst VDD wire 46.1%, worst VSS wire 41.1%, worst via 5.7%; worst cell pin 68.3%, a solver artefact that lumps a cell's current on one finger (runs/em_report.rst); pad straps 6.8% to 8.4% | `make check-em` |
+| Power on the workload | reported | 99.79 mW | sign-off `power` |
+| Bench run time | 40 s aimed at by sign-off | 81 s | sign-off `bench` |
+| Memory BIST on all 12 SRAMs, final netlist | pass | pass; BIST_DONE 49.4 us after BIST_START | `make check-bist-final` |
+| Scan shift through every chain, final netlist | pass | 32 chains, 10,864 flops, longest 373 | `make check-scan-final` |
 | Read pipeline depth | 5 core cycles | 5 on every lane | `make check-pipeline` |
-| Core utilization, placed design | <= 52% | 51.7% placed, 57% after repair (2,800 um die) | `make check-floorplan`, `report_design_area` |
-| Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 48,444 synthesized cells | sign-off `size`, runs/cell_count.rst |
-| Bench coverage | 90% lines and branches | 99.4% lines, 98.3% branches | sign-off `coverage` |
+| Core utilization, placed design | <= 52% | 51.8% placed, 56.5% routed (2,800 um die) | `make check-floorplan`, sign-off `placement` |
+| Standard cells (planned 31,000; COUNTER_WIDTH 12) | nearest 31,000 | 48,621 synthesized cells | sign-off `size`, runs/cell_count.rst |
+| Bench coverage | 90% lines and branches | 99.4% lines, 98.4% branches | sign-off `coverage` |
 | Bench mutants | 85% / 70% caught | 100% / 100% | sign-off `mutants` |
 | LVS with seal ring and fill | clean | clean | sign-off `lvs` |
 | DRC with seal ring and fill | clean | clean | sign-off `drc` |
@@ -109,7 +103,7 @@ slow and fast corners, as the sign-off does.
 |---|---|
 | `make ci` | The test command: the bench, coverage and mutants beside the flow through placement, then the constraint, floorplan and early sign-off checks, the scan shift and memory BIST simulations of the placed netlist, the read pipeline depth check, the four-state reset check (each with its fault case) and the model tests. CI runs it through `.ci/run`. |
 | `make` | Synthesis, floorplan with pads and macros, scan flops, power grid, placement and scan stitching into `build/flow/`. |
-| `make cts grt route eco final gds` | Clock trees, global routing (which also reports slew, capacitance and fanout violators, the clock-pin slew at the typical corner and the insertion on its parasitics), detailed routing with the clock trunks held to their pads' Metal2 pins, three rounds of post-route repair and a fourth for hold alone (or two timed rounds with `ECO_ROUNDS=2`, runs/r39_eco_reroute.rst), each strengthening the clock nets over 130 ps at the typical corner and repairing drivers over their capacitance limit, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
+| `make cts grt route eco final gds` | Clock trees, global routing (which also reports slew, capacitance and fanout violators, the clock-pin slew at the typical corner and the insertion on its parasitics), detailed routing with the clock trunks held to their pads' Metal2 pins, after each detailed route the trunk taper stage (every default-width run of a clock trunk longer than 1.5 um keeps 1.5 um at its pin and is drawn at the trunk's width beyond, `flow/trunk_tapers.py`), three rounds of post-route repair and a fourth for hold alone (or two timed rounds with `ECO_ROUNDS=2`, runs/r39_eco_reroute.rst), each strengthening the clock nets over 130 ps at the typical corner and repairing drivers over their capacitance limit, the final database with parasitics and routed timing, and the GDS with seal ring and fill. |
 | `make views` | Hand-off views in `build/flow/views/`: abstract LEF, a Liberty timing model and the SPEF of each corner (slow, typical, fast), the netlist, and the SDC of each mode. `make manifest` lists the GDS and the views with their sizes and checksums. |
 | `make signoff` | Rebuilds everything to GDS, runs the whole sign-off with `--record` (twelve checks at a time) with the project's layout checks beside it and its supply checks after it, and fails if any of them failed. |
 | `make check-clocks`, `check-trunks`, `check-scan-final`, `check-bist-final`, `check-em`, `ir-map`, `check-antenna-strict` | The own checks on the routed design, the sign-off run's current and voltage files, and the GDS (the kit's antenna deck without credit for a diode off the gate's own connection); each has a `-fault` target or case that must fail. |
