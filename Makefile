@@ -50,7 +50,7 @@ INPUTS_synth := $(RTL_FILES) flow/synth.tcl flow/settings.tcl
 INPUTS_floorplan := flow/floorplan.tcl flow/pads.py flow/macros.py flow/pad_ring.tsv flow/settings.tcl
 INPUTS_scan := flow/scan.tcl flow/settings.tcl
 INPUTS_pdn := flow/pdn.tcl flow/settings.tcl
-INPUTS_place := flow/place.tcl flow/stitch.py flow/repair.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_place := flow/place.tcl flow/sram_diodes.tcl flow/stitch.py flow/repair.tcl flow/settings.tcl constraints/func.sdc
 
 # Synthesis
 synth: $(OUT)/1_synth.v
@@ -98,7 +98,7 @@ $(OUT)/5_place.odb: $(OUT)/4_pdn.odb $(STAMPS)/place.md5
 
 # Clock trees, routing and GDS
 INPUTS_cts := flow/cts.tcl flow/cts_shift.tcl flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
-INPUTS_grt := flow/grt.tcl flow/trunk_stubs.tcl flow/stage_report.tcl flow/clock_slew_typ.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_grt := flow/grt.tcl flow/sram_diodes.tcl flow/trunk_stubs.tcl flow/stage_report.tcl flow/clock_slew_typ.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_route := flow/route.tcl flow/trunk_stubs.tcl flow/trunk_tapers.py flow/settings.tcl
 INPUTS_eco := flow/extract.tcl flow/corner_spef.tcl flow/clock_slew_typ.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_stubs.tcl flow/trunk_tapers.py flow/stage_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_final := flow/final.tcl flow/corner_spef.tcl flow/final_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
@@ -407,23 +407,26 @@ ir-map:
 	python3 scripts/ir_map.py $(SIGNOFF_IR) $(REPORTS)/ir_map.png
 
 # Both must fail on a corrupt input and on a tightened limit
-# Antennas in the GDS by the kit's deck without credit for a diode off the gate's own connection,
-# which the router's check and the sign-off cannot see across the SRAMs' edges
+# Antennas in the GDS by the kit's deck with a diode counted only from the metal that joins it,
+# and every gate held to the without-diode limit, which the router's check and the sign-off cannot
+# see across the SRAMs' edges
 check-antenna-strict: $(OUT)/final.gds
 	python3 scripts/antenna_strict.py $(OUT)/final.gds homux $(OUT)/antenna_strict --threads 3
 
 check-antenna-strict-fault:
-	@mkdir -p $(OUT)/antenna_fault
+	@mkdir -p $(OUT)/antenna_fault $(LOGS)
 	$${PYTHON_EXE:-python3} scripts/antenna_strict.py --make-fault $(OUT)/antenna_fault/fault.gds
-	@if python3 scripts/antenna_strict.py $(OUT)/antenna_fault/fault.gds antenna_fault $(OUT)/antenna_fault --threads 1 \
-	  > $(LOGS)/antenna_strict_fault.log 2>&1; then \
-	  echo "check-antenna-strict-fault: a gate on a bare Metal1 plate was not caught"; exit 1; \
-	else \
-	  grep "^FAIL" $(LOGS)/antenna_strict_fault.log | head -2; \
-	  grep -q "^FAIL Ant.b_Metal1: 1 markers" $(LOGS)/antenna_strict_fault.log || \
-	    { echo "check-antenna-strict-fault: the check failed without the Metal1 marker"; exit 1; }; \
-	  echo "check-antenna-strict-fault: unprotected gate caught"; \
-	fi
+	$${PYTHON_EXE:-python3} scripts/antenna_strict.py --make-fault-diode $(OUT)/antenna_fault/fault_diode.gds
+	@for fault in fault fault_diode; do \
+	  if python3 scripts/antenna_strict.py $(OUT)/antenna_fault/$$fault.gds antenna_fault $(OUT)/antenna_fault/$$fault --threads 1 \
+	    > $(LOGS)/antenna_strict_$$fault.log 2>&1; then \
+	    echo "check-antenna-strict-fault: the gate of $$fault.gds was not caught"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(LOGS)/antenna_strict_$$fault.log | head -1; \
+	  grep -q "^FAIL Ant.b_Metal1: 1 markers" $(LOGS)/antenna_strict_$$fault.log || \
+	    { echo "check-antenna-strict-fault: $$fault.gds failed without the Metal1 marker"; exit 1; }; \
+	done
+	@echo "check-antenna-strict-fault: a gate without a diode and a gate whose diode only Metal2 joins caught"
 
 # A copy of the database with one pad strap drawn 1 um wide must fail on that pad's strap line
 EM_NARROW_PAD := g_pad_core_supply[4].u_pad_vdd

@@ -24,56 +24,38 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Protect the SRAM pins with diodes. The macro's abstract has no antenna values, so the
-# router cannot see the gate area behind its inputs or the loads on its outputs.
+# Protect the SRAM pins with diodes: one beside each driven input, in the rows kept free below
+# the macro, and one beside each gate that an SRAM output drives
+source flow/sram_diodes.tcl
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diodes 0
+set input_diodes [place_sram_diodes]
+set diodes $input_diodes
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
   }
-  set bottom [[$inst getBBox] yMin]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
       continue
     }
-    set tied 0
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-        set tied 1
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $inst} {
+        lassign [[$load getInst] getLocation] x y
+        set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$diode findITerm A] connect $net
+        $net setDoNotTouch $held
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
       }
-    }
-    if {$tied} {
-      continue
-    }
-    set targets {}
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend targets [list $net $x [expr {$bottom - 2 * int($macro_halo * 1000)}]]
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [$load getInst] ne $inst} {
-          lassign [[$load getInst] getLocation] x y
-          lappend targets [list $net $x $y]
-        }
-      }
-    }
-    foreach target $targets {
-      lassign $target target_net x y
-      set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
-      set held [$target_net isDoNotTouch]
-      $target_net setDoNotTouch 0
-      [$diode findITerm A] connect $target_net
-      $target_net setDoNotTouch $held
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      incr diodes
     }
   }
 }
-puts "grt: $diodes diodes on SRAM pins"
+puts "grt: $diodes diodes on SRAM pins, $input_diodes of them on inputs"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -352,4 +352,9 @@ foreach box $mouth_boxes {
 }
 puts "place: soft blockages over the mouths of [expr {[llength $bottoms] - 1}] channels"
 
+# Keep the rows below each macro's keep-out free for the diodes of its inputs, which global
+# routing places there. The blockages follow global placement for the reason above.
+source flow/sram_diodes.tcl
+puts "place: [reserve_sram_diode_rows] macros with $sram_diode_rows rows kept for input diodes"
+
 write_db $out/5_1_global.odb

@@ -90,6 +90,8 @@ set channel_mouth 120.0
 set sram_row_buffer sg13g2_buf_8
 set sram_macro_buffer sg13g2_buf_4
 set sram_macro_pins 4
+# Rows kept free below each macro's keep-out for the diodes of its inputs
+set sram_diode_rows 2
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

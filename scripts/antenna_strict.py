@@ -1,15 +1,21 @@
 # Strict antenna check of a GDS
 #
-# The kit's antenna deck counts a gate as protected when any diode shares its net, even one that
-# only a higher metal joins, and the sign-off antenna check reads only the router's wires, whose
-# SRAM abstract has no antenna values. This check runs the kit's deck with that credit taken
-# away (the deck is copied into the build folder and edited there; the kit's file is not changed)
-# and fails on any marker. With --make-fault it writes a small GDS with one gate on a large
-# Metal1 plate and no diode, which the check must fail.
+# The kit's antenna deck counts a gate as protected, and holds it to the with-diode limit, when any
+# diode shares its net, even one that only a higher metal joins; and the sign-off antenna check
+# reads only the router's wires, whose view of an SRAM input leaves out the wiring inside the
+# macro. This check runs the kit's deck with that credit taken away: a diode counts only from the
+# metal that joins it to the gate, where it clears that layer's area, and every gate is held to the
+# without-diode limit. The deck is copied into the build folder and edited there; the kit's file is
+# not changed. The check fails on any marker.
+#
+# With --make-fault it writes a small GDS with a gate on a large Metal1 plate and no diode, and with
+# --make-fault-diode the same gate with a diode that only Metal2 joins to the plate. The check must
+# fail both; the kit's deck passes the second.
 #
 # Usage:
 #   python3 scripts/antenna_strict.py GDS TOP OUT_DIR [--threads N]
 #   python3 scripts/antenna_strict.py --make-fault FAULT_GDS
+#   python3 scripts/antenna_strict.py --make-fault-diode FAULT_GDS
 
 import argparse
 import os
@@ -25,10 +31,11 @@ parser.add_argument("top", nargs="?")
 parser.add_argument("out", nargs="?")
 parser.add_argument("--threads", type=int, default=3)
 parser.add_argument("--make-fault", metavar="FAULT_GDS")
+parser.add_argument("--make-fault-diode", metavar="FAULT_GDS")
 arguments = parser.parse_args()
 
 
-def make_fault(path):
+def make_fault(path, diode):
     import klayout.db as db
 
     layout = db.Layout()
@@ -46,12 +53,24 @@ def make_fault(path):
     box(5, 0.3, 1.5, 0.7, 2.0)
     box(6, 0.42, 1.67, 0.58, 1.83)
     box(8, 0.0, 1.5, 50.0, 51.5)
+    if diode:
+        # A p+ diode of 1 um2 at x = 60 um, its contact under a Metal1 pad of its own, and a Metal2
+        # strap from a via on that pad to a via on the plate
+        box(1, 60.0, 0.0, 61.0, 1.0)
+        box(14, 59.5, -0.5, 61.5, 1.5)
+        box(6, 60.42, 0.42, 60.58, 0.58)
+        box(8, 60.0, 0.0, 61.0, 1.0)
+        box(19, 60.4, 0.4, 60.6, 0.6)
+        box(19, 49.4, 2.0, 49.6, 2.2)
+        box(10, 49.3, 0.3, 49.7, 2.3)
+        box(10, 49.3, 0.3, 60.7, 0.7)
     layout.write(path)
-    print(f"antenna_strict: fault GDS {path}, one 0.13 um2 gate on a 2,500 um2 Metal1 plate without a diode")
+    what = "with a diode joined only by Metal2" if diode else "without a diode"
+    print(f"antenna_strict: fault GDS {path}, one 0.13 um2 gate on a 2,500 um2 Metal1 plate {what}")
 
 
-if arguments.make_fault:
-    make_fault(arguments.make_fault)
+if arguments.make_fault or arguments.make_fault_diode:
+    make_fault(arguments.make_fault or arguments.make_fault_diode, bool(arguments.make_fault_diode))
     sys.exit(0)
 
 if not (arguments.gds and arguments.top and arguments.out):
@@ -61,9 +80,10 @@ deck_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/te
 with open(os.path.join(deck_dir, "antenna.drc")) as handle:
     deck = handle.read()
 
-# Take away the credit of a diode that is not on the gate's own connection, as the closing notes
-# of the sign-off tool describe, and point the deck at the kit's folder
+# Hold every gate to the without-diode limit, let a diode clear only the layers at and above the
+# metal that joins it, and point the deck at the kit's folder
 edits = [
+    (r"area\(d\) > 0\.16 \? 1 : 0", "0"),
     (r"\{ var =>", '{ "d" => diode, var =>'),
     (r"area\(#\{var\}\)", lambda m: "area(d) > 0.16 ? 0 : " + m.group(0)),
     (r"^ *script_dir = .*$", f"script_dir = '{deck_dir}'"),
@@ -104,10 +124,26 @@ rules = [rule for rule in rules if rule and rule.startswith("Ant.")]
 if not rules:
     print("FAIL antenna_strict: the report names no antenna rule")
     sys.exit(1)
+# The cumulative metal ratio of an Ant.b marker, from the per-layer ratios that the deck stores
+metal_ratios = {"Metal1": ["m1"], "Metal2": ["m1", "m2"], "Metal3": ["m1", "m2", "m3"],
+                "Metal4": ["m1", "m2", "m3", "m4"], "Metal5": ["m1", "m2", "m3", "m4", "m5"],
+                "TopMetal1": ["m1", "m2", "m3", "m4", "m5", "tm1"],
+                "TopMetal2": ["m1", "m2", "m3", "m4", "m5", "tm1", "tm2"]}
 counts = {}
+listed = 0
 for item in root.find("items") if root.find("items") is not None else []:
     rule = item.findtext("category").strip("'")
     counts[rule] = counts.get(rule, 0) + 1
+    values = [value.text or "" for value in item.find("values")]
+    where = next((value for value in values if value.startswith("polygon:")), "no polygon")
+    where = where.replace("polygon: ", "gate ").split(";")[0] + ")"
+    ratios = dict(re.findall(r"\[#(\w+)_ratio\] float: (\S+)", " ".join(values)))
+    detail = ""
+    if rule.startswith("Ant.b_") and rule[6:] in metal_ratios:
+        detail = f", cumulative metal ratio {sum(float(ratios.get(name, 0)) for name in metal_ratios[rule[6:]]):.1f}"
+    if listed < 40:
+        print(f"marker {rule} in {item.findtext('cell')} at {where}{detail}")
+        listed += 1
 for rule in rules:
     print(f"{'FAIL' if counts.get(rule) else 'PASS'} {rule}: {counts.get(rule, 0)} markers")
 total = sum(counts.values())
