@@ -34,7 +34,7 @@ DESIGN := design.json
 PLACED_CORE_WNS := -0.43
 
 .PHONY: all synth floorplan scan pdn place check-constraints check-floorplan check-floorplan-fault \
-  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault \
+  early signoff signoff-ci check-em check-em-fault ir-map ir-map-fault check-scan-final check-bist-final test ci clean FORCE check-scan check-scan-fault check-bist check-bist-fault check-pipeline check-pipeline-fault xcheck xcheck-fault cts grt route eco final views gds images check-clocks check-trunks check-clocks-fault check-antenna-strict check-antenna-strict-fault sram-antenna-report \
   pinout check-pinout check-pinout-fault manifest port-timing
 
 all: place
@@ -427,6 +427,11 @@ check-antenna-strict-fault:
 	    { echo "check-antenna-strict-fault: $$fault.gds failed without the Metal1 marker"; exit 1; }; \
 	done
 	@echo "check-antenna-strict-fault: a gate without a diode and a gate whose diode only Metal2 joins caught"
+
+# Estimated strict antenna ratio of every driven SRAM input on the final database: a report of
+# margins for the strict check, which alone judges
+sram-antenna-report: $(OUT)/final.odb
+	$(OPENROAD_PYTHON) scripts/sram_antenna_report.py $(OUT)/final.odb $(REPORTS)/sram_antenna.txt
 
 # A copy of the database with one pad strap drawn 1 um wide must fail on that pad's strap line
 EM_NARROW_PAD := g_pad_core_supply[4].u_pad_vdd

@@ -29,8 +29,8 @@ four IOVSS pads supply the pad ring at the kit's I/O voltage. The HOMUX Pinout
 gives the number, edge and centre of every pad, the supply pads included.
 
 On the testbench's sustained workload, the sign-off puts release 1.2's
-database at 99.79 mW at the typical corner, the output pads included (r53).
-The static IR drop at 1.25 times that power is 0.31% on VDD and 0.35% on VSS
+database at 100.07 mW at the typical corner, the output pads included (r57).
+The static IR drop at 1.25 times that power is 0.30% on VDD and 0.35% on VSS
 with current entering at all ten core supply pads.
 
 Die and package
@@ -77,7 +77,7 @@ and the release 1.2 database meets it with the margins below. A margin is how
 far a signal at the pad may move beyond the interface's window before HOMUX
 misses, at the worse corner of the two (slow for setup, fast for hold). They
 come from the final database and each corner's extracted parasitics, timed one
-corner at a time (``make port-timing`` on the final database of r53).
+corner at a time (``make port-timing`` on the final database of r57).
 
 .. list-table:: Port margins on the release 1.2 database
    :header-rows: 1
@@ -89,16 +89,16 @@ corner at a time (``make port-timing`` on the final database of r53).
      - Hold margin
    * - ``add_data``, ``add_j1``, ``add_fp``, ``add_par``
      - Valid 1.0 to 5.8 ns after ``add_clk`` rises at its pad
-     - 2.700 ns
-     - 1.233 ns
+     - 2.702 ns
+     - 1.238 ns
    * - ``line_data``, ``line_fp``
      - Changes no earlier than ``line_clk`` rises, stable 8.4 ns before the
        next rise
-     - 1.566 ns
-     - 0.123 ns
+     - 1.558 ns
+     - 0.120 ns
    * - ``spi_miso``
      - At most 10 ns from its register to the pad
-     - 4.759 ns
+     - 4.626 ns
      -
 
 The line launch registers and the driver of ``line_clk`` hang on one branch
@@ -260,8 +260,11 @@ Known limits
 ============
 
 Release 1.2 (VERSION 0x02) is the design that these notes and the HOMUX
-Interface describe. Its build, r53, gave SIGNOFF PASS. The power, IR drop,
-port margins, scan chains and BIST time given above are those of r53.
+Interface describe. Its layout, r57 (tag ``v1.2.1``), gave SIGNOFF PASS. The
+power, IR drop, port margins, scan chains and BIST time given above are those
+of r57. Use r57's GDS: the earlier layout of release 1.2, r53 (tag ``v1.2``),
+breaks the kit's antenna rule, read with a diode counted only from the metal
+that joins it, on one SRAM address input.
 
 A release 1.1 part reads VERSION 0x01 and has no ALARM register. It judges the
 fill of a head only at its visits, so a ``tx_clk`` that stops without a reset

@@ -169,6 +169,12 @@ r43 had failed it on other trunks: the router ends a taper five grid points from
 point, which on the 0.42 um track pitch can pass the check's 2.0 um allowance. The trunk taper
 stage now draws every trunk segment beyond 1.5 um from its pin at the rule's width, and r53
 (runs/r53_release_1_2_trunks.rst) passed every own check with it.
+The strict antenna check then learnt to count a diode only from the metal that joins it and to
+hold every gate to the without-diode limit, which r53's layout breaks on one SRAM address input
+(229 against 200 on Metal3): its diode lay two keep-outs below the macro and joined the pin only
+through Metal4. Placement now keeps two rows free below each macro for the input diodes, and r57
+(runs/r57_release_1_2_sram_diodes.rst), tagged v1.2.1, passed every own check with 0 strict
+antenna markers.
 
 Die size
 --------

@@ -558,3 +558,23 @@ run's record. Hold is the worst hold slack before any hold repair. Area is cells
      - 2.462 (final)
      - 48,539 synthesized
      - 51.8% placed, 56.5% final
+   * - r56 (no record of its own)
+     - make gds of 71b8b70 (r53's flow) from a fresh clone, to read the routed SRAM input nets; stopped in the fourth repair round; see runs/r57_release_1_2_sram_diodes.rst
+     - as r53 through the third repair round
+     - not finished
+     - not finished
+     - 0
+     - not run
+     - not finished
+     - 48,621 synthesized
+     - not finished
+   * - r57_release_1_2_sram_diodes
+     - release 1.2: make signoff of caed44b from a fresh clone, with each SRAM input's diode beside its pin; see runs/r57_release_1_2_sram_diodes.rst
+     - met (routed, every mode and corner)
+     - 0.00
+     - met (routed)
+     - 0
+     - clean (sign-off DRC); SIGNOFF PASS with --record; every own check passed, strict antenna check 0 markers
+     - 2.464 (final)
+     - 48,621 synthesized
+     - 51.8% placed, 56.5% final
