@@ -4,8 +4,8 @@ Release 1.2 run with the SRAM input diodes beside their pins
 r57 is ``make signoff`` of commit caed44b from a fresh clone with an empty build folder, started
 at 14:29 and ended at 18:16 with exit status 0. The sign-off gave SIGNOFF PASS with
 ``--record``, and every own check and fault case passed, the strict antenna check with 0 markers
-included. ``signoff run signoff/homux.toml --release`` was then started on the same build folder
-(section Release bars). It is release 1.2: the RTL, bench and
+included. ``signoff run signoff/homux.toml --release`` then ran on the same build folder and gave
+SIGNOFF PASS (section Release bars). It is release 1.2: the RTL, bench and
 documents of r53 (runs/r53_release_1_2_trunks.rst), laid out by main's flow with the SRAM input
 diodes placed beside their pins.
 
@@ -152,8 +152,22 @@ Release bars
 ------------
 
 ``signoff run signoff/homux.toml --release -j 12 --out build/signoff/release`` on the build
-folder started at 18:25, once ``make signoff`` had written runs/signoff.csv; its result is not
-yet in this record.
+folder, started at 18:25 once ``make signoff`` had written runs/signoff.csv, ended at 18:42:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 803 s
+   PASS  drc          3 of 3 items passed, 1008 s
+   PASS  lvs          21 of 21 items passed, 1078 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS homux: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 runs/signoff.csv holds the figures that this build's ``--record`` wrote. Commit caed44b is
 tagged ``v1.2.1``.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 3422d01 (this build's flow with this record) with an empty HOME
+passed (exit status 0) in about 13 minutes.

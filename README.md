@@ -17,8 +17,8 @@ The IR map of r57 at 1.25 times the workload's power is doc/images/homux_ir_map_
 Release 1.2 (VERSION 0x02) is the design in `rtl/`. Its layout is r57, `make signoff` of commit
 caed44b from a fresh clone with an empty build folder (runs/r57_release_1_2_sram_diodes.rst). The
 sign-off gave SIGNOFF PASS with `--record`, every own check and fault case passed (the strict
-antenna check with 0 markers); `signoff run signoff/homux.toml --release` on the same build is
-recorded in the run's record. Commit caed44b is tagged `v1.2.1`, and runs/signoff.csv holds r57's recorded
+antenna check with 0 markers), and `signoff run signoff/homux.toml --release` on the same build
+gave SIGNOFF PASS. Commit caed44b is tagged `v1.2.1`, and runs/signoff.csv holds r57's recorded
 figures. The RTL is that of r53 (tag `v1.2`, commit 5255696); r53's layout breaks the kit's
 antenna rule, read with a diode counted only from the metal that joins it, on one SRAM address
 input (g_ram[2] B_ADDR[7], 229 against 200 on Metal3), so its GDS is not for tape-out. Release
